@@ -1,0 +1,288 @@
+Bossage-FDE interface
+=====================
+
+This is what you see at the ports and registers of ``fde``. It is complete enough to verify the
+block from, and it states the outcome wherever two requests can meet on one address or resource.
+Numerics, schedule and adaptation rules are in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Compute clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Compute reset, active low, at least 4 ``clk`` cycles
+   * - ``in_i``, ``in_q``
+     - in
+     - 12 each
+     - ``clk``
+     - Sample from the capture block, two's complement
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - High for one cycle per sample, in the first cycle of a slot
+   * - ``in_train``
+     - in
+     - 1
+     - ``clk``
+     - Training flag of the sample, sampled with ``in_valid``
+   * - ``out_i``, ``out_q``
+     - out
+     - 16 each
+     - ``clk``
+     - Equalized sample, held between valid cycles
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - High for one cycle per sample, ``L`` cycles after its ``in_valid``
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, at least 3 ``pclk`` cycles
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 PSEL, PENABLE, PWRITE
+   * - ``apb_addr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address, word aligned
+   * - ``apb_wdata``, ``apb_rdata``
+     - in, out
+     - 32 each
+     - ``pclk``
+     - APB3 PWDATA, PRDATA
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - APB3 PREADY, PSLVERR
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, active high, level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - Scan shift enable and test mode, both low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``clk``/``pclk``
+     - Scan chains 0 to 7 (chain 7 is clocked by ``pclk``)
+
+Capture interface
+-----------------
+
+The first cycle with ``in_valid`` high after ``STATUS.RUNNING`` rises locks the block to the
+input, and a slot starts every second cycle from then on. Offer one sample per slot, in the slot's
+first cycle, with ``in_valid`` high for that cycle only. You can leave any number of whole slots
+empty. ``in_valid`` in the second cycle of a slot is a phase error: the sample is dropped and
+``IRQ_STATUS.PHASE`` is set. Hold ``in_train`` high on every sample of a training window. An empty
+slot ends the window.
+
+Channelizer interface
+---------------------
+
+While ``rst_n`` is asserted and until the first output after lock, ``out_valid`` is low and
+``out_i`` and ``out_q`` are undefined.
+
+``out_valid`` is high for one cycle exactly ``L`` cycles after each accepted ``in_valid``, with
+``out_i`` and ``out_q`` carrying that sample's output. Empty slots give no ``out_valid``. The
+channelizer has no way to hold the output back.
+
+APB interface
+-------------
+
+The register file is an APB3 slave. A transfer has one setup cycle (``apb_sel`` high,
+``apb_enable`` low) and then access cycles (``apb_enable`` high) until ``apb_ready`` is high.
+Local registers answer in the first access cycle. The tap, gradient, power, training and commit
+registers reach the compute domain through the handshake and insert wait states, at most 64
+``clk`` cycles of service plus the synchronizers (about 8 ``pclk`` cycles in all).
+
+A transfer ends with ``apb_slverr`` high, and no effect, in these cases:
+
+* an unmapped offset or an address that is not word aligned;
+* any tap, gradient, power, training or commit access while ``STATUS.RUNNING`` is low;
+* a tap write or a commit while ``CTRL.ADAPT_EN`` or ``STATUS.BUSY`` is set;
+* a gradient or power read while ``CTRL.ADAPT_EN`` or ``STATUS.BUSY`` is set.
+
+Read data is 0 whenever ``apb_slverr`` is high. Writes to the read-only registers (``ID``,
+``STATUS``, ``GRAD_I``, ``GRAD_Q``, ``POWER``) are ignored and end without an error, and a read of
+``COMMIT`` returns 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4644_0040
+     - Block identifier and transform size
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ADAPT_EN``: training windows adapt the taps
+   * - 0x008
+     - ``SHIFT``
+     - RW
+     - 7
+     - [3:0] output left shift
+   * - 0x00C
+     - ``STEP``
+     - RW
+     - 4
+     - [3:0] step exponent
+   * - 0x010
+     - ``COUNT``
+     - RW
+     - 7
+     - [7:0] training blocks per update, minus one
+   * - 0x014
+     - ``DELAY``
+     - RW
+     - 16
+     - [7:0] training delay ``D`` in samples
+   * - 0x018
+     - ``FLOOR``
+     - RW
+     - 64
+     - [15:0] smoothed-power floor
+   * - 0x01C
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``RUNNING``, [1] ``LOCKED``, [2] ``BUSY``
+   * - 0x020
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``UPDATE``: a trained tap set became active, [1] ``PHASE``: input phase error,
+       [2] ``READY``: ``RUNNING`` rose
+   * - 0x024
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [2:0] enables for ``IRQ_STATUS``; ``irq`` is high while any enabled bit is set
+   * - 0x028
+     - ``COMMIT``
+     - WO
+     -
+     - Any write makes the load bank the newest tap set, active from the next block
+   * - 0x100 + 4k
+     - ``TAP[k]``
+     - RW
+     -
+     - Bin ``k`` (0 to 63). Read: the active tap, I in [15:0] and Q in [31:16], each 14 bits
+       sign-extended. Write: I from [13:0] and Q from [29:16] into the load bank
+   * - 0x200 + 4k
+     - ``GRAD_I[k]``
+     - RO
+     -
+     - Gradient sum I of bin ``k``, 24 bits sign-extended
+   * - 0x300 + 4k
+     - ``GRAD_Q[k]``
+     - RO
+     -
+     - Gradient sum Q of bin ``k``, 24 bits sign-extended
+   * - 0x400 + 4k
+     - ``POWER[k]``
+     - RO
+     -
+     - [15:0] smoothed power of bin ``k``
+   * - 0x800 + 4a
+     - ``TRAIN[a]``
+     - RW
+     -
+     - Training sample ``a`` (0 to 255), I in [15:0] and Q in [31:16], at output scale
+
+The configuration registers (``CTRL``, ``SHIFT``, ``STEP``, ``COUNT``, ``DELAY``, ``FLOOR``) live
+in the APB domain. A write completes at once and queues a transfer of the whole configuration to
+the compute domain, where each unit applies it at its next block start.
+
+Loading taps
+~~~~~~~~~~~~
+
+To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, write all 64
+``TAP`` registers and write ``COMMIT``. Bins that you do not write keep whatever the load bank
+held before. The committed set is the ``SOURCE`` of the next update, so adaptation continues from
+it.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A configuration write followed by a tap, gradient, power, training or commit access
+     - The configuration reaches the compute domain first
+   * - A tap read while updates use every free read cycle of the tap RAM (count 1)
+     - Served when the tap multiply next reads that word, within 64 ``clk`` cycles. The value is
+       the tap set that is active in that cycle
+   * - A tap read while a new tap set becomes active
+     - The word is taken from whichever set the tap multiply reads in the capture cycle. Each
+       word is one bin pair of one set
+   * - A tap write or commit while an update is in flight
+     - PSLVERR, no effect (``BUSY`` is set)
+   * - A commit followed by enabling adaptation
+     - The first update reads the committed set
+   * - A training write while the error unit reads the training RAM
+     - Served in a cycle that the error unit leaves free, within 64 ``clk`` cycles. A sample
+       written during a training block may or may not be used by that block
+   * - A gradient or power read while adaptation is enabled or busy
+     - PSLVERR, no effect
+   * - ``rst_n`` during a transfer to a compute resource
+     - If the compute side had already served the job and the APB side sees its acknowledge, the
+       transfer ends normally with its data. Otherwise it ends with PSLVERR, and a training write in
+       it may or may not have taken effect. Every other effect is undone by the initialization pass
+   * - ``presetn`` during a transfer
+     - The transfer is abandoned. The compute side cancels a service in progress when it sees the
+       synchronized reset, and a training write in it may or may not have taken effect
+   * - An access in the first cycle after ``rst_n`` rises
+     - Compute resources answer PSLVERR until ``STATUS.RUNNING`` is set. Local registers answer
+       normally
+   * - An access in the first cycle after ``presetn`` rises
+     - Served, with up to 2 wait states on local registers for about 4 ``pclk`` cycles while the
+       reset configuration is queued. A compute resource is served once the synchronized
+       acknowledge of any earlier job is low, after the reset configuration
+   * - A configuration write while an earlier configuration transfer is in flight
+     - The writes merge into one following transfer that carries the values at the time it is sent
+   * - An event in the same cycle as a write of 1 that clears its ``IRQ_STATUS`` bit
+     - The bit stays set

@@ -1,0 +1,418 @@
+Bossage-FDE specification
+=========================
+
+Bossage-FDE removes the frequency response that fiber dispersion and laser chirp leave on one
+optical receiver of the analog fronthaul remote unit. It takes one complex sample every second
+cycle of a 1.0625 GHz clock from the capture block, equalizes it with 64-point overlap-save blocks
+in the frequency domain and hands it to the polyphase channelizer at the same rate after a
+constant delay. During training windows that the capture block flags, block LMS adapts the 64
+complex taps against a training sequence that software has loaded.
+
+The block is hardened flat on ASAP7 as one level named ``fde``. This document is the
+specification that the RTL, the reference model (``model/fde_model.py``) and the testbench are
+written against. Port and register details are in :doc:`interface`.
+
+Sample path
+-----------
+
+The sample path runs at one sample per cycle inside the block, because each transform takes a
+new 64-point block every 64 cycles while 32 new samples arrive in the same time. Every unit runs a
+fixed schedule that the input cadence sets, with no stalls and no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``fde_input``
+     - Slot timer, overlap ring (64 words), window detection and block classification
+   * - Forward transform
+     - ``fde_fft``
+     - 64-point radix-2\ :sup:`3` single-path delay feedback, decimation in frequency, natural
+       order in, bit-reversed order out
+   * - Tap multiply
+     - ``fde_tapmul``
+     - Multiplies each bin by its active tap, holds the four tap banks
+   * - Inverse transform
+     - ``fde_ifft``
+     - Transposed form of the forward transform with conjugate twiddles, bit-reversed order in,
+       natural order out, last stage computes only the 32 valid outputs
+   * - Output stage
+     - ``fde_output``
+     - Programmed left shift and saturation, 16-word rate buffer, output registers
+   * - Adaptation engine
+     - ``fde_adapt`` with ``fde_error``, a second ``fde_fft`` and ``fde_gradient``
+     - Error against the training sequence, error transform, gradient and power accumulation,
+       tap update
+   * - Register file
+     - ``fde_regs``
+     - APB3 slave, configuration, interrupt, clock-domain handshake
+
+The forward and inverse transforms use opposite decimations, so the bit-reversed spectrum goes
+from one to the other without a reorder buffer. The inverse transform's 32-word RAM is therefore its
+last delay line.
+
+Slots, lock and blocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the initialization pass the input stage waits for the first cycle in which ``in_valid`` is
+high. That cycle starts slot 0 and position 0 of block 0, and the block is then locked to the
+input. A slot starts every second cycle from then on, until the next compute reset. The input
+stage samples ``in_valid``, ``in_i``, ``in_q`` and ``in_train`` only in the first cycle of a slot.
+
+* A slot whose first cycle has ``in_valid`` high carries a sample.
+* A slot whose first cycle has ``in_valid`` low is empty. Its sample is written to the ring as
+  zero, and its output is computed but not flagged.
+* ``in_valid`` high in the second cycle of a slot is a phase error. The sample is dropped and
+  ``IRQ_STATUS.PHASE`` is set.
+
+Block ``b`` consists of slots ``32b`` to ``32b + 31``. Position ``p`` of block ``b`` arrives
+``64b + 2p`` cycles after lock. The capture block can pause for any number of whole slots, and
+the timer runs on through the pause.
+
+Latency and output
+~~~~~~~~~~~~~~~~~~
+
+``out_valid`` repeats the sampled ``in_valid`` exactly ``L`` cycles later, where ``L`` is a
+constant of the design. For each sample taken in cycle ``c`` there is one cycle ``c + L`` in
+which ``out_valid`` is high and ``out_i`` and ``out_q`` carry its output. Between valid cycles the
+output registers hold their value. The requirement is ``L`` at most 240 cycles. The cycle budget
+below gives ``L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles after position 0 of a block
+   * - Forward transform reads its first ring word
+     - 3
+   * - Forward transform output, bin position 0
+     - about 3 + 63 + 16
+   * - Tap multiply output, position 0
+     - about 86
+   * - Inverse transform output, valid sample 0
+     - about 86 + 63 + 16
+   * - Output stage, sample 0 leaves the block
+     - ``L``
+
+Output sample ``p`` of a block leaves the inverse transform at about cycle ``167 + p`` and the
+block at ``L + 2p``, so the rate buffer holds at most 16 samples.
+
+Number formats
+--------------
+
+All rounding in the datapath is to the nearest value with ties to even. For an integer ``v``
+and a shift ``s`` of at least 1, ``rhe(v, s)`` is ``v / 2^s`` rounded so. A complex value is a
+pair (I, Q). Saturation clamps each part separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input I and Q
+     - 12-bit two's complement, placed at bits 14 to 3 of a 16-bit word (the value times 8)
+   * - Transform data
+     - 16-bit I and Q, each radix-2 butterfly output halved with ``rhe(·, 1)``
+   * - Twiddles
+     - 14-bit I and Q with 12 fraction bits, ``round(4096 cos θ)`` and ``round(4096 sin θ)``
+   * - Twiddle product
+     - ``rhe(dr·wr − di·wi, 12)`` and ``rhe(dr·wi + di·wr, 12)``
+   * - Taps
+     - 14-bit I and Q with two integer bits (1.0 is 4096), saturated to −8192 … 8191 on update
+   * - Tap product
+     - As the twiddle product, then saturated to ±16,383
+   * - Output
+     - Left shift by ``SHIFT`` (7 gives unity gain at full scale), saturated to 16 bits
+   * - Error
+     - Training sample minus output, saturated to ±16,383
+   * - Gradient sums
+     - 24-bit I and Q, saturated
+   * - Smoothed power
+     - 16-bit unsigned
+
+Every input of a transform is held to ±16,383 in each part, so its magnitude stays under 23,170.
+A butterfly halves and a twiddle has magnitude at most 1, so no transform value can leave 16
+bits. The model asserts this at every stage.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Take the 64 input values as an array ``a[p]``, where ``p`` has the bits ``p5`` (most
+significant) to ``p0``. Six butterfly stages with spans 32, 16, 8, 4, 2 and 1 act on pairs
+``(p, p + S)``:
+
+.. code-block:: none
+
+   a'[p]     = rhe(a[p] + a[p+S], 1)
+   a'[p + S] = rhe(a[p] - a[p+S], 1)
+
+After the first five stages every element is multiplied by a twiddle that depends on its
+position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After stage
+     - Twiddle ``T(p)``
+     - Kind
+   * - 1 (span 32)
+     - ``(−j)^(p5·p4)``
+     - trivial
+   * - 2 (span 16)
+     - ``W8^(p3·(p5 + 2·p4))``
+     - constant multiply by 2896
+   * - 3 (span 8)
+     - ``W64^((p mod 8)·bitrev3(p div 8))``
+     - general, complex multiplier
+   * - 4 (span 4)
+     - ``(−j)^(p2·p1)``
+     - trivial
+   * - 5 (span 2)
+     - ``W8^(p0·(p2 + 2·p1))``
+     - constant multiply by 2896
+
+Here ``W_M = exp(−2πj/M)``. Multiplying by 1 or −j is exact, so the hardware swaps and negates
+instead. The output at stream position ``p`` is bin ``bitrev6(p)``, scaled by 1/64.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The inverse is the transpose of the forward transform with conjugate twiddles. Its input is the
+tap-multiply stream in bit-reversed order. The butterflies run with spans 1, 2, 4, 8, 16 and 32,
+and the conjugates of the stage 5, 4, 3, 2 and 1 twiddles of the table above come between them,
+in that order. Only the lower outputs of the last butterfly are computed, ``z[n] = rhe(a[n − 32] − a[n], 1)``
+for ``n`` from 32 to 63, and output sample ``q`` of the block is ``z[32 + q]``. These are the
+32 samples that overlap-save keeps.
+
+Adaptation
+----------
+
+Training windows
+~~~~~~~~~~~~~~~~
+
+A slot is active when ``in_valid`` and ``in_train`` are both high in its first cycle. A training
+window is a run of consecutive active slots. A window starts only after an inactive slot has been
+seen since lock, so a run that is already active at lock is ignored. An empty slot ends the window.
+
+The window index ``n`` of a slot is its position in the window, starting at 0. The output of a
+slot with window index ``n`` has a training sample only when ``n ≥ D``, where ``D`` is the
+programmed training delay (``DELAY``, default 16). That sample is the training RAM word at address
+``(n − D) mod 256``. The delay lets the taps hold precursor as well as postcursor terms.
+
+Block ``b`` is a training block when adaptation is enabled for it, all 32 of its slots are
+active and in the same window, and the window index of its first slot is at least ``D``. The last
+training block of a window is a training block whose successor is not one.
+
+Error, gradient and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each output ``o`` of a training block, after the output shift and saturation, the error unit
+forms ``e = sat(T − o, ±16,383)`` with the block's training sample ``T``. Training samples are
+stored at output scale. The error transform, a second instance of the forward transform, takes 32
+zeros followed by the 32 errors and gives the error spectrum ``E``.
+
+The gradient unit reads the same block's input spectrum ``X`` (the forward-transform output,
+kept for four blocks in the spectra RAM) and, for each bin:
+
+.. code-block:: none
+
+   pw   = (xr·xr + xi·xi) >> 14
+   Pnew = max(FLOOR, Pold + ((pw − Pold) >>> 3))
+   g    = (rhe(xr·er + xi·ei, 8), rhe(xr·ei − xi·er, 8))
+   Gnew = sat24(g + (first ? 0 : Gold))
+
+``>>>`` is an arithmetic shift, ``FLOOR`` the programmed power floor. ``first`` marks the first
+training block of a count.
+
+Counts and updates
+~~~~~~~~~~~~~~~~~~
+
+The training blocks of a window are numbered ``t = 0, 1, …``. With ``C`` blocks per update
+(``COUNT + 1``), block ``t`` starts a count when ``t mod C = 0`` and runs an update when
+``t mod C = C − 1`` or when it is the last training block of the window. The count therefore
+restarts with every window, and a window that ends early still updates. Power smoothing and
+gradient accumulation run only in training blocks.
+
+An update computes, for each bin, with ``m`` the position of the leading one of ``Pnew`` (0 when
+``Pnew`` is 0 or 1):
+
+.. code-block:: none
+
+   delta = rhe(Gnew, STEP + m)        (delta = Gnew when STEP + m = 0)
+   tnew  = sat14(tsource + delta)
+
+The step is therefore ``2^−(STEP + m)``, normalized per bin by its smoothed power.
+
+Tap banks
+~~~~~~~~~
+
+The tap RAM holds four banks of 32 words. Word ``w`` of a bank holds bin ``bitrev5(w)`` in bits
+27 to 0 (I in 13 to 0, Q in 27 to 14) and bin ``bitrev5(w) + 32`` in bits 59 to 32, so the tap
+multiply reads one word for the two bins that arrive on consecutive cycles. Two pointers select
+the banks:
+
+* ``ACTIVE`` is the bank that the tap multiply reads.
+* ``SOURCE`` is the newest tap set, complete or being written. Initialization, every update and
+  every commit set it.
+
+An update reads ``SOURCE`` and writes the lowest-numbered bank that is neither ``ACTIVE`` nor
+``SOURCE``. It sets ``SOURCE`` to that bank when it starts, because it writes each bin pair at
+least 64 cycles before the next update reads it. The bank that an update on training block ``b``
+writes becomes ``ACTIVE`` at the start of the tap multiply of block ``b + 4``. Every block is
+therefore multiplied by one complete tap set, and new taps are in force one block inside the
+requirement of the fifth block. Updates in consecutive blocks are allowed with any count from 1.
+
+.. list-table:: Update budget, cycles after position 0 of the last training block ``b``
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Last error written to the error transform
+     - about 201
+   * - Error spectrum leaves the error transform
+     - about 217 to 280
+   * - Last new tap written
+     - about 290
+   * - Tap multiply of block ``b + 4`` starts
+     - about 338
+
+Software can load a tap set while adaptation is disabled and idle. Writes go to the load bank,
+the lowest-numbered bank that is neither ``ACTIVE`` nor ``SOURCE``, and ``COMMIT`` makes it the
+``SOURCE`` and, at the next tap-multiply block start, the ``ACTIVE`` bank. The next update then
+starts from the loaded taps.
+
+Disabling adaptation stops new training blocks only. Updates in flight finish, and
+``STATUS.BUSY`` stays set until the last of them is active. Tap writes and commits are refused
+while ``BUSY`` is set.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - Compute clock
+     - 941 ps in mode ``func``, 10 ns in mode ``shift``
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 10 ns in both modes
+   * - ``rst_n``
+     - Compute reset, active low, asynchronous at the pin
+     - Minimum low time 4 ``clk`` cycles
+   * - ``presetn``
+     - APB reset, active low, asynchronous at the pin
+     - Minimum low time 3 ``pclk`` cycles
+   * - ``func``
+     - Mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - Mode
+     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
+
+Each reset pin goes through a two-flop synchronizer in its own clock. The compute reset then
+drives a registered tree, one register for each unit at the top and copies inside each unit, so
+that no register of the tree drives more than 24 loads. Only control flops are reset. Datapath
+flops and RAM contents are not.
+
+The minimum low time of ``rst_n`` covers one cycle for the synchronizer to sample it and the
+tree's clocked stages. A shorter pulse may be missed. The reset clears every control flop of the
+compute domain: the timer and lock, the window detector, counts, tap-bank pointers, updates in
+flight, the clock-gate enables and the compute half of the handshake. The clock-gated units get
+their clock while the reset is asserted, because each gate enable includes the reset of the units
+behind it. The configuration lives in the APB domain and survives.
+
+After ``rst_n`` the compute domain asks for the configuration, which the APB side sends through
+the handshake, and then runs a 128-cycle initialization pass. The pass clears the 64 ring words,
+writes 1.0 to all 128 tap words (so every bank holds unit taps) and writes each gradient word with
+zero sums and the programmed power floor. ``STATUS.RUNNING`` then rises, and the input stage waits
+for lock. Samples offered before lock are ignored.
+
+``presetn`` returns every register to its reset value and, through a synchronized copy in
+``clk``, cancels a compute-side service in progress. The sample path keeps running. The reset
+configuration is then sent again and applied at the next block boundary, which disables
+adaptation. The minimum low time of ``presetn`` covers the APB synchronizer and the compute-side
+synchronizer of the cancel.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Configuration, software accesses to compute resources and status cross between ``pclk`` and
+``clk`` through one four-phase request and acknowledge handshake with two-flop synchronizers. The
+APB side holds the job (operation, address, write data) stable while the request is high, and the
+compute side holds the response while the acknowledge is high. The APB side raises a new request
+only while the synchronized acknowledge is low. Every compute-side service ends within 64 cycles.
+Status levels cross through two-flop synchronizers, and events as toggles.
+
+Configuration registers are applied at a block boundary. Each unit takes the values at its own
+next block start. While the compute domain waits for its configuration after a reset, it takes
+the values at once.
+
+Clock gating and test
+~~~~~~~~~~~~~~~~~~~~~
+
+Two clock gates (``fde_clock_gate``, an ICG cell with ``test_mode`` on its test enable) stop the
+error transform and the gradient unit when they hold no training block. Each enable is the
+training flag delayed to that unit's own schedule. For the error transform it runs from the first
+zero of a window's first training block until the last bin of its last training block has left
+the transform. For the gradient unit it runs until the last tap of the last update is written.
+The RAM wrappers and the logic that serves software and the initialization pass stay on the
+ungated clock.
+
+Scan is full, with eight chains. Chains 0 to 6 hold the compute domain and chain 7 the APB
+domain, so no chain changes clock. Reset is synchronous, so every flop can be a plain scan flop.
+The ASAP7 scan flop has only an inverted output, so every chain inverts at each flop.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Use
+   * - Overlap ring
+     - fakeregfile_64x64
+     - One raw sample a word. Written once a slot, read once a cycle
+   * - First delay lines (3)
+     - fakeregfile_32x46
+     - Span-32 delay of the forward and error transforms, last stage of the inverse
+   * - Taps
+     - fakeregfile_128x64
+     - Four banks of 32 words, two bins a word
+   * - Gradient sums and power
+     - fakeregfile_64x64
+     - One bin a word: G I in bits 63 to 40, G Q in 39 to 16, power in 15 to 0
+   * - Delayed input spectra
+     - fakeregfile_128x64
+     - Four banks of one block, two bins a word
+   * - Training samples
+     - fakeram7_256x32
+     - 16-bit I in bits 15 to 0 and Q in 31 to 16
+
+Every RAM sits behind a wrapper (``fde_ram_2p``, ``fde_ram_1p``), and its read data goes straight
+into a register. The design never reads and writes one address in the same cycle. The macro views
+are typical only, so timing applies a 10% derate to them.
+
+Timing plan
+-----------
+
+At the slow corner (SS, 0.63 V, 100 °C) a 941 ps stage loses 28 ps of uncertainty, about 105 ps
+of scan-flop clock to output and 30 ps of setup, and 5% on-chip variation on the rest. That
+leaves about 690 ps of logic and wire with RVT flops. Each complex multiplier uses radix-4 Booth
+partial products and one Wallace tree for each of its real and imaginary outputs, in three
+pipeline stages, following the comparison of array, Wallace-tree and modified-Booth multipliers
+in "Design of Arithmetic Systems in VLSI", Section 8.2. Five complex multipliers are built: one in
+each transform, the tap multiply and the gradient product.
+
+Block strobes, bank selects, stage counters, configuration bits and multiplier operands are
+registered and replicated so that no compute register drives more than 24 loads. Each multiplier
+tree gets its own copy of its operand registers. The arithmetic stages of the sample path are
+balanced so that their worst setup slacks lie within 90 ps.

@@ -1,0 +1,1570 @@
+// Bossage-FDE top-level testbench
+
+module fde_tb;
+
+  localparam int MAX_SLOTS = 32768;
+  localparam int MAX_OPS = 2048;
+  localparam int MAX_INFO = 1024;
+  localparam int LATENCY_LIMIT = 240;
+  localparam int BLOCK_CYCLES = 64;
+  localparam int APB_WAIT_LIMIT = 400;
+  localparam int RESET_GRACE = 8;
+  localparam int RESET_CYCLES = 4;
+  localparam int PRESET_CYCLES = 3;
+  localparam int TAG_IGNORED = -2;
+  localparam int TAG_UNCHECKED = -1;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_SHIFT = 12'h008;
+  localparam logic [11:0] REG_STEP = 12'h00C;
+  localparam logic [11:0] REG_COUNT = 12'h010;
+  localparam logic [11:0] REG_DELAY = 12'h014;
+  localparam logic [11:0] REG_FLOOR = 12'h018;
+  localparam logic [11:0] REG_STATUS = 12'h01C;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h020;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h024;
+  localparam logic [11:0] REG_COMMIT = 12'h028;
+  localparam logic [11:0] REG_TAP = 12'h100;
+  localparam logic [11:0] REG_GRAD_I = 12'h200;
+  localparam logic [11:0] REG_GRAD_Q = 12'h300;
+  localparam logic [11:0] REG_POWER = 12'h400;
+  localparam logic [11:0] REG_TRAIN = 12'h800;
+
+  localparam logic [31:0] UNIT_TAP = 32'h0000_1000;
+  localparam logic [31:0] STATUS_RUNNING = 32'h1;
+  localparam logic [31:0] STATUS_LOCKED = 32'h2;
+  localparam logic [31:0] STATUS_BUSY = 32'h4;
+  localparam logic [31:0] IRQ_UPDATE = 32'h1;
+  localparam logic [31:0] IRQ_PHASE = 32'h2;
+  localparam logic [31:0] IRQ_READY = 32'h4;
+
+  // Local register reset values and writable fields, by word offset
+  localparam logic [31:0] RESET_VALUE [10] = '{32'h4644_0040, 32'h0, 32'h7, 32'h4, 32'h7, 32'h10, 32'h40, 32'h0, 32'h0, 32'h0};
+  localparam logic [31:0] FIELD_MASK [10] = '{32'h0, 32'h1, 32'hF, 32'hF, 32'hFF, 32'hFF, 32'hFFFF, 32'h0, 32'h7, 32'h7};
+
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic [11:0] in_i;
+  logic [11:0] in_q;
+  logic in_valid;
+  logic in_train;
+  wire [15:0] out_i;
+  wire [15:0] out_q;
+  wire out_valid;
+  logic apb_sel;
+  logic apb_enable;
+  logic apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  wire [31:0] apb_rdata;
+  wire apb_ready;
+  wire apb_slverr;
+  wire irq;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  fde dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .in_i(in_i),
+    .in_q(in_q),
+    .in_valid(in_valid),
+    .in_train(in_train),
+    .out_i(out_i),
+    .out_q(out_q),
+    .out_valid(out_valid),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_addr(apb_addr),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  int run_number;
+  real clk_period;
+  real pclk_period;
+  real clk_high;
+  real clk_low;
+  real pclk_high;
+  real pclk_low;
+  real pclk_phase;
+  real watchdog_ns;
+  bit clocks_ready;
+  int handshake_wait_limit;
+
+  // Clocks
+  initial begin : compute_clock
+    clk = 1'b0;
+    wait (clocks_ready);
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin : apb_clock
+    pclk = 1'b0;
+    wait (clocks_ready);
+    #(pclk_phase);
+    forever begin
+      #(pclk_low) pclk = 1'b1;
+      #(pclk_high) pclk = 1'b0;
+    end
+  end
+
+  // Reporting
+  int errors;
+  int error_limit;
+
+  function automatic void note(string message);
+    $display("%11.3f ns  %s", $realtime, message);
+  endfunction
+
+  function automatic void stop_failed(string reason);
+    $display("%11.3f ns  stopping: %s", $realtime, reason);
+    $display("BENCH FAIL");
+    $error("run %s failed with %0d errors: %s", test_name, errors, reason);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%11.3f ns  ERROR %s", $realtime, message);
+    if (errors >= error_limit)
+      stop_failed("error limit reached");
+  endfunction
+
+  initial begin : watchdog
+    wait (clocks_ready);
+    #(watchdog_ns);
+    stop_failed($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+  end
+
+  // Register shadows
+  logic [31:0] register_shadow [10];
+  logic [31:0] train_shadow [256];
+  bit train_known [256];
+
+  function automatic void reset_register_shadow();
+    for (int index = 0; index < 10; index++)
+      register_shadow[index] = RESET_VALUE[index];
+  endfunction
+
+  // Slot driver
+  logic [25:0] queued_words [$];
+  int queued_tags [$];
+  int queued_slots [$];
+  int driven_tags [$];
+  int driven_slots [$];
+  int pending_tags [$];
+  int pending_slots [$];
+  int pending_cycles [$];
+  bit phase_error_request;
+
+  function automatic void queue_slot(logic [25:0] word, int tag, int slot);
+    queued_words.push_back(word);
+    queued_tags.push_back(tag);
+    queued_slots.push_back(slot);
+  endfunction
+
+  function automatic void clear_queue();
+    queued_words.delete();
+    queued_tags.delete();
+    queued_slots.delete();
+  endfunction
+
+  initial begin : slot_driver
+    logic [25:0] word;
+    int tag;
+    int slot;
+    wait (clocks_ready);
+    forever begin
+      @(posedge clk);
+      if (queued_words.size() > 0) begin
+        word = queued_words.pop_front();
+        tag = queued_tags.pop_front();
+        slot = queued_slots.pop_front();
+      end else begin
+        word = 26'h0;
+        tag = TAG_IGNORED;
+        slot = -1;
+      end
+
+      // Empty slots carry noise, which must be written to the ring as zero
+      if (!word[25])
+        word[24:0] = 25'($urandom);
+      in_valid <= word[25];
+      in_train <= word[24];
+      in_i <= word[23:12];
+      in_q <= word[11:0];
+      if (word[25]) begin
+        driven_tags.push_back(tag);
+        driven_slots.push_back(slot);
+      end
+
+      // Second cycle of the slot
+      @(posedge clk);
+      in_valid <= phase_error_request;
+      if (phase_error_request) begin
+        driven_tags.push_back(TAG_IGNORED);
+        driven_slots.push_back(-1);
+        phase_error_request = 1'b0;
+      end
+      in_train <= 1'($urandom);
+      in_i <= 12'($urandom);
+      in_q <= 12'($urandom);
+    end
+  end
+
+  // Output monitor
+  int cycle;
+  bit monitor_on;
+  bit ignore_inputs;
+  int flush_cycle;
+  int latency;
+  int outputs_seen;
+  bit hold_known;
+  logic [31:0] hold_value;
+  string case_name;
+  int case_compared;
+  int case_first_cycle;
+  int case_last_cycle;
+  real stream_end_time;
+  logic [32:0] expected [MAX_SLOTS];
+
+  function automatic string pair_text(logic [31:0] word);
+    return $sformatf("(%0d, %0d)", $signed(word[31:16]), $signed(word[15:0]));
+  endfunction
+
+  function automatic void flush_pending();
+    int lost;
+    lost = 0;
+    foreach (pending_tags[index])
+      if (pending_tags[index] >= 0)
+        lost++;
+    if (lost > 0)
+      fail($sformatf("case %s: %0d compared samples were still in flight at a compute reset", case_name, lost));
+    pending_tags.delete();
+    pending_slots.delete();
+    pending_cycles.delete();
+    hold_known = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin : monitor
+    int tag;
+    int slot;
+    logic [31:0] seen;
+    int age;
+    cycle <= cycle + 1;
+
+    // Record accepted samples
+    if (in_valid) begin
+      if (driven_tags.size() == 0) begin
+        fail("in_valid seen with no slot driven");
+      end else begin
+        tag = driven_tags.pop_front();
+        slot = driven_slots.pop_front();
+        if (!ignore_inputs && tag != TAG_IGNORED) begin
+          pending_tags.push_back(tag);
+          pending_slots.push_back(slot);
+          pending_cycles.push_back(cycle);
+        end
+      end
+    end
+
+    if (flush_cycle != 0 && cycle >= flush_cycle) begin
+      flush_pending();
+      flush_cycle = 0;
+    end
+
+    // Check outputs against the accepted samples, in order. The output registers need not hold while a
+    // compute reset takes effect, since the specification leaves them to the datapath then.
+    seen = {out_i, out_q};
+    if (monitor_on && out_valid) begin
+      if (pending_tags.size() == 0) begin
+        fail($sformatf("case %s: out_valid at cycle %0d with no sample in flight, output %s", case_name, cycle, pair_text(seen)));
+      end else begin
+        tag = pending_tags.pop_front();
+        slot = pending_slots.pop_front();
+        age = cycle - pending_cycles.pop_front();
+        if (latency < 0) begin
+          latency = age;
+          note($sformatf("first output, latency %0d cycles", latency));
+        end else if (age != latency) begin
+          fail($sformatf("case %s: slot %0d has latency %0d cycles, earlier samples %0d", case_name, slot, age, latency));
+        end
+        if (age > LATENCY_LIMIT)
+          fail($sformatf("case %s: slot %0d has latency %0d cycles, over %0d", case_name, slot, age, LATENCY_LIMIT));
+        if (tag >= 0) begin
+          if (seen !== expected[tag][31:0])
+            fail($sformatf("case %s: output %0d (slot %0d) at cycle %0d is %s, expected %s", case_name, tag, slot, cycle,
+                           pair_text(seen), pair_text(expected[tag][31:0])));
+          if (case_compared == 0)
+            case_first_cycle = cycle;
+          case_last_cycle = cycle;
+          stream_end_time = $realtime;
+          case_compared++;
+          if (case_compared % 1024 == 0)
+            note($sformatf("case %s: %0d outputs compared", case_name, case_compared));
+        end
+        outputs_seen++;
+      end
+      hold_known = 1'b1;
+      hold_value = seen;
+    end else if (monitor_on && hold_known && flush_cycle == 0 && seen !== hold_value) begin
+      fail($sformatf("case %s: output changed to %s at cycle %0d without out_valid", case_name, pair_text(seen), cycle));
+      hold_value = seen;
+    end
+
+    // Catch samples whose output never came
+    if (monitor_on && flush_cycle == 0 && pending_tags.size() > 0) begin
+      age = cycle - pending_cycles[0];
+      if (age > LATENCY_LIMIT) begin
+        tag = pending_tags.pop_front();
+        slot = pending_slots.pop_front();
+        age = pending_cycles.pop_front();
+        fail($sformatf("case %s: no output for slot %0d within %0d cycles", case_name, slot, LATENCY_LIMIT));
+      end
+    end
+  end
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (queued_words.size() > 0 || driven_tags.size() > 0 || pending_tags.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("case %s: %0d slots queued and %0d samples in flight after %0d cycles", case_name, queued_words.size(),
+                       pending_tags.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_blocks(int blocks);
+    repeat (blocks * BLOCK_CYCLES) @(posedge clk);
+  endtask
+
+  // APB master
+  int apb_setups;
+  real apb_end_time;
+  real last_apb_reset_end;
+  real apb_setup_time;
+  int handshake_max_waits;
+
+  function automatic bit is_local(logic [11:0] address);
+    return address[11:2] <= 10'd9;
+  endfunction
+
+  function automatic bit is_unmapped(logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    return (word >= 11 && word < 64) || (word >= 320 && word < 512) || word >= 768;
+  endfunction
+
+  // Check the sign extension of TAP, GRAD and POWER read data
+  function automatic void check_format(logic [11:0] address, logic [31:0] data);
+    bit good;
+    good = 1'b1;
+    if (address >= REG_TAP && address < REG_GRAD_I)
+      good = data[15:14] == {2{data[13]}} && data[31:30] == {2{data[29]}};
+    else if (address >= REG_GRAD_I && address < REG_POWER)
+      good = data[31:24] == {8{data[23]}};
+    else if (address >= REG_POWER && address < 12'h500)
+      good = data[31:16] == 16'h0;
+    if (!good)
+      fail($sformatf("read of 0x%03h gave 0x%08h, outside the register's format", address, data));
+  endfunction
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                              output bit error, output bit aborted, output int waits);
+    bit local_register;
+    local_register = is_local(address);
+    aborted = 1'b0;
+    error = 1'b0;
+    waits = 0;
+    read_data = 32'h0;
+    if (!presetn)
+      wait (presetn);
+
+    // Start at once after a finished transfer, else at the next edge
+    if ($realtime != apb_end_time)
+      @(posedge pclk);
+    apb_sel <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write <= write;
+    apb_addr <= address;
+    apb_wdata <= write ? data : $urandom;
+    apb_setup_time = $realtime;
+    apb_setups++;
+
+    // Access phase
+    @(posedge pclk);
+    if (!presetn) begin
+      aborted = 1'b1;
+    end else begin
+      apb_enable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_ready)
+          break;
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("APB access to 0x%03h got no apb_ready in %0d cycles", address, APB_WAIT_LIMIT));
+          aborted = 1'b1;
+          break;
+        end
+      end
+    end
+    read_data = apb_rdata;
+    error = apb_slverr;
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_write <= 1'($urandom);
+    apb_addr <= 12'($urandom);
+    apb_wdata <= $urandom;
+    apb_end_time = $realtime;
+    if (aborted)
+      return;
+
+    // Wait states
+    if (!is_unmapped(address) && !local_register) begin
+      if (waits > handshake_max_waits)
+        handshake_max_waits = waits;
+      if (waits > handshake_wait_limit)
+        fail($sformatf("APB access to 0x%03h took %0d wait states, over %0d", address, waits, handshake_wait_limit));
+    end
+
+    // Shadows follow accepted writes
+    if (write && !error) begin
+      if (local_register && address[11:2] != 10'd8)
+        register_shadow[int'(address[11:2])] = data & FIELD_MASK[int'(address[11:2])];
+      if (address >= REG_TRAIN && address < 12'hC00) begin
+        train_shadow[address[9:2]] = data;
+        train_known[address[9:2]] = 1'b1;
+      end
+    end
+    if (!write && !error)
+      check_format(address, read_data);
+  endtask
+
+  // The register file may hold apb_ready low while its own reset synchronizer drains
+  function automatic bit just_after_apb_reset();
+    return apb_setup_time - last_apb_reset_end < 4 * pclk_period;
+  endfunction
+
+  task automatic apb_write_check(logic [11:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b1, address, data, read_data, error, aborted, waits);
+    if (aborted)
+      fail($sformatf("write of 0x%08h to 0x%03h was aborted", data, address));
+    else if (error != expect_error)
+      fail($sformatf("write of 0x%08h to 0x%03h answered %s, expected %s", data, address, error ? "PSLVERR" : "OKAY",
+                     expect_error ? "PSLVERR" : "OKAY"));
+    else if (is_local(address) && waits != 0 && !just_after_apb_reset())
+      fail($sformatf("write to local register 0x%03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_read_check(logic [11:0] address, logic [31:0] value, logic [31:0] mask, bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, read_data, error, aborted, waits);
+    if (aborted)
+      fail($sformatf("read of 0x%03h was aborted", address));
+    else if (error != expect_error)
+      fail($sformatf("read of 0x%03h answered %s, expected %s", address, error ? "PSLVERR" : "OKAY", expect_error ? "PSLVERR" : "OKAY"));
+    else if (!error && (read_data & mask) != (value & mask))
+      fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, read_data, value, mask));
+    else if (is_local(address) && waits != 0 && !just_after_apb_reset())
+      fail($sformatf("read of local register 0x%03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] read_data, output bit error);
+    bit aborted;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, read_data, error, aborted, waits);
+    if (aborted)
+      fail($sformatf("read of 0x%03h was aborted", address));
+  endtask
+
+  task automatic apb_idle(int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  // Resets
+  real last_compute_reset;
+  bit compute_reset_seen;
+
+  task automatic assert_compute_reset();
+    rst_n = 1'b0;
+    ignore_inputs = 1'b1;
+    flush_cycle = cycle + RESET_GRACE;
+    last_compute_reset = $realtime;
+    compute_reset_seen = 1'b1;
+    #(RESET_CYCLES * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+    reset_register_shadow();
+    #(PRESET_CYCLES * pclk_period);
+    presetn = 1'b1;
+    last_apb_reset_end = $realtime;
+  endtask
+
+  task automatic pulse_compute_reset();
+    @(posedge clk);
+    #(0.2 * clk_period);
+    assert_compute_reset();
+  endtask
+
+  task automatic pulse_both_resets();
+    fork
+      assert_compute_reset();
+      assert_apb_reset();
+    join
+  endtask
+
+  task automatic wait_running();
+    logic [31:0] status;
+    bit error;
+    bit seen_low;
+    real earliest;
+    earliest = last_compute_reset + 6 * pclk_period;
+    if ($realtime < earliest)
+      #(earliest - $realtime);
+    seen_low = 1'b0;
+    for (int tries = 0; tries < 400; tries++) begin
+      apb_read(REG_STATUS, status, error);
+      if (error)
+        fail("STATUS read answered PSLVERR");
+      if (status[0]) begin
+        if (compute_reset_seen && !seen_low)
+          fail("STATUS.RUNNING did not fall after rst_n");
+        compute_reset_seen = 1'b0;
+        return;
+      end
+      seen_low = 1'b1;
+      apb_idle(2);
+    end
+    stop_failed("STATUS.RUNNING did not rise");
+  endtask
+
+  // Poll STATUS until BUSY clears, for at most the given number of blocks
+  task automatic wait_not_busy(int blocks);
+    logic [31:0] status;
+    bit error;
+    real start;
+    start = $realtime;
+    do begin
+      apb_read(REG_STATUS, status, error);
+      if ($realtime - start > blocks * BLOCK_CYCLES * clk_period) begin
+        fail($sformatf("STATUS.BUSY still set %0d blocks after adaptation was disabled", blocks));
+        return;
+      end
+    end while (status[2]);
+    note($sformatf("BUSY cleared %0.0f ns after the request", $realtime - start));
+  endtask
+
+  // Both resets from an idle input, as at the start of a case
+  task automatic fresh_start();
+    clear_queue();
+    @(posedge clk);
+    pulse_both_resets();
+    apb_idle(4);
+  endtask
+
+  // Vector files
+  logic [32:0] stimulus [MAX_SLOTS];
+  logic [64:0] script [MAX_OPS];
+  logic [32:0] info [MAX_INFO];
+  int case_slots;
+  int case_outputs;
+  int case_updates;
+  int case_update_blocks;
+  bit case_has_info;
+  int update_blocks_figure;
+  int residual_before;
+  int residual_after;
+  bit residual_known;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic string case_file(string name, string kind);
+    return {"tests/cases/", name, ".", kind, ".hex"};
+  endfunction
+
+  task automatic load_case(string name);
+    string path;
+    for (int index = 0; index < MAX_SLOTS; index++) begin
+      stimulus[index] = 33'h1_0000_0000;
+      expected[index] = 33'h1_0000_0000;
+    end
+    for (int index = 0; index < MAX_INFO; index++)
+      info[index] = 33'h1_0000_0000;
+
+    path = case_file(name, "in");
+    if (!file_exists(path))
+      stop_failed({"missing vector file ", path});
+    $readmemh(path, stimulus);
+    path = case_file(name, "out");
+    if (!file_exists(path))
+      stop_failed({"missing vector file ", path});
+    $readmemh(path, expected);
+    if (!file_exists(case_file(name, "apb")))
+      stop_failed({"missing vector file ", case_file(name, "apb")});
+
+    // Count slots and outputs
+    case_slots = 0;
+    case_outputs = 0;
+    while (case_slots < MAX_SLOTS && !stimulus[case_slots][32]) begin
+      if (stimulus[case_slots][25])
+        case_outputs++;
+      case_slots++;
+    end
+    if (case_slots == 0 || !stimulus[0][25])
+      stop_failed({"case ", name, " does not start with a valid slot"});
+    if (expected[case_outputs - 1][32] || (case_outputs < MAX_SLOTS && !expected[case_outputs][32]))
+      stop_failed($sformatf("case %s: %0d valid slots but a different number of outputs", name, case_outputs));
+
+    // Scalar expectations
+    case_has_info = file_exists(case_file(name, "info"));
+    case_updates = 0;
+    case_update_blocks = -1;
+    if (case_has_info) begin
+      $readmemh(case_file(name, "info"), info);
+      if (info[0][32] || info[3][32])
+        stop_failed({"case ", name, ": info file has fewer than four values"});
+      if (info[0][31:0] != case_slots || info[1][31:0] != case_outputs)
+        stop_failed($sformatf("case %s: info gives %0d slots and %0d outputs, the vectors %0d and %0d", name, info[0][31:0],
+                              info[1][31:0], case_slots, case_outputs));
+      case_updates = int'(info[2][31:0]);
+      case_update_blocks = int'(info[3][31:0]);
+    end
+    case_name = name;
+  endtask
+
+  task automatic run_script(string name, string kind);
+    string path;
+    logic [3:0] operation;
+    logic [11:0] address;
+    logic [31:0] data;
+    int count;
+    bit ended;
+    path = case_file(name, kind);
+    for (int index = 0; index < MAX_OPS; index++)
+      script[index] = 65'h1_0000_0000_0000_0000;
+    $readmemh(path, script);
+    count = 0;
+    ended = 1'b0;
+    for (int index = 0; index < MAX_OPS && !ended; index++) begin
+      if (script[index][64])
+        break;
+      operation = script[index][63:60];
+      address = script[index][43:32];
+      data = script[index][31:0];
+      case (operation)
+        4'd0: ended = 1'b1;
+        4'd1: apb_write_check(address, data, 1'b0);
+        4'd2: apb_read_check(address, data, 32'hFFFF_FFFF, 1'b0);
+        4'd3: apb_write_check(address, data, 1'b1);
+        4'd4: apb_read_check(address, 32'h0, 32'h0, 1'b1);
+        4'd5: wait_running();
+        4'd6: apb_idle(int'(data));
+        default: stop_failed($sformatf("%s: unknown operation %0d at line %0d", path, operation, index));
+      endcase
+      count++;
+    end
+    if (!ended)
+      stop_failed({path, " has no end operation"});
+    note($sformatf("case %s: %s script done, %0d operations", name, kind, count - 1));
+  endtask
+
+  // Case phases
+  task automatic case_setup(string name);
+    load_case(name);
+    note($sformatf("case %s: %0d slots, %0d outputs, %0d updates", name, case_slots, case_outputs, case_updates));
+    run_script(name, "apb");
+
+    // Let the configuration reach the compute domain before lock
+    apb_idle(20);
+    apb_write_check(REG_IRQ_STATUS, IRQ_UPDATE, 1'b0);
+  endtask
+
+  task automatic case_stream();
+    int index;
+    case_compared = 0;
+    ignore_inputs = 1'b0;
+    index = 0;
+    for (int slot = 0; slot < case_slots; slot++) begin
+      if (stimulus[slot][25]) begin
+        queue_slot(stimulus[slot][25:0], index, slot);
+        index++;
+      end else begin
+        queue_slot(stimulus[slot][25:0], TAG_IGNORED, slot);
+      end
+    end
+    note($sformatf("case %s: stream started", case_name));
+  endtask
+
+  task automatic case_finish(bit with_post = 1'b1);
+    logic [31:0] status;
+    bit error;
+    wait_idle(2 * queued_words.size() + 4 * LATENCY_LIMIT);
+    if (case_compared != case_outputs)
+      fail($sformatf("case %s: %0d of %0d outputs compared", case_name, case_compared, case_outputs));
+    else
+      note($sformatf("case %s: all %0d outputs compared", case_name, case_outputs));
+
+    // Let the last update become active before the checks that read taps
+    wait_blocks(6);
+    if (case_has_info) begin
+      apb_read(REG_IRQ_STATUS, status, error);
+      if (status[0] != (case_updates > 0))
+        fail($sformatf("case %s: IRQ_STATUS.UPDATE is %0d after %0d updates", case_name, status[0], case_updates));
+    end
+    if (with_post && file_exists(case_file(case_name, "post")))
+      run_script(case_name, "post");
+    if (case_has_info && case_updates > 0 && errors == 0 && case_update_blocks > update_blocks_figure)
+      update_blocks_figure = case_update_blocks;
+  endtask
+
+  task automatic run_case(string name);
+    case_setup(name);
+    case_stream();
+    case_finish();
+  endtask
+
+  // Unchecked traffic: a lead-in of inactive samples, then one training window
+  task automatic queue_window(int lead, int length, int tag);
+    for (int slot = 0; slot < lead; slot++)
+      queue_slot({1'b1, 1'b0, 24'($urandom)}, tag, -1);
+    for (int slot = 0; slot < length; slot++)
+      queue_slot({1'b1, 1'b1, 24'($urandom)}, tag, -1);
+  endtask
+
+  function automatic logic [31:0] tap_word(int i_part, int q_part);
+    logic [13:0] i_bits;
+    logic [13:0] q_bits;
+    i_bits = 14'(i_part);
+    q_bits = 14'(q_part);
+    return {{2{q_bits[13]}}, q_bits, {2{i_bits[13]}}, i_bits};
+  endfunction
+
+  function automatic int pattern_part(int bin, int salt);
+    if (bin == 0)
+      return salt[0] ? -8192 : 8191;
+    if (bin == 1)
+      return salt[0] ? 8191 : -8192;
+    return ((bin * 2731 + salt * 977) % 16384) - 8192;
+  endfunction
+
+  // Load a full tap set, commit it and read it back
+  task automatic load_taps(int salt);
+    logic [31:0] word;
+    for (int bin = 0; bin < 64; bin++) begin
+      word = tap_word(pattern_part(bin, salt), pattern_part(bin + 64, salt));
+
+      // Bits 15:14 and 31:30 of the write data are ignored
+      apb_write_check(REG_TAP + 12'(4 * bin), word ^ 32'hC000_C000, 1'b0);
+    end
+    apb_write_check(REG_COMMIT, 32'h0, 1'b0);
+    wait_blocks(3);
+    for (int bin = 0; bin < 64; bin++)
+      apb_read_check(REG_TAP + 12'(4 * bin), tap_word(pattern_part(bin, salt), pattern_part(bin + 64, salt)), 32'hFFFF_FFFF, 1'b0);
+    note("tap set loaded, committed and read back");
+  endtask
+
+  // TAP reads while the case streams
+  task automatic tap_reads_during_stream();
+    logic [31:0] data;
+    bit error;
+    int reads;
+    reads = 0;
+    handshake_max_waits = 0;
+    while (queued_words.size() > 0) begin
+      apb_read(REG_TAP + 12'(4 * $urandom_range(0, 63)), data, error);
+      if (error)
+        fail("TAP read during training answered PSLVERR");
+      reads++;
+    end
+    note($sformatf("%0d TAP reads during the stream, at most %0d wait states (limit %0d)", reads, handshake_max_waits,
+                   handshake_wait_limit));
+  endtask
+
+  // Disable adaptation in the middle of a training window
+  task automatic disable_mid_window();
+    logic [31:0] previous [8];
+    logic [31:0] data;
+    bit error;
+    note("adaptation at count 1, disabled in the middle of a window");
+    apb_write_check(REG_COUNT, 32'h0, 1'b0);
+    apb_write_check(REG_CTRL, 32'h1, 1'b0);
+    apb_idle(20);
+    queue_window(8, 20 * 32, TAG_UNCHECKED);
+    wait_blocks(8);
+
+    // Updates are in flight, so tap writes and commits are refused
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    apb_write_check(REG_TAP + 12'h00C, 32'h0, 1'b1);
+    apb_write_check(REG_COMMIT, 32'h0, 1'b1);
+    apb_read_check(REG_GRAD_I, 32'h0, 32'h0, 1'b1);
+    apb_read_check(REG_STATUS, STATUS_BUSY, STATUS_BUSY, 1'b0);
+
+    // Wait for the last update to become active
+    wait_not_busy(20);
+
+    // The active taps no longer change
+    for (int bin = 0; bin < 8; bin++)
+      apb_read(REG_TAP + 12'(4 * bin), previous[bin], error);
+    wait_blocks(6);
+    for (int bin = 0; bin < 8; bin++) begin
+      apb_read(REG_TAP + 12'(4 * bin), data, error);
+      if (data != previous[bin])
+        fail($sformatf("TAP[%0d] changed from 0x%08h to 0x%08h after BUSY cleared", bin, previous[bin], data));
+    end
+    load_taps(5);
+    wait_idle(40 * BLOCK_CYCLES);
+  endtask
+
+  // Phase error after the stream
+  task automatic phase_error_check();
+    note("phase error on an idle input");
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    apb_write_check(REG_IRQ_ENABLE, IRQ_PHASE, 1'b0);
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq set with no enabled status bit");
+    @(posedge clk);
+    phase_error_request = 1'b1;
+    repeat (LATENCY_LIMIT + 20) @(posedge clk);
+    apb_read_check(REG_IRQ_STATUS, IRQ_PHASE, IRQ_PHASE, 1'b0);
+    apb_idle(2);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.PHASE set and enabled");
+    apb_write_check(REG_IRQ_STATUS, IRQ_PHASE, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq stayed high after IRQ_STATUS.PHASE was cleared");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+
+    // Samples after the dropped one keep their slots
+    ignore_inputs = 1'b0;
+    queue_window(40, 0, TAG_UNCHECKED);
+    wait_idle(100 + 4 * LATENCY_LIMIT);
+  endtask
+
+  // A compute reset at one point of a job to the training RAM
+  int reset_job_errors;
+  int reset_job_late_okay;
+  real reset_job_latest_okay;
+
+  task automatic compute_reset_in_job(int offset, bit write);
+    logic [7:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit job_error;
+    int waits;
+    int setups;
+    real reset_time;
+    address = 8'(offset * 7 + 3);
+    if (!train_known[address])
+      apb_write_check(REG_TRAIN + 12'({address, 2'b00}), $urandom, 1'b0);
+    old_value = train_shadow[address];
+    new_value = ~old_value;
+    reset_time = 0;
+    setups = apb_setups;
+    fork
+      apb_transfer(write, REG_TRAIN + 12'({address, 2'b00}), new_value, data, error, aborted, waits);
+      begin
+        wait (apb_setups != setups);
+        repeat (offset) @(posedge clk);
+        #(0.2 * clk_period);
+        reset_time = $realtime;
+        assert_compute_reset();
+      end
+    join
+
+    // Judge the job by when the reset came
+    if (aborted) begin
+      fail($sformatf("TRAIN job aborted with rst_n at offset %0d", offset));
+    end else if (reset_time >= apb_end_time) begin
+      if (error || (!write && data != old_value))
+        fail($sformatf("TRAIN job that ended before rst_n (offset %0d) answered %s with 0x%08h", offset, error ? "PSLVERR" : "OKAY", data));
+    end else if (error) begin
+      reset_job_errors++;
+    end else if (apb_end_time - reset_time < 4 * pclk_period && (write || data == old_value)) begin
+      reset_job_late_okay++;
+      if (apb_end_time - reset_time > reset_job_latest_okay)
+        reset_job_latest_okay = apb_end_time - reset_time;
+    end else begin
+      fail($sformatf("TRAIN %s at offset %0d ended OKAY %0.1f ns after rst_n was asserted", write ? "write" : "read", offset,
+                     apb_end_time - reset_time));
+    end
+    wait_running();
+
+    // A write cut by the reset may or may not have taken effect
+    if (write) begin
+      job_error = error;
+      apb_read(REG_TRAIN + 12'({address, 2'b00}), data, error);
+      if (error || (data != new_value && (data != old_value || !job_error)))
+        fail($sformatf("TRAIN[%0d] reads 0x%08h after a write cut by rst_n, expected 0x%08h or 0x%08h", address, data, old_value,
+                       new_value));
+      train_shadow[address] = data;
+    end
+  endtask
+
+  // An access in the first cycle after rst_n rises
+  task automatic access_after_compute_reset(int phase);
+    @(posedge pclk);
+    #(0.37 * phase + 0.5);
+    assert_compute_reset();
+    if (phase % 2 == 0)
+      apb_read_check(REG_TRAIN + 12'(4 * phase), 32'h0, 32'h0, 1'b1);
+    else
+      apb_read_check(REG_FLOOR, register_shadow[6], 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_TAP, 32'h0, 32'h0, 1'b1);
+    wait_running();
+  endtask
+
+  task automatic compute_reset_storm();
+    logic [31:0] data;
+    logic [31:0] saved [256];
+    bit saved_known [256];
+    bit error;
+    bit aborted;
+    int waits;
+    int job_cycles;
+    real start;
+
+    // Measure one undisturbed job
+    saved = train_shadow;
+    saved_known = train_known;
+    apb_write_check(REG_TRAIN, 32'h1234_5678, 1'b0);
+    start = $realtime;
+    apb_transfer(1'b0, REG_TRAIN, 32'h0, data, error, aborted, waits);
+    job_cycles = int'(($realtime - start) / clk_period) + 1;
+    note($sformatf("rst_n in each of the %0d clk cycles of a TRAIN job", job_cycles + 4));
+
+    reset_job_errors = 0;
+    reset_job_late_okay = 0;
+    reset_job_latest_okay = 0.0;
+    for (int offset = 0; offset <= job_cycles + 4; offset++)
+      compute_reset_in_job(offset, offset % 3 == 1);
+    note($sformatf("jobs cut by rst_n: %0d PSLVERR, %0d OKAY with rst_n at most %0.1f ns before the end", reset_job_errors,
+                   reset_job_late_okay, reset_job_latest_okay));
+    if (reset_job_errors == 0)
+      fail("no job cut by rst_n ended with PSLVERR");
+
+    note("accesses in the first cycle after rst_n");
+    for (int phase = 0; phase < 8; phase++)
+      access_after_compute_reset(phase);
+
+    // Restore the training samples for the next stream
+    for (int address = 0; address < 256; address++)
+      if (saved_known[address] && (!train_known[address] || train_shadow[address] != saved[address]))
+        apb_write_check(REG_TRAIN + 12'(4 * address), saved[address], 1'b0);
+  endtask
+
+  task automatic compute_reset_run();
+    logic [31:0] last_word;
+    logic [31:0] saved_config [10];
+    case_setup("reset_pre");
+    apb_write_check(REG_IRQ_STATUS, IRQ_READY, 1'b0);
+    case_stream();
+
+    // Keep a training window open past the compared samples
+    last_word = stimulus[case_slots - 1][31:0];
+    queue_window((last_word[25] && last_word[24]) ? 0 : 4, 400, TAG_UNCHECKED);
+    while (case_compared < case_outputs) begin
+      @(posedge clk);
+      if (pending_tags.size() == 0 && driven_tags.size() == 0 && case_compared < case_outputs && queued_words.size() < 350) begin
+        fail($sformatf("case %s: only %0d of %0d outputs came", case_name, case_compared, case_outputs));
+        break;
+      end
+    end
+    note($sformatf("case %s: all %0d outputs compared, rst_n in the open window", case_name, case_compared));
+    repeat (23) @(posedge clk);
+
+    // Minimum-length reset in mid-traffic, then an access in the first cycle after it
+    pulse_compute_reset();
+    apb_read_check(REG_TRAIN, 32'h0, 32'h0, 1'b1);
+    apb_read_check(REG_FLOOR, register_shadow[6], 32'hFFFF_FFFF, 1'b0);
+    repeat (100) @(posedge clk);
+    clear_queue();
+    wait_running();
+    for (int index = 1; index <= 6; index++)
+      apb_read_check(12'(4 * index), register_shadow[index], 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, IRQ_READY, IRQ_READY, 1'b0);
+    apb_read_check(REG_STATUS, STATUS_RUNNING | (register_shadow[1][0] ? STATUS_BUSY : 32'h0), 32'h7, 1'b0);
+    wait_idle(2 * LATENCY_LIMIT);
+
+    saved_config = register_shadow;
+    run_case("reset_post");
+    compute_reset_storm();
+    note("stream after the reset storm");
+    for (int index = 1; index <= 6; index++)
+      apb_write_check(12'(4 * index), saved_config[index], 1'b0);
+    pulse_compute_reset();
+    wait_running();
+    run_case("reset_post");
+  endtask
+
+  // APB reset at one point of a job
+  int apb_reset_jobs_completed;
+  int apb_reset_jobs_abandoned;
+
+  task automatic apb_reset_in_job(int offset);
+    logic [7:0] address;
+    logic [7:0] next_address;
+    logic [11:0] job_address;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit completed;
+    int waits;
+    int kind;
+    int setups;
+    logic [31:0] old_value;
+    address = 8'(offset * 11 + 5);
+    next_address = address + 8'd1;
+    if (!train_known[address])
+      apb_write_check(REG_TRAIN + 12'({address, 2'b00}), $urandom, 1'b0);
+    if (!train_known[next_address])
+      apb_write_check(REG_TRAIN + 12'({next_address, 2'b00}), $urandom, 1'b0);
+    kind = offset % 3;
+    job_address = kind == 2 ? REG_TAP + 12'(4 * (offset % 64)) : REG_TRAIN + 12'({address, 2'b00});
+    old_value = train_shadow[address];
+    setups = apb_setups;
+    fork
+      apb_transfer(kind == 1, job_address, ~old_value, data, error, aborted, waits);
+      begin
+        wait (apb_setups != setups);
+        repeat (offset) @(posedge pclk);
+        #(2.7 + 0.61 * (offset % 11));
+        assert_apb_reset();
+      end
+    join
+
+    // A job that ended before presetn must have ended normally
+    completed = !aborted;
+    if (completed)
+      apb_reset_jobs_completed++;
+    else
+      apb_reset_jobs_abandoned++;
+    if (completed && (error || (kind == 0 && data != old_value) || (kind == 2 && data != UNIT_TAP)))
+      fail($sformatf("job to 0x%03h that ended before presetn answered %s with 0x%08h", job_address, error ? "PSLVERR" : "OKAY",
+                     data));
+
+    // The next access is served normally
+    case (offset % 4)
+      0: apb_read_check(REG_TRAIN + 12'({next_address, 2'b00}), train_shadow[next_address], 32'hFFFF_FFFF, 1'b0);
+      1: apb_read_check(REG_SHIFT, RESET_VALUE[2], 32'hFFFF_FFFF, 1'b0);
+      2: apb_read_check(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
+      default: apb_read_check(REG_TAP + 12'(4 * ((offset + 7) % 64)), UNIT_TAP, 32'hFFFF_FFFF, 1'b0);
+    endcase
+    apb_read_check(REG_TRAIN + 12'({next_address, 2'b00}), train_shadow[next_address], 32'hFFFF_FFFF, 1'b0);
+
+    // A training write cut by the reset may or may not have taken effect
+    if (kind == 1) begin
+      apb_read(REG_TRAIN + 12'({address, 2'b00}), data, error);
+      if (error || (data != ~old_value && (data != old_value || completed)))
+        fail($sformatf("TRAIN[%0d] reads 0x%08h after a write cut by presetn, written 0x%08h over 0x%08h", address, data,
+                       ~old_value, old_value));
+      train_shadow[address] = data;
+    end else begin
+      apb_read_check(REG_TRAIN + 12'({address, 2'b00}), train_shadow[address], 32'hFFFF_FFFF, 1'b0);
+    end
+  endtask
+
+  task automatic apb_reset_run(string name);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int job_cycles;
+    real start;
+    case_setup(name);
+    for (int index = 1; index <= 6; index++)
+      if (register_shadow[index] != RESET_VALUE[index])
+        stop_failed($sformatf("case %s changes register 0x%03h, so presetn would change its stream", name, 4 * index));
+    case_stream();
+
+    // Keep traffic going for the whole storm
+    for (int slot = 0; slot < 3000; slot++)
+      queue_slot({2'b10, 24'($urandom)}, TAG_UNCHECKED, case_slots + slot);
+
+    // Measure one undisturbed job
+    start = $realtime;
+    apb_transfer(1'b0, REG_TRAIN, 32'h0, data, error, aborted, waits);
+    job_cycles = int'(($realtime - start) / pclk_period) + 1;
+    note($sformatf("presetn in each of the %0d pclk cycles of a job, with traffic", job_cycles + 2));
+    apb_reset_jobs_completed = 0;
+    apb_reset_jobs_abandoned = 0;
+    for (int offset = 0; offset <= job_cycles + 2; offset++)
+      apb_reset_in_job(offset);
+    note($sformatf("presetn storm done: %0d jobs abandoned, %0d ended before presetn, %0d slots still queued",
+                   apb_reset_jobs_abandoned, apb_reset_jobs_completed, queued_words.size()));
+
+    // The case's own closing reads expect READY, which presetn has cleared
+    case_finish(1'b0);
+    apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    for (int bin = 0; bin < 64; bin += 9)
+      apb_read_check(REG_TAP + 12'(4 * bin), UNIT_TAP, 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  // Reset values and access rules of the register file
+  task automatic reset_values_check(int bin_count);
+    for (int index = 0; index <= 6; index++)
+      apb_read_check(12'(4 * index), RESET_VALUE[index], 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_STATUS, STATUS_RUNNING, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, IRQ_READY, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    if (irq !== 1'b0)
+      fail("irq high after reset");
+    for (int step = 0; step < bin_count; step++) begin
+      int bin;
+      bin = bin_count == 64 ? step : $urandom_range(0, 63);
+      apb_read_check(REG_TAP + 12'(4 * bin), UNIT_TAP, 32'hFFFF_FFFF, 1'b0);
+      if (step < 8) begin
+        apb_read_check(REG_GRAD_I + 12'(4 * bin), 32'h0, 32'hFFFF_FFFF, 1'b0);
+        apb_read_check(REG_GRAD_Q + 12'(4 * bin), 32'h0, 32'hFFFF_FFFF, 1'b0);
+        apb_read_check(REG_POWER + 12'(4 * bin), RESET_VALUE[6], 32'hFFFF_FFFF, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic registers_check();
+    logic [11:0] unmapped [8];
+    note("register reset values and access rules");
+    reset_values_check(64);
+
+    // Unmapped offsets answer PSLVERR with zero data and change nothing
+    unmapped = '{12'h02C, 12'h030, 12'h0FC, 12'h500, 12'h600, 12'h7FC, 12'hC00, 12'hFFC};
+    foreach (unmapped[index]) begin
+      logic [31:0] data;
+      bit error;
+      apb_read(unmapped[index], data, error);
+      if (!error || data != 32'h0)
+        fail($sformatf("read of unmapped 0x%03h answered %s with 0x%08h", unmapped[index], error ? "PSLVERR" : "OKAY", data));
+      apb_write_check(unmapped[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    for (int index = 0; index <= 6; index++)
+      apb_read_check(12'(4 * index), RESET_VALUE[index], 32'hFFFF_FFFF, 1'b0);
+
+    // Refuse unaligned addresses
+    apb_write_check(REG_SHIFT, 32'h5, 1'b0);
+    apb_write_check(REG_SHIFT | 12'h3, 32'h9, 1'b1);
+    apb_read_check(REG_SHIFT | 12'h1, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_read_check(REG_SHIFT, 32'h5, 32'hFFFF_FFFF, 1'b0);
+
+    // Field widths
+    for (int index = 1; index <= 6; index++) begin
+      apb_write_check(12'(4 * index), 32'hFFFF_FFFF, 1'b0);
+      apb_read_check(12'(4 * index), FIELD_MASK[index], 32'hFFFF_FFFF, 1'b0);
+      apb_write_check(12'(4 * index), RESET_VALUE[index], 1'b0);
+    end
+    apb_write_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF, 1'b0);
+
+    // Interrupt status is write-one-to-clear
+    apb_write_check(REG_IRQ_ENABLE, IRQ_UPDATE | IRQ_PHASE, 1'b0);
+    apb_write_check(REG_IRQ_STATUS, IRQ_UPDATE | IRQ_PHASE, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, IRQ_READY, 32'hFFFF_FFFF, 1'b0);
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq high with READY set but not enabled");
+    apb_write_check(REG_IRQ_ENABLE, IRQ_READY, 1'b0);
+    apb_idle(2);
+    if (irq !== 1'b1)
+      fail("irq low with READY set and enabled");
+    apb_write_check(REG_IRQ_STATUS, IRQ_READY, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_idle(2);
+    if (irq !== 1'b0)
+      fail("irq high after READY was cleared");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+
+    // Lock on one sample
+    apb_read_check(REG_STATUS, STATUS_RUNNING, 32'hFFFF_FFFF, 1'b0);
+    ignore_inputs = 1'b0;
+    queue_slot({2'b10, 24'($urandom)}, TAG_UNCHECKED, -1);
+    apb_idle(6);
+    apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+
+    // Commits alternate between the two free banks
+    apb_write_check(REG_TAP + 12'd20, tap_word(-3000, 1234), 1'b0);
+    apb_write_check(REG_COMMIT, 32'h0, 1'b0);
+    wait_blocks(3);
+    apb_read_check(REG_TAP + 12'd20, tap_word(-3000, 1234), 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_TAP + 12'd24, UNIT_TAP, 32'hFFFF_FFFF, 1'b0);
+    apb_write_check(REG_TAP + 12'd24, tap_word(8191, -8192), 1'b0);
+    apb_write_check(REG_COMMIT, 32'h0, 1'b0);
+    wait_blocks(3);
+    apb_read_check(REG_TAP + 12'd24, tap_word(8191, -8192), 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_TAP + 12'd20, UNIT_TAP, 32'hFFFF_FFFF, 1'b0);
+
+    // Adaptation enabled refuses tap writes, commits and gradient reads
+    apb_write_check(REG_CTRL, 32'h1, 1'b0);
+    apb_write_check(REG_TAP + 12'd20, tap_word(1, 1), 1'b1);
+    apb_write_check(REG_COMMIT, 32'h0, 1'b1);
+    apb_read_check(REG_GRAD_I + 12'd20, 32'h0, 32'h0, 1'b1);
+    apb_read_check(REG_GRAD_Q + 12'd20, 32'h0, 32'h0, 1'b1);
+    apb_read_check(REG_POWER + 12'd20, 32'h0, 32'h0, 1'b1);
+    apb_read_check(REG_TAP + 12'd24, tap_word(8191, -8192), 32'hFFFF_FFFF, 1'b0);
+    apb_write_check(REG_TRAIN + 12'd12, 32'hA5A5_5A5A, 1'b0);
+    apb_read_check(REG_TRAIN + 12'd12, 32'hA5A5_5A5A, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_STATUS, STATUS_BUSY, STATUS_BUSY, 1'b0);
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    wait_not_busy(20);
+    apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+    apb_write_check(REG_TAP + 12'd20, tap_word(1, 1), 1'b0);
+    apb_read_check(REG_GRAD_I + 12'd20, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    wait_idle(4 * LATENCY_LIMIT);
+  endtask
+
+  // Random traffic and APB jobs, then both resets together
+  bit chaos_stop;
+
+  task automatic random_apb_jobs();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int kind;
+    while (!chaos_stop) begin
+      kind = $urandom_range(0, 5);
+      case (kind)
+        0: apb_transfer(1'b0, REG_TAP + 12'(4 * $urandom_range(0, 63)), 32'h0, data, error, aborted, waits);
+        1: apb_transfer(1'b0, REG_TRAIN + 12'(4 * $urandom_range(0, 255)), 32'h0, data, error, aborted, waits);
+        2: apb_transfer(1'b1, REG_TRAIN + 12'(4 * $urandom_range(0, 255)), $urandom, data, error, aborted, waits);
+        3: apb_transfer(1'b0, REG_GRAD_I + 12'(4 * $urandom_range(0, 63)), 32'h0, data, error, aborted, waits);
+        4: apb_transfer(1'b0, REG_STATUS, 32'h0, data, error, aborted, waits);
+        default: apb_transfer(1'b1, REG_TAP + 12'(4 * $urandom_range(0, 63)), $urandom, data, error, aborted, waits);
+      endcase
+    end
+  endtask
+
+  task automatic both_resets_from_random_state(int round);
+    int wait_cycles;
+    note($sformatf("both resets from a random state, round %0d", round));
+    apb_write_check(REG_SHIFT, $urandom_range(4, 9), 1'b0);
+    apb_write_check(REG_STEP, $urandom_range(0, 6), 1'b0);
+    apb_write_check(REG_COUNT, $urandom_range(0, 3), 1'b0);
+    apb_write_check(REG_DELAY, $urandom_range(0, 40), 1'b0);
+    apb_write_check(REG_FLOOR, $urandom_range(1, 300), 1'b0);
+    apb_write_check(REG_IRQ_ENABLE, 32'h7, 1'b0);
+    apb_write_check(REG_CTRL, 32'h1, 1'b0);
+    apb_idle(20);
+    ignore_inputs = 1'b0;
+    queue_window(3, 0, TAG_UNCHECKED);
+    for (int window = 0; window < 6; window++)
+      queue_window($urandom_range(1, 40), $urandom_range(60, 200), TAG_UNCHECKED);
+
+    chaos_stop = 1'b0;
+    wait_cycles = $urandom_range(600, 2000);
+    fork
+      random_apb_jobs();
+      begin
+        repeat (wait_cycles) @(posedge clk);
+        #(0.13 * (round + 1));
+        chaos_stop = 1'b1;
+        pulse_both_resets();
+      end
+    join
+
+    // Traffic continues into the initialization pass, then stops before lock
+    repeat (100) @(posedge clk);
+    clear_queue();
+    wait_running();
+    reset_values_check(round == 0 ? 64 : 4);
+    wait_idle(4 * LATENCY_LIMIT);
+  endtask
+
+  // Both resets at one point of a job to the training RAM
+  task automatic both_resets_in_job(int offset);
+    logic [7:0] address;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int setups;
+    address = 8'(offset * 13 + 9);
+    if (!train_known[address])
+      apb_write_check(REG_TRAIN + 12'({address, 2'b00}), $urandom, 1'b0);
+    setups = apb_setups;
+    fork
+      apb_transfer(1'b0, REG_TRAIN + 12'({address, 2'b00}), 32'h0, data, error, aborted, waits);
+      begin
+        wait (apb_setups != setups);
+        repeat (offset) @(posedge pclk);
+        #(1.9 + 0.53 * offset);
+        pulse_both_resets();
+      end
+    join
+    if (!aborted && (error || data != train_shadow[address]))
+      fail($sformatf("TRAIN read that ended before both resets answered %s with 0x%08h", error ? "PSLVERR" : "OKAY", data));
+
+    // First cycle after presetn, then the training sample is intact
+    apb_read_check(REG_ID, RESET_VALUE[0], 32'hFFFF_FFFF, 1'b0);
+    wait_running();
+    apb_read_check(REG_TRAIN + 12'({address, 2'b00}), train_shadow[address], 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  task automatic both_resets_run(string name);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int job_cycles;
+    real start;
+    for (int round = 0; round < 3; round++)
+      both_resets_from_random_state(round);
+
+    // Measure one undisturbed job, then reset both in each of its cycles
+    start = $realtime;
+    apb_transfer(1'b0, REG_TRAIN, 32'h0, data, error, aborted, waits);
+    job_cycles = int'(($realtime - start) / pclk_period) + 1;
+    note($sformatf("both resets in each of the %0d pclk cycles of a TRAIN job", job_cycles + 2));
+    for (int offset = 0; offset <= job_cycles + 2; offset++)
+      both_resets_in_job(offset);
+
+    // An access in the first cycle after presetn, with rst_n already high
+    pulse_both_resets();
+    apb_read_check(REG_ID, RESET_VALUE[0], 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_TAP, 32'h0, 32'h0, 1'b1);
+    wait_running();
+    registers_check();
+    fresh_start();
+    run_case(name);
+  endtask
+
+  // Figures and verdict
+  task automatic finish_run();
+    if (queued_words.size() > 0 || pending_tags.size() > 0)
+      fail($sformatf("run ended with %0d slots queued and %0d samples in flight", queued_words.size(), pending_tags.size()));
+    note($sformatf("run %s: %0d outputs in all", test_name, outputs_seen));
+    if (latency >= 0)
+      $display("FIGURE latency_cycles %0d", latency);
+    if (update_blocks_figure >= 0)
+      $display("FIGURE update_blocks %0d", update_blocks_figure);
+    if (residual_known) begin
+      $display("FIGURE residual_before %0d", residual_before);
+      $display("FIGURE residual_after %0d", residual_after);
+    end
+    if (test_name == "workload" && outputs_seen == 0)
+      fail("workload produced no output");
+    if (errors > 0)
+      stop_failed($sformatf("%0d errors", errors));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void print_cadence();
+    real cadence;
+    if (case_compared < 2) begin
+      fail("too few outputs to measure the cadence");
+      return;
+    end
+    cadence = real'(case_last_cycle - case_first_cycle) / real'(case_compared - 1);
+    note($sformatf("case %s: %0d outputs in %0d cycles", case_name, case_compared, case_last_cycle - case_first_cycle + 1));
+    $display("FIGURE stream_end_ns %0.0f", stream_end_time);
+    $display("FIGURE cycles_per_sample %0.4f", cadence);
+  endfunction
+
+  // Runs
+  initial begin : main
+    real ratio;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    in_valid = 1'b0;
+    in_train = 1'b0;
+    in_i = 12'h0;
+    in_q = 12'h0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = 12'h0;
+    apb_wdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h0;
+    errors = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 8;
+    cycle = 1;
+    monitor_on = 1'b0;
+    ignore_inputs = 1'b1;
+    flush_cycle = 0;
+    latency = -1;
+    outputs_seen = 0;
+    hold_known = 1'b0;
+    hold_value = 32'h0;
+    case_name = "none";
+    case_compared = 0;
+    case_first_cycle = 0;
+    case_last_cycle = 0;
+    stream_end_time = 0.0;
+    phase_error_request = 1'b0;
+    apb_end_time = -1.0;
+    apb_setup_time = 0.0;
+    handshake_max_waits = 0;
+    last_compute_reset = 0.0;
+    last_apb_reset_end = 0.0;
+    apb_setups = 0;
+    compute_reset_seen = 1'b1;
+    update_blocks_figure = -1;
+    residual_known = 1'b0;
+    chaos_stop = 1'b0;
+    reset_register_shadow();
+    for (int address = 0; address < 256; address++) begin
+      train_shadow[address] = 32'h0;
+      train_known[address] = 1'b0;
+    end
+
+    // Select the run and its clocks
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.941;
+    case (test_name)
+      "workload": run_number = 0;
+      "fullscale": run_number = 1;
+      "windows": run_number = 2;
+      "converge": run_number = 3;
+      "highgain": run_number = 4;
+      "count1": run_number = 5;
+      "gaps": run_number = 6;
+      "edges": run_number = 7;
+      "tapload": run_number = 8;
+      "reset_compute": run_number = 9;
+      "reset_apb": run_number = 10;
+      "resets_both": run_number = 11;
+      default: run_number = -1;
+    endcase
+
+    // Each run moves pclk by up to 0.9% so that the clocks slide against each other differently
+    ratio = 1.0 + 0.0017 * ((run_number * 7) % 11 - 5);
+    pclk_period = 10.0 * ratio;
+    clk_low = $floor(clk_period * 500.0) / 1000.0;
+    clk_high = clk_period - clk_low;
+    pclk_low = $floor(pclk_period * 500.0) / 1000.0;
+    pclk_high = pclk_period - pclk_low;
+    pclk_phase = 3.217 + 0.113 * run_number;
+    handshake_wait_limit = int'($ceil((64 + 8) * clk_period / pclk_period)) + 6;
+    watchdog_ns = 400.0e3;
+    clocks_ready = 1'b1;
+    note($sformatf("run %s: clk %0.4f ns, pclk %0.4f ns, handshake limit %0d wait states", test_name, clk_period, pclk_period,
+                   handshake_wait_limit));
+    if (run_number < 0)
+      stop_failed({"unknown test ", test_name});
+
+    // Both resets from power-up
+    #(5.0 * pclk_period + 0.31);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    last_apb_reset_end = $realtime;
+    repeat (2) @(posedge clk);
+    monitor_on = 1'b1;
+
+    case (test_name)
+      "workload": begin
+        case_setup("workload");
+        $display("FIGURE stream_start_ns %0.0f", $realtime);
+        case_stream();
+        case_finish();
+        print_cadence();
+      end
+      "fullscale":
+        run_case("fullscale");
+      "windows": begin
+        run_case("windows_c8");
+        fresh_start();
+        run_case("windows_c2");
+      end
+      "converge": begin
+        run_case("converge");
+        if (case_has_info && !info[5][32]) begin
+          residual_before = int'(info[4][31:0]);
+          residual_after = int'(info[5][31:0]);
+          residual_known = 1'b1;
+          if (residual_after >= residual_before)
+            fail($sformatf("residual %0d after training is not below %0d before", residual_after, residual_before));
+        end else begin
+          fail("converge info gives no residuals");
+        end
+      end
+      "highgain":
+        run_case("highgain");
+      "count1": begin
+        case_setup("count1");
+        case_stream();
+        tap_reads_during_stream();
+        case_finish();
+        fresh_start();
+        run_case("count2");
+      end
+      "gaps": begin
+        run_case("gaps");
+        phase_error_check();
+      end
+      "edges":
+        run_case("edges");
+      "tapload": begin
+        run_case("tapload");
+        disable_mid_window();
+      end
+      "reset_compute":
+        compute_reset_run();
+      "reset_apb":
+        apb_reset_run("fullscale");
+      "resets_both":
+        both_resets_run("edges");
+      default:
+        stop_failed({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

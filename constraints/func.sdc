@@ -1,0 +1,68 @@
+# Bossage-FDE functional mode
+
+# Clocks
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Functional mode holds the scan enable and the clock gates' test enable low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they get twice the cell derate.
+set sram_views [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
+set_timing_derate -cell_delay -early 0.90 $sram_views
+set_timing_derate -cell_delay -late 1.10 $sram_views
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {out_*}]
+set_load 10 [get_ports {apb_rdata* apb_ready apb_slverr irq scan_out*}]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+
+# Capture block and channelizer (clk)
+set compute [at_mean_arrival clk]
+set_input_delay {*}$compute -min 0 [get_ports {in_*}]
+set_input_delay {*}$compute -max 375 [get_ports {in_*}]
+set_output_delay {*}$compute -min 0 [get_ports {out_*}]
+set_output_delay {*}$compute -max 375 [get_ports {out_*}]
+
+# APB (pclk)
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
+set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr irq}]
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+
+# Reset pins
+# rst_n and presetn are asynchronous and enter two-flop synchronizers. Each is given an
+# arrival in its own clock so that a bound of one compute cycle applies in place of a budget.
+# Their hold checks are cut.
+set_input_delay {*}$compute 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 941
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Crossings between clk and pclk
+# Every crossing enters a two-flop synchronizer or is data that the handshake holds stable, so it
+# is bounded to one compute cycle and carries no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 941
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 941
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Scan ports
+# The tester drives scan_in and reads scan_out only in shift mode, where shift.sdc times them.
+# In this mode they carry no data.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

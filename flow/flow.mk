@@ -1,0 +1,116 @@
+# Bossage-FDE physical flow
+
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fde/$(FLOW_VARIANT)
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
+# no scan twin, and the design has no use for negative-edge flops.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+# Report a stage in one mode: FLOW_REPORT,STAGE,MODE,STRICT. A strict report that fails removes
+# the stage's database, so that make runs the stage again.
+FLOW_REPORT = $(ORFS) run RUN_SCRIPT=flow/report.tcl FDE_STAGE=$(1) FDE_MODE=$(2) FDE_STRICT=$(3) \
+	RUN_LOG_NAME_STEM=report_$(1)_$(2) || { rm -f $@; false; }
+
+# Stage inputs
+FLOW_SETTINGS := flow/config.mk
+SYNTH_INPUTS = $(FLOW_SETTINGS) flow/flow.mk $(sort $(wildcard rtl/*.sv)) $(wildcard flow/cells/*.v) \
+	flow/synth_keep.tcl
+SDC_INPUTS = $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
+OUTLINE_INPUTS = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl
+MACRO_INPUTS = $(FLOW_SETTINGS) flow/macros.tcl flow/pins.tcl
+TAPCELL_INPUTS = $(FLOW_SETTINGS) flow/tapcell.tcl
+PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/connect_supplies.tcl
+CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
+ROUTE_INPUTS = $(FLOW_SETTINGS)
+
+# Rewrite a stamp only when the content of its inputs changes, so that make rebuilds a stage
+# after an edit but not after a touch or a fresh checkout
+define content_stamp
+$(FLOW_STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,sdc,$(SDC_INPUTS)))
+$(eval $(call content_stamp,outline,$(OUTLINE_INPUTS)))
+$(eval $(call content_stamp,macro,$(MACRO_INPUTS)))
+$(eval $(call content_stamp,tapcell,$(TAPCELL_INPUTS)))
+$(eval $(call content_stamp,pdn,$(PDN_INPUTS)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+
+.PHONY: synth floorplan place cts grt route fill final FORCE
+FORCE:
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
+fill: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+
+# Synthesis
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(call FLOW_REPORT,1_synth,func,0)
+
+# Floorplan, macros and pins, rows and taps, power grid
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/outline
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/macro
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_STAMPS)/tapcell
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_STAMPS)/pdn
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call FLOW_REPORT,2_floorplan,func,0)
+
+# Global placement with scan stitching, resizing, detailed placement. The checks of both modes
+# stop the flow here.
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
+	$(ORFS) do-place
+	$(call FLOW_REPORT,3_place,func,1)
+	$(call FLOW_REPORT,3_place,shift,1)
+
+# Clock tree with its own timing repair
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(ORFS) do-cts
+	$(call FLOW_REPORT,4_cts,func,0)
+
+# Global route, detailed route, fill
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(ORFS) do-5_1_grt
+	$(call FLOW_REPORT,5_1_grt,func,0)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish

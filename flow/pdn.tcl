@@ -1,0 +1,36 @@
+# Power grid
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on M1 and M2 and upright M9 straps, joined by via stacks at each crossing. The stacks
+# are held to a few cuts across, so that they block few M3 to M7 tracks under the strap.
+set m9_pitch $::env(FDE_M9_PITCH)
+set m9_width $::env(FDE_M9_WIDTH)
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -spacing [expr { $m9_pitch / 2 - $m9_width }] -offset $::env(FDE_M9_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(FDE_STACK_COLUMNS)
+
+# Macro grid
+# The rotated macros carry their supply on upright M4 stripes. Horizontal M8 straps cross them
+# and meet the M9 straps above, which the M9 pitch brings over every macro.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+  -orient {R90 R270} -halo [lrepeat 4 $::env(FDE_MACRO_HALO)]
+add_pdn_stripe -grid macros -layer M8 -width $::env(FDE_M8_WIDTH) -pitch $::env(FDE_M8_PITCH) \
+  -spacing [expr { $::env(FDE_M8_PITCH) / 2 - $::env(FDE_M8_WIDTH) }] -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M8}
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

@@ -74,8 +74,8 @@ module fde_tapmul #(
   logic [1:0]  load_bank;
   logic [1:0]  dest_bank;
   logic [3:0]  used_banks;
-  logic        chain_valid [CHAIN];
-  logic [1:0]  chain_bank [CHAIN];
+  logic [CHAIN-1:0]      chain_valid;
+  logic [CHAIN-1:0][1:0] chain_bank;
   logic        pending_commit;
   logic [1:0]  commit_bank;
 

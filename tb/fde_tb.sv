@@ -13,6 +13,7 @@ module fde_tb;
   localparam int PRESET_CYCLES = 3;
   localparam int TAG_IGNORED = -2;
   localparam int TAG_UNCHECKED = -1;
+  localparam int TAG_CAPTURED = -3;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -249,6 +250,8 @@ module fde_tb;
   int case_last_cycle;
   real stream_end_time;
   logic [32:0] expected [MAX_SLOTS];
+  logic [31:0] captured_outputs [$];
+  int captured_cycles [$];
 
   function automatic string pair_text(logic [31:0] word);
     return $sformatf("(%0d, %0d)", $signed(word[31:16]), $signed(word[15:0]));
@@ -324,6 +327,10 @@ module fde_tb;
           case_compared++;
           if (case_compared % 1024 == 0)
             note($sformatf("case %s: %0d outputs compared", case_name, case_compared));
+        end
+        if (tag == TAG_CAPTURED) begin
+          captured_outputs.push_back(seen);
+          captured_cycles.push_back(cycle);
         end
         outputs_seen++;
       end
@@ -449,6 +456,10 @@ module fde_tb;
     apb_end_time = $realtime;
     if (aborted)
       return;
+
+    // Check that an error carries no read data
+    if (error && read_data != 32'h0)
+      fail($sformatf("transfer to 0x%03h answered PSLVERR with read data 0x%08h", address, read_data));
 
     // Wait states
     if (!is_unmapped(address) && !local_register) begin
@@ -769,6 +780,104 @@ module fde_tb;
     case_setup(name);
     case_stream();
     case_finish();
+  endtask
+
+  function automatic logic [15:0] doubled_part(logic [15:0] value);
+    int doubled;
+    doubled = 2 * int'($signed(value));
+    if (doubled > 32767)
+      return 16'h7FFF;
+    if (doubled < -32768)
+      return 16'h8000;
+    return 16'(doubled);
+  endfunction
+
+  // Compare SHIFT 8 with SHIFT 7 on a block that repeats, whose output is the same in every block
+  task automatic shift_step_check();
+    localparam int BLOCKS_BEFORE = 12;
+    localparam int BLOCKS_AFTER = 16;
+    logic [23:0] pattern [32];
+    logic [31:0] reference [32];
+    logic [31:0] doubled [32];
+    logic [31:0] seen;
+    int total;
+    int waited;
+    int write_cycle;
+    int settle_cycle;
+    int eight_from;
+    int eight_count;
+    int saturating;
+    bit at_seven;
+    bit at_eight;
+    note("SHIFT 7 then 8 on a repeating block");
+    apb_write_check(REG_SHIFT, 32'h7, 1'b0);
+    apb_idle(20);
+
+    // Spread Q over the whole input range, so that about half the outputs clip at SHIFT 8
+    for (int position = 0; position < 32; position++)
+      pattern[position] = {12'($urandom), 12'(position * 128 - 2048 + $urandom_range(0, 127))};
+    captured_outputs.delete();
+    captured_cycles.delete();
+    ignore_inputs = 1'b0;
+    total = (BLOCKS_BEFORE + BLOCKS_AFTER) * 32;
+    for (int slot = 0; slot < total; slot++)
+      queue_slot({2'b10, pattern[slot % 32]}, TAG_CAPTURED, slot);
+
+    // Change SHIFT once four blocks of output are in
+    waited = 0;
+    while (captured_outputs.size() < 128) begin
+      @(posedge clk);
+      waited++;
+      if (waited > BLOCKS_BEFORE * BLOCK_CYCLES + 2 * LATENCY_LIMIT) begin
+        fail($sformatf("repeating block: %0d outputs after %0d cycles", captured_outputs.size(), waited));
+        return;
+      end
+    end
+    write_cycle = cycle;
+    apb_write_check(REG_SHIFT, 32'h8, 1'b0);
+    settle_cycle = cycle + int'($ceil(12 * pclk_period / clk_period)) + 4 * BLOCK_CYCLES;
+    wait_idle(2 * total + 4 * LATENCY_LIMIT);
+    if (captured_outputs.size() != total) begin
+      fail($sformatf("repeating block: %0d of %0d outputs came", captured_outputs.size(), total));
+      return;
+    end
+
+    // Take the reference after two whole blocks, and skip the last block, whose successor is empty
+    for (int index = 64; index < 96; index++) begin
+      reference[index % 32] = captured_outputs[index];
+      doubled[index % 32] = {doubled_part(captured_outputs[index][31:16]), doubled_part(captured_outputs[index][15:0])};
+    end
+    saturating = 0;
+    foreach (reference[position])
+      if ($signed(reference[position][15:0]) >= 16384 || $signed(reference[position][15:0]) < -16384)
+        saturating++;
+    eight_from = -1;
+    eight_count = 0;
+    for (int index = 64; index < total - 32; index++) begin
+      seen = captured_outputs[index];
+      at_seven = seen == reference[index % 32];
+      at_eight = seen == doubled[index % 32];
+      if (at_eight)
+        eight_count++;
+      if (!at_seven && !at_eight)
+        fail($sformatf("repeating block: output %0d is %s, expected %s at SHIFT 7 or %s at SHIFT 8", index, pair_text(seen),
+                       pair_text(reference[index % 32]), pair_text(doubled[index % 32])));
+      else if (!at_seven && captured_cycles[index] < write_cycle)
+        fail($sformatf("repeating block: output %0d changed before SHIFT was written", index));
+      else if (!at_eight && captured_cycles[index] >= settle_cycle)
+        fail($sformatf("repeating block: output %0d at cycle %0d still at SHIFT 7, write at cycle %0d", index,
+                       captured_cycles[index], write_cycle));
+      else if (at_seven && !at_eight && eight_from >= 0)
+        fail($sformatf("repeating block: output %0d went back to SHIFT 7 after output %0d", index, eight_from));
+      else if (at_eight && !at_seven && eight_from < 0)
+        eight_from = index;
+    end
+    note($sformatf("repeating block: SHIFT 8 from output %0d, %0d of 32 Q parts clip", eight_from, saturating));
+    if (saturating < 4)
+      fail($sformatf("repeating block: only %0d of 32 Q parts clip at SHIFT 8", saturating));
+    if (eight_count < 4 * 32)
+      fail($sformatf("repeating block: only %0d outputs at SHIFT 8", eight_count));
+    apb_write_check(REG_SHIFT, 32'h7, 1'b0);
   endtask
 
   // Unchecked traffic: a lead-in of inactive samples, then one training window
@@ -1516,8 +1625,10 @@ module fde_tb;
         case_finish();
         print_cadence();
       end
-      "fullscale":
+      "fullscale": begin
         run_case("fullscale");
+        shift_step_check();
+      end
       "windows": begin
         run_case("windows_c8");
         fresh_start();

@@ -1,10 +1,10 @@
 # Bossage-FDE build
 
 SIGNOFF ?= signoff
-PYTHON ?= python3
+PYTHON ?= $(firstword $(wildcard $(PYTHON_EXE)) python3)
 CONFIG := signoff/fde.toml
 
-.PHONY: all vectors model-check bench ci signoff lock
+.PHONY: all vectors model-check bench ci ci-bench ci-flow ci-checks signoff lock
 
 all: signoff
 
@@ -23,3 +23,17 @@ lock:
 	$(SIGNOFF) lock
 
 include flow/flow.mk
+
+# Continuous integration: function, then the flow through placement
+ci: model-check ci-bench ci-flow ci-checks
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+
+ci-flow: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 8 --out build/signoff/early
+
+ci-checks: place
+	scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk
+	scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb
+	$(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v

@@ -9,13 +9,13 @@ export SDC_FILE = constraints/flow.sdc
 export FDE_FLOW_SDC = constraints/flow.sdc
 export FDE_FUNC_SDC = constraints/func.sdc
 export FDE_SHIFT_SDC = constraints/shift.sdc
+export SKIP_REPORT_METRICS = 1
 
 # Macros
 FDE_MACROS = fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(FDE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(FDE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
-export SKIP_REPORT_METRICS = 1
 
 # Corners and threshold voltages
 # The first flavour gives the flops, ties, taps and clock buffers. Synthesis maps at the slow
@@ -25,6 +25,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
 # Synthesis
 # The stock full-adder map and Yosys' own ABC pass both slow the multiplier trees at this clock.
@@ -46,18 +47,19 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
 export FDE_MACRO_HALO = 1.5
+export FDE_ROW_MIN_WIDTH = 14
 
 # flow/macros.tcl places every macro, so the stock macro placer only confirms that none is left.
 # Its fit check ignores rotation, so it gets no halo.
 export MACRO_PLACE_HALO = 0 0
-export FDE_ROW_MIN_WIDTH = 14
 
 # Power grid
-# The M9 pitch follows from static IR analysis against 2% per rail, and must stay under the
-# shortest macro (16.8 um) less one strap, so that both nets cross every macro.
+# The M9 pitch must stay under the shortest macro (16.8 um) less one strap, so that both nets
+# cross every macro. Within that, static analysis with the specified macro power gave a worst
+# drop of 1.7% of the supply at 10.8 um, against 2.0% at 14.4 um.
 export PDN_TCL = flow/pdn.tcl
 export FDE_M9_WIDTH = 1.2
-export FDE_M9_PITCH = 14.4
+export FDE_M9_PITCH = 10.8
 export FDE_M9_OFFSET = 3.6
 export FDE_STACK_COLUMNS = 4
 export FDE_M8_WIDTH = 1.2
@@ -71,7 +73,6 @@ export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 # Clock tree
 # The flow repairs timing after the tree itself, once the SDC has been read again against the
 # built tree. Hold is repaired with a margin for the routed parasitics.
-export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 export PRE_CTS_TCL = flow/cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

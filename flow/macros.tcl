@@ -11,6 +11,25 @@ set core_width [expr { $core_right - $core_left }]
 set site_width [expr { double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu }]
 set halo $::env(FDE_MACRO_HALO)
 
+# The track of a layer nearest to a coordinate in dbu, in either direction (0), or at or above
+# (1), or at or below (-1) it
+proc nearest_track { layer axis coordinate direction } {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set tracks [expr { $axis eq "x" ? [$grid getGridX] : [$grid getGridY] }]
+  set best ""
+  foreach track $tracks {
+    set offset [expr { $track - $coordinate }]
+    if { $direction * $offset < 0 } {
+      continue
+    }
+    if { $best eq "" || abs($offset) < abs($best - $coordinate) } {
+      set best $track
+    }
+  }
+  return $best
+}
+
 # Macros from west to east along the sample path, with the centre each would take as a fraction
 # of the strip. Each stands against a long edge with its pin edge toward the middle of the
 # strip: the kit's pins are on the west edge, so R90 turns them south for the north row and R270
@@ -52,10 +71,6 @@ foreach {role master_name pattern edge centre} $plan {
     set x [expr { max($x, [dict get $east_end $edge] + 2 * $halo) }]
   }
   set x [expr { $core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width }]
-  if { $x < $core_left || $x + $length > $core_right } {
-    utl::error FLW 802 "macros: $role at x $x runs past the core"
-  }
-  dict set east_end $edge [expr { $x + $length }]
 
   # Stand it against its edge
   if { $edge eq "north" } {
@@ -71,7 +86,29 @@ foreach {role master_name pattern edge centre} $plan {
   $inst setPlacementStatus PLACED
   $inst setOrient $orientation
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+
+  # Shift it onto the routing grid. The rotated pins lie along the long side on M4, and the
+  # router reaches them only where an M5 track crosses each pin and an M4 track runs through
+  # it. The pins share one 48 nm grid, so aligning one aligns all. The shift in y is away
+  # from the core edge.
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} } {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set shift_x [expr { [nearest_track M5 x $pin_x 0] - $pin_x }]
+  set shift_y [expr { [nearest_track M4 y $pin_y [expr { $edge eq "north" ? -1 : 1 }]] - $pin_y }]
+  lassign [$inst getLocation] location_x location_y
+  $inst setLocation [expr { $location_x + $shift_x }] [expr { $location_y + $shift_y }]
   $inst setPlacementStatus LOCKED
+  set x [expr { double([[$inst getBBox] xMin]) / $dbu }]
+  if { $x + $length > $core_right } {
+    utl::error FLW 802 "macros: $role at x $x runs past the core"
+  }
+  dict set east_end $edge [expr { $x + $length }]
   puts [format "macros: %-9s %-19s %-5s %-5s x %7.3f to %7.3f  %s" $role $master_name $edge \
     $orientation $x [expr { $x + $length }] [$inst getName]]
 }

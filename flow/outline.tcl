@@ -20,12 +20,12 @@ foreach inst [$block getInsts] {
 }
 set core_target [expr { ($cell_area + $macro_area) / $utilization }]
 
-# Solve for a die of exactly ratio:1 whose core, inside the margin, has the target area
+# Solve for the height of a ratio:1 die whose core, inside the margin, has the target area
 set half_b [expr { -(1.0 + $ratio) * $margin }]
 set c [expr { 4.0 * $margin * $margin - $core_target }]
 set die_height [expr { (-$half_b + sqrt($half_b * $half_b - $ratio * $c)) / $ratio }]
 
-# Snap the core to whole rows and sites
+# Find the row and site size
 set site "NULL"
 foreach lib [[ord::get_db] getLibs] {
   if { [set found [$lib findSite $::env(PLACE_SITE)]] != "NULL" } {
@@ -34,9 +34,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set site_width [expr { double([$site getWidth]) / $dbu }]
-set core_height [expr { ceil(($die_height - 2 * $margin) / $row_height) * $row_height }]
+
+# Snap the core height to whole rows, then give the core the width that holds the target
+# area in whole sites. The aspect moves by a few thousandths.
+set core_height [expr { round(($die_height - 2 * $margin) / $row_height) * $row_height }]
+set core_width [expr { round($core_target / $core_height / $site_width) * $site_width }]
 set die_height [expr { $core_height + 2 * $margin }]
-set core_width [expr { round(($ratio * $die_height - 2 * $margin) / $site_width) * $site_width }]
 set die_width [expr { $core_width + 2 * $margin }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

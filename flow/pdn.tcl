@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 and upright M9 straps, joined by via stacks at each crossing. The stacks
-# are held to a few cuts across, so that they block few M3 to M7 tracks under the strap.
+# are held to a few cuts across, so that they block few M3 to M7 tracks under the strap. Cuts
+# are set 114 nm apart on every level: pdngen's own spacing breaks the V6 spacing rule and, on
+# V8, the GDS check of wires.
 set m9_pitch $::env(FDE_M9_PITCH)
 set m9_width $::env(FDE_M9_WIDTH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -17,7 +19,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr { $m9_pitch / 2 - $m9_width }] -offset $::env(FDE_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(FDE_STACK_COLUMNS)
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(FDE_STACK_COLUMNS) -cut_pitch 0.114
 
 # Macro grid
 # The rotated macros carry their supply on upright M4 stripes. Horizontal M8 straps cross them

@@ -77,8 +77,10 @@ set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
 set utilization [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / max($core_area, 1.0) }]
 puts [format "report: cells %d, cell area %.1f um2, macro area %.1f um2, taps %d" \
   $cells $cell_area $macro_area $taps]
-puts [format "report: core %.1f um2, utilization %.2f%%, SLVT %.1f%% of cells" \
-  $core_area $utilization [expr { 100.0 * $slvt / max($cells, 1) }]]
+if { $core_area > 0 } {
+  puts [format "report: core %.1f um2, utilization %.2f%%" $core_area $utilization]
+}
+puts [format "report: SLVT %.1f%% of cells" [expr { 100.0 * $slvt / max($cells, 1) }]]
 
 # Time the mode: setup at the slow corner, hold at the fast one
 set placed [expr { [string index $stage 0] >= 3 }]

@@ -1,0 +1,7 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+base-place-1,2026-12-25,placement,33.4,0.0,-9.8,,,9630.2
+base-cts-1,2026-12-25,clock tree,18.5,0.0,9.7,,,10198.7
+m9p108-cts-1,2026-12-25,clock tree,21.2,0.0,9.6,,,10217.4
+base-grt-1,2026-12-25,clock tree (global route stopped),41.0,0.0,9.6,,,11841.9
+base-grt-2,2026-12-25,clock tree (global route stopped),0.4,0.0,9.5,,,11843.9
+base-place-3,2026-12-25,placement,17.7,0.0,-12.0,,,11182.8

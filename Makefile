@@ -37,3 +37,10 @@ ci-checks: place
 	scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk
 	scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb
 	$(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
+
+# Hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC
+VIEWS := build/views
+.PHONY: views
+views: final
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_fast

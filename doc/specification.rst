@@ -89,16 +89,17 @@ below gives ``L``.
    * - Forward transform reads its first ring word
      - 3
    * - Forward transform output, bin position 0
-     - about 3 + 63 + 16
-   * - Tap multiply output, position 0
-     - about 86
+     - 3 + 77 = 80
    * - Inverse transform output, valid sample 0
-     - about 86 + 63 + 16
-   * - Output stage, sample 0 leaves the block
-     - ``L``
+     - about 80 + 6 + 77
+   * - Output stage, sample 0 leaves the block (``L``)
+     - 166
 
-Output sample ``p`` of a block leaves the inverse transform at about cycle ``167 + p`` and the
-block at ``L + 2p``, so the rate buffer holds at most 16 samples.
+Each transform takes 77 cycles from its first input to its first output, so
+``L = 77 + 77 + 12 = 166`` cycles, 74 cycles inside the limit.
+
+Output sample ``p`` of a block leaves the inverse transform once a cycle and the block at
+``L + 2p``, so the rate buffer holds at most 16 samples.
 
 Number formats
 --------------
@@ -233,7 +234,8 @@ Counts and updates
 The training blocks of a window are numbered ``t = 0, 1, …``. With ``C`` blocks per update
 (``COUNT + 1``), block ``t`` starts a count when ``t mod C = 0`` and runs an update when
 ``t mod C = C − 1`` or when it is the last training block of the window. The count therefore
-restarts with every window, and a window that ends early still updates. Power smoothing and
+restarts with every window (and after any block that is not a training block, which can only
+happen when adaptation is disabled in mid-window), and a window that ends early still updates. Power smoothing and
 gradient accumulation run only in training blocks.
 
 An update computes, for each bin, with ``m`` the position of the leading one of ``Pnew`` (0 when
@@ -258,12 +260,12 @@ the banks:
 * ``SOURCE`` is the newest tap set, complete or being written. Initialization, every update and
   every commit set it.
 
-An update reads ``SOURCE`` and writes the lowest-numbered bank that is neither ``ACTIVE`` nor
-``SOURCE``. It sets ``SOURCE`` to that bank when it starts, because it writes each bin pair at
+An update reads ``SOURCE`` and writes the lowest-numbered bank that is not ``ACTIVE``, not
+``SOURCE`` and not waiting to become active. It sets ``SOURCE`` to that bank when it starts, because it writes each bin pair at
 least 64 cycles before the next update reads it. The bank that an update on training block ``b``
 writes becomes ``ACTIVE`` at the start of the tap multiply of block ``b + 4``. Every block is
-therefore multiplied by one complete tap set, and new taps are in force one block inside the
-requirement of the fifth block. Updates in consecutive blocks are allowed with any count from 1.
+therefore multiplied by one complete tap set, and new taps are in force one block and 50 cycles
+inside the requirement of the fifth block. Updates in consecutive blocks are allowed with any count from 1.
 
 .. list-table:: Update budget, cycles after position 0 of the last training block ``b``
    :header-rows: 1
@@ -271,13 +273,13 @@ requirement of the fifth block. Updates in consecutive blocks are allowed with a
    * - Event
      - Cycle
    * - Last error written to the error transform
-     - about 201
+     - 196
    * - Error spectrum leaves the error transform
-     - about 217 to 280
+     - 210 to 273
    * - Last new tap written
-     - about 290
-   * - Tap multiply of block ``b + 4`` starts
-     - about 338
+     - 286
+   * - Tap multiply of block ``b + 4`` reads its first word
+     - 336
 
 Software can load a tap set while adaptation is disabled and idle. Writes go to the load bank,
 the lowest-numbered bank that is neither ``ACTIVE`` nor ``SOURCE``, and ``COMMIT`` makes it the
@@ -416,3 +418,74 @@ Block strobes, bank selects, stage counters, configuration bits and multiplier o
 registered and replicated so that no compute register drives more than 24 loads. Each multiplier
 tree gets its own copy of its operand registers. The arithmetic stages of the sample path are
 balanced so that their worst setup slacks lie within 90 ps.
+
+Sizing
+------
+
+The transform size is 64. The first synthesis of the full design gave 67,946 cells, and the
+synthesis after the fanout fixes 72,458 (10,000 flops, of which the three transforms hold about
+8,400). That is well above the planned 50,000, because every stage is registered for the 941 ps
+clock and the selects and operands are replicated for the 24-load rule. A 32-point transform would
+come nearer 50,000 (an estimate of about 55,000 from the per-unit counts), but its memories
+(16-word delay lines, a 32-word gradient RAM of 64 bits) have no macro in the kit, and the
+specification's memory list and macro power figures are those of the 64-point design. The size
+therefore stays at 64. The ceiling in the sign-off limits is 100,000 cells.
+
+Floorplan
+---------
+
+The outline is a strip of 346.5 by 69.1 um (5:1) with its long edges north and south. Its size
+comes from the synthesized netlist: standard cells plus macros over the core area give exactly
+52% at the floorplan (``flow/outline.tcl``). The sample path runs from west to east along the
+middle of the strip, and the macros stand against the long edges in the order of the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Edge
+     - Centre, fraction of the strip from the west
+   * - Overlap ring
+     - North
+     - 0.13
+   * - Forward delay line
+     - North
+     - 0.27
+   * - Taps
+     - North
+     - 0.41
+   * - Inverse delay line
+     - North
+     - 0.60
+   * - Delayed spectra
+     - South
+     - 0.41
+   * - Gradient sums and power
+     - South
+     - 0.53
+   * - Training samples
+     - South
+     - 0.78
+   * - Error delay line
+     - South
+     - 0.92
+
+Each macro has its pins toward the logic that drives its address. The 64x64 and 32x46 register
+files lie turned along their edge with the pins facing the middle of the strip. The router cannot
+reach bit 0 of the read data of the 128x64 register file and the 256x32 RAM when they are turned
+(the pin lies 24 nm from the macro's own ground strip), so those three stand upright with their
+pin edge toward their neighbouring unit. Each macro has a 1.5 um keep-out.
+
+The capture pins are on the south edge in its west third, the channelizer pins on the north edge
+in its east third, ``clk`` in the middle of the south edge, and APB, ``pclk``, the resets and the
+scan ports on the west edge. Signals use M2 to M7.
+
+The power grid has rails on M1 and M2, vertical straps on M9 at a 10.8 um pitch joined to the
+rails by via stacks, and horizontal M8 straps over each macro. The M9 pitch must stay under the
+shortest macro length less one strap, so that both nets cross every macro. Static analysis with
+1.5 mW for each two-port macro and 1.0 mW for the training RAM gave a worst drop of 1.66% of the
+supply at 10.8 um and 1.96% at 14.4 um, against the limit of 2%. These figures used a uniform
+switching activity and are estimates until the testbench workload gives the activity.
+
+One clock tree is built for ``clk`` from its south-edge pin and one for ``pclk``, with the macros'
+clock pins on the register tree.

@@ -76,26 +76,18 @@ module fde_gradient #(
   logic        e_start;
   logic [24:0] product_re;
   logic [24:0] product_im;
-  logic [25:0] product_held_re;
-  logic [25:0] product_held_im;
+  logic [24:0] product_held_re;
+  logic [24:0] product_held_im;
+  logic        product_sign_re;
+  logic        product_sign_im;
 
-  logic [2:0][7:0] high_re;
-  logic [2:0][7:0] low_re;
-  logic [2:0][7:0] high_im;
-  logic [2:0][7:0] low_im;
-  logic [14:0] high_high_re;
-  logic [16:0] high_low_re;
-  logic [15:0] low_low_re;
-  logic [14:0] high_high_im;
-  logic [16:0] high_low_im;
-  logic [15:0] low_low_im;
-  logic [30:0] square_re;
-  logic [30:0] square_im;
+  logic [1:0][30:0] square;
   logic [31:0] square_sum;
   logic [16:0] bin_power;
 
   logic [63:0] gradient_word;
-  logic        first_copy [4];
+  logic        first_copy [12];
+  logic [47:0] old_word;
   logic [23:0] old_re;
   logic [23:0] old_im;
   logic [25:0] sum_re;
@@ -309,32 +301,60 @@ module fde_gradient #(
     .p_im (product_im)
   );
 
-  // Stages 0 to 3: bin power from products of 8-bit halves, with an operand copy per multiplier input
-  for (genvar copy = 0; copy < 3; copy++) begin : square_operands
-    (* keep *)
+  // Stages 0 to 3: bin power from products of 4-bit digits
+  // Each digit product takes its own copy of both digits, because a shared operand register of a
+  // 16-bit square drives well over 24 loads. Digit 3 is signed, and digits 2 to 0 are unsigned.
+  for (genvar part = 0; part < 2; part++) begin : square_parts
+    logic [15:0]       value;
+    logic [4:0][15:0]  operand;
+    logic signed [7:0] p33;
+    logic signed [7:0] p32;
+    logic signed [7:0] p31;
+    logic signed [7:0] p30;
+    logic [7:0]        p22;
+    logic [7:0]        p21;
+    logic [7:0]        p20;
+    logic [7:0]        p11;
+    logic [7:0]        p10;
+    logic [7:0]        p00;
+    logic [14:0]       high_high;
+    logic [16:0]       high_low;
+    logic [15:0]       low_low;
+
+    assign value = (part == 0) ? x_re : x_im;
+
+    for (genvar copy = 0; copy < 5; copy++) begin : operands
+      (* keep *)
+      always_ff @(posedge clk) begin
+        operand[copy] <= value;
+      end
+    end
+
+    // Multiply the digit pairs, every digit using copies 0 to 4 once each
+    assign p33 = $signed(operand[0][15:12]) * $signed(operand[1][15:12]);
+    assign p32 = $signed(operand[2][15:12]) * $signed({1'b0, operand[0][11:8]});
+    assign p31 = $signed(operand[3][15:12]) * $signed({1'b0, operand[0][7:4]});
+    assign p30 = $signed(operand[4][15:12]) * $signed({1'b0, operand[0][3:0]});
+    assign p22 = operand[1][11:8] * operand[2][11:8];
+    assign p21 = operand[3][11:8] * operand[1][7:4];
+    assign p20 = operand[4][11:8] * operand[1][3:0];
+    assign p11 = operand[2][7:4] * operand[3][7:4];
+    assign p10 = operand[4][7:4] * operand[2][3:0];
+    assign p00 = operand[3][3:0] * operand[4][3:0];
+
+    // Add the digit products into the high byte squared, high times low and low squared
     always_ff @(posedge clk) begin
-      high_re[copy] <= x_re[15:8];
-      low_re[copy] <= x_re[7:0];
-      high_im[copy] <= x_im[15:8];
-      low_im[copy] <= x_im[7:0];
+      high_high <= (15'(p33) << 8) + (15'(p32) << 5) + 15'(p22);
+      high_low <= (17'(p31) << 8) + (17'(p30) << 4) + (17'(p21) << 4) + 17'(p20);
+      low_low <= (16'(p11) << 8) + (16'(p10) << 5) + 16'(p00);
+    end
+
+    always_ff @(posedge clk) begin
+      square[part] <= {high_high, 16'd0} + (31'($signed(high_low)) <<< 9) + {15'd0, low_low};
     end
   end
 
-  always_ff @(posedge clk) begin
-    high_high_re <= 15'($signed(16'($signed(high_re[0]))) * $signed(16'($signed(high_re[1]))));
-    high_low_re <= $signed(high_re[2]) * $signed({1'b0, low_re[0]});
-    low_low_re <= low_re[1] * low_re[2];
-    high_high_im <= 15'($signed(16'($signed(high_im[0]))) * $signed(16'($signed(high_im[1]))));
-    high_low_im <= $signed(high_im[2]) * $signed({1'b0, low_im[0]});
-    low_low_im <= low_im[1] * low_im[2];
-  end
-
-  always_ff @(posedge clk) begin
-    square_re <= {high_high_re, 16'd0} + (31'($signed(high_low_re)) <<< 9) + {15'd0, low_low_re};
-    square_im <= {high_high_im, 16'd0} + (31'($signed(high_low_im)) <<< 9) + {15'd0, low_low_im};
-  end
-
-  assign square_sum = {1'b0, square_re} + {1'b0, square_im};
+  assign square_sum = {1'b0, square[0]} + {1'b0, square[1]};
 
   always_ff @(posedge clk) begin
     bin_power <= square_sum[30:14];
@@ -352,23 +372,33 @@ module fde_gradient #(
   always_ff @(posedge clk) begin
     gradient_read_address <= stage_position[1];
     gradient_word <= gradient_read_data;
-    product_held_re <= 26'($signed(product_re));
-    product_held_im <= 26'($signed(product_im));
+    product_held_re <= product_re;
+    product_held_im <= product_im;
+  end
+
+  // Extend the products with a second copy of their sign bits, to split the sign loads of the sum and its saturation
+  (* keep *)
+  always_ff @(posedge clk) begin
+    product_sign_re <= product_re[24];
+    product_sign_im <= product_im[24];
   end
 
   // Stage 4: accumulate the gradient, or restart it on the first block of a count
-  fde_replica #(.WIDTH(1), .COPIES(4)) first_replica (
+  // Clear the old sums with a copy of the first flag per four bits, because the flag merges into the adders
+  fde_replica #(.WIDTH(1), .COPIES(12)) first_replica (
     .clk (clk),
     .d   (stage_first[3]),
     .q   (first_copy)
   );
 
-  assign old_re[11:0] = first_copy[0] ? 12'd0 : gradient_word[51:40];
-  assign old_re[23:12] = first_copy[1] ? 12'd0 : gradient_word[63:52];
-  assign old_im[11:0] = first_copy[2] ? 12'd0 : gradient_word[27:16];
-  assign old_im[23:12] = first_copy[3] ? 12'd0 : gradient_word[39:28];
-  assign sum_re = 26'($signed(old_re)) + product_held_re;
-  assign sum_im = 26'($signed(old_im)) + product_held_im;
+  for (genvar part = 0; part < 12; part++) begin : old_parts
+    assign old_word[4*part +: 4] = first_copy[part] ? 4'd0 : gradient_word[16+4*part +: 4];
+  end
+
+  assign old_re = old_word[47:24];
+  assign old_im = old_word[23:0];
+  assign sum_re = 26'($signed(old_re)) + {product_sign_re, product_held_re};
+  assign sum_im = 26'($signed(old_im)) + {product_sign_im, product_held_im};
 
   always_ff @(posedge clk) begin
     if (sum_re[25:23] == 3'b000 || sum_re[25:23] == 3'b111) begin

@@ -49,6 +49,7 @@ module fde_input #(
   logic        sample_valid;
   logic        sample_train;
   logic        lock_now;
+  logic        lock_held;
   logic        slot_second;
   logic        slot_arriving;
   logic [6:0]  slot_index;
@@ -155,6 +156,16 @@ module fde_input #(
     end
   end
 
+  // Hold a second lock flag for the configuration enables, which would take locked over 24 loads
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset_state) begin
+      lock_held <= 1'b0;
+    end else if (lock_now) begin
+      lock_held <= 1'b1;
+    end
+  end
+
   fde_replica #(.WIDTH(1), .COPIES(LOCK_COPIES)) lock_replica (
     .clk (clk),
     .d   (lock_now),
@@ -217,10 +228,10 @@ module fde_input #(
   end
 
   always_ff @(posedge clk) begin
-    if (!locked || block_first_copy[2]) begin
+    if (!lock_held || block_first_copy[2]) begin
       count_applied <= cfg_count;
     end
-    if (!locked || block_first_copy[3]) begin
+    if (!lock_held || block_first_copy[3]) begin
       delay_applied <= cfg_delay;
     end
   end

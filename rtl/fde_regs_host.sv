@@ -52,12 +52,12 @@ module fde_regs_host (
   } state_t;
 
   // Reset tree
-  // Copies 0 and 1 reset the configuration, copy 2 the control flops.
-  logic [0:0] host_reset [3];
+  // Copy 0 resets the control flops, and copies 1 to 3 the configuration.
+  logic [0:0] host_reset [4];
 
   fde_replica #(
     .WIDTH  (1),
-    .COPIES (3)
+    .COPIES (4)
   ) reset_copy (
     .clk (clk),
     .d   (crst),
@@ -87,18 +87,19 @@ module fde_regs_host (
   end
 
   // Take a request
-  // The load enables are copied so that none drives more than 24 flops.
+  // Each load enable and the done flag are copied, so that no copy drives more than 24 loads.
+  // Copy 0 steps the handshake, and every other copy enables a byte or less.
   state_t     state;
   logic       take;
-  logic [0:0] load_config [2];
-  logic [0:0] load_job [2];
-  logic [0:0] done_delayed [2];
+  logic [0:0] load_config [6];
+  logic [0:0] load_job [6];
+  logic [0:0] done_delayed [5];
 
-  assign take = (state == IDLE) & ~host_reset[2] & request_synced & armed & ~cancel & (job_config | running);
+  assign take = (state == IDLE) & ~host_reset[0] & request_synced & armed & ~cancel & (job_config | running);
 
   fde_replica #(
     .WIDTH  (1),
-    .COPIES (2)
+    .COPIES (6)
   ) load_config_copy (
     .clk (clk),
     .d   (take & job_config),
@@ -107,7 +108,7 @@ module fde_regs_host (
 
   fde_replica #(
     .WIDTH  (1),
-    .COPIES (2)
+    .COPIES (6)
   ) load_job_copy (
     .clk (clk),
     .d   (take & ~job_config),
@@ -116,7 +117,7 @@ module fde_regs_host (
 
   fde_replica #(
     .WIDTH  (1),
-    .COPIES (2)
+    .COPIES (5)
   ) done_copy (
     .clk (clk),
     .d   (host_done & (state == FORWARD)),
@@ -125,7 +126,7 @@ module fde_regs_host (
 
   // Step the handshake
   always_ff @(posedge clk) begin
-    if (host_reset[2]) begin
+    if (host_reset[0]) begin
       state        <= IDLE;
       acknowledge  <= 1'b0;
       cfg_strobe   <= 1'b0;
@@ -172,41 +173,67 @@ module fde_regs_host (
 
   // Apply the configuration
   always_ff @(posedge clk) begin
-    if (host_reset[0]) begin
+    if (host_reset[1]) begin
       cfg_adapt_enable <= 1'b0;
       cfg_shift        <= 4'd7;
       cfg_step         <= 4'd4;
-      cfg_count        <= 8'd7;
-    end else if (load_config[0]) begin
+    end else if (load_config[1]) begin
       cfg_adapt_enable <= send_adapt_enable;
       cfg_shift        <= send_shift;
       cfg_step         <= send_step;
-      cfg_count        <= send_count;
     end
   end
 
   always_ff @(posedge clk) begin
     if (host_reset[1]) begin
+      cfg_count <= 8'd7;
+    end else if (load_config[2]) begin
+      cfg_count <= send_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_reset[2]) begin
       cfg_delay <= 8'd16;
-      cfg_floor <= 16'd64;
-    end else if (load_config[1]) begin
+    end else if (load_config[3]) begin
       cfg_delay <= send_delay;
-      cfg_floor <= send_floor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_reset[2]) begin
+      cfg_floor[7:0] <= 8'd64;
+    end else if (load_config[4]) begin
+      cfg_floor[7:0] <= send_floor[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_reset[3]) begin
+      cfg_floor[15:8] <= 8'd0;
+    end else if (load_config[5]) begin
+      cfg_floor[15:8] <= send_floor[15:8];
     end
   end
 
   // Capture the job
   always_ff @(posedge clk) begin
     if (load_job[0]) begin
-      host_op              <= job_op;
-      host_address         <= job_address;
-      host_write_data[7:0] <= job_write_data[7:0];
+      host_op <= job_op;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_job[1]) begin
-      host_write_data[31:8] <= job_write_data[31:8];
+      host_address <= job_address;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : job_bytes
+    always_ff @(posedge clk) begin
+      if (load_job[2+part]) begin
+        host_write_data[8*part +: 8] <= job_write_data[8*part +: 8];
+      end
     end
   end
 
@@ -221,15 +248,16 @@ module fde_regs_host (
   end
 
   always_ff @(posedge clk) begin
-    if (done_delayed[0]) begin
-      response_data[15:0] <= staged_data[15:0];
-      response_error      <= staged_error;
+    if (done_delayed[1]) begin
+      response_error <= staged_error;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_delayed[1]) begin
-      response_data[31:16] <= staged_data[31:16];
+  for (genvar part = 0; part < 4; part++) begin : response_bytes
+    always_ff @(posedge clk) begin
+      if (done_delayed[1+part]) begin
+        response_data[8*part +: 8] <= staged_data[8*part +: 8];
+      end
     end
   end
 

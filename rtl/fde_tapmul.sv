@@ -130,7 +130,7 @@ module fde_tapmul #(
   logic        host_commit;
   logic [4:0]  host_word;
 
-  logic        high_copy [2];
+  logic        high_copy [4];
   logic [13:0] tap_re;
   logic [13:0] tap_im;
   logic [18:0] raw_re;
@@ -451,14 +451,16 @@ module fde_tapmul #(
   end
 
   // Select the bin of the word for each multiply, with one select copy per part
-  fde_replica #(.WIDTH(1), .COPIES(2)) high_replica (
+  fde_replica #(.WIDTH(1), .COPIES(4)) high_replica (
     .clk (clk),
     .d   (!stream_phase[0]),
     .q   (high_copy)
   );
 
-  assign tap_re = high_copy[0] ? tap_data[41:28] : tap_data[13:0];
-  assign tap_im = high_copy[1] ? tap_data[55:42] : tap_data[27:14];
+  assign tap_re[6:0] = high_copy[0] ? tap_data[34:28] : tap_data[6:0];
+  assign tap_re[13:7] = high_copy[1] ? tap_data[41:35] : tap_data[13:7];
+  assign tap_im[6:0] = high_copy[2] ? tap_data[48:42] : tap_data[20:14];
+  assign tap_im[13:7] = high_copy[3] ? tap_data[55:49] : tap_data[27:21];
 
   fde_cmul #(
     .A_WIDTH   (16),

@@ -64,6 +64,8 @@ export FDE_M9_OFFSET = 3.6
 export FDE_STACK_COLUMNS = 4
 export FDE_M8_WIDTH = 1.2
 export FDE_M8_PITCH = 2.7
+export FDE_M5_WIDTH = 0.216
+export FDE_M5_PITCH = 2.16
 
 # Placement
 export PLACE_DENSITY = 0.62

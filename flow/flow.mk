@@ -5,6 +5,7 @@ FLOW_THREADS ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fde/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fde/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and the design has no use for negative-edge flops.
@@ -53,7 +54,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 
-.PHONY: synth floorplan place cts grt route fill final FORCE
+.PHONY: synth floorplan place cts grt route fill final picture FORCE
 FORCE:
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -111,6 +112,35 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final report and GDS
+# Final report and GDS, then the sign-off figures of both modes from extracted parasitics
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
+	$(call FLOW_REPORT,6_final,func,0)
+	$(call FLOW_REPORT,6_final,shift,0)
+
+# Layout picture for the README
+picture:
+	$(firstword $(wildcard $(PYTHON_EXE)) python3) scripts/layout_picture.py
+
+# Sign-off: the command, then the project's own checks on the final results. Every check runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF ?= signoff
+SIGNOFF_PYTHON := $(firstword $(wildcard $(PYTHON_EXE)) python3)
+
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde || status=1; \
+	scripts/run_check.sh fde_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v \
+		--out build/signoff/scan_flush || status=1; \
+	FOUR_STATE_DIR=build/signoff/four_state scripts/run_check.sh fde_four_state \
+		scripts/four_state_sim.sh $(FLOW_RESULTS)/6_final.v || status=1; \
+	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb || status=1; \
+	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	scripts/run_check.sh fde_spread $(SIGNOFF_PYTHON) scripts/check_spread.py \
+		$(FLOW_REPORTS)/fde_6_final_func.endpoints_slow.rpt || status=1; \
+	scripts/run_check.sh fde_slvt $(SIGNOFF_PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/6_final.v || status=1; \
+	scripts/run_check.sh fde_floorplan scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb \
+		--synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: own checks and signoff passed or are pending"; \
+	else echo "signoff: FAIL"; fi; \
+	exit $$status

@@ -31,23 +31,26 @@ proc nearest_track { layer axis coordinate direction } {
 }
 
 # Macros from west to east along the sample path, with the centre each would take as a fraction
-# of the strip. Each stands against a long edge with its pin edge toward the middle of the
-# strip: the kit's pins are on the west edge, so R90 turns them south for the north row and R270
-# turns them north for the south row.
+# of the strip and the edge its pins face. The kit's pins are on the west edge. A turned macro
+# lies along a long edge with its pins toward the middle of the strip (R90 on the north row,
+# R270 on the south row). The two fakeregfile_128x64 and the fakeram7_256x32 stand upright
+# against their long edge (R0 for pins west, MY for pins east), facing the unit that drives their
+# address: turned, the router finds no access to their first read data pin, which lies 24 nm
+# from the macro's own VSS strip on M4. The upright taps and spectra take alternate rows, so
+# that at any point along the strip half of its height is free.
 set plan {
-  ring      fakeregfile_64x64   input_stage.*            north 0.13
-  forward   fakeregfile_32x46   forward_transform.*      north 0.27
-  taps      fakeregfile_128x64  tap_multiply.*           north 0.41
-  inverse   fakeregfile_32x46   inverse_transform.*      north 0.60
-  spectra   fakeregfile_128x64  adapt.spectra.*          south 0.41
-  gradient  fakeregfile_64x64   adapt.gradients.*        south 0.53
-  training  fakeram7_256x32     adapt.error_unit.*       south 0.78
-  error     fakeregfile_32x46   adapt.error_transform.*  south 0.92
+  ring      fakeregfile_64x64   input_stage.*            north 0.13 middle
+  forward   fakeregfile_32x46   forward_transform.*      north 0.27 middle
+  spectra   fakeregfile_128x64  adapt.spectra.*          south 0.385 west
+  taps      fakeregfile_128x64  tap_multiply.*           north 0.435 west
+  gradient  fakeregfile_64x64   adapt.gradients.*        south 0.53 middle
+  inverse   fakeregfile_32x46   inverse_transform.*      north 0.60 middle
+  training  fakeram7_256x32     adapt.error_unit.*       south 0.78 west
+  error     fakeregfile_32x46   adapt.error_transform.*  south 0.92 middle
 }
-
 set claimed {}
 set east_end [dict create north "" south ""]
-foreach {role master_name pattern edge centre} $plan {
+foreach {role master_name pattern edge centre facing} $plan {
 
   # Find the macro by its master and the unit that owns it
   set found {}
@@ -64,22 +67,37 @@ foreach {role master_name pattern edge centre} $plan {
 
   # Centre it on its share of the strip, or push it east of its neighbour's halo
   set master [$inst getMaster]
-  set length [expr { double([$master getHeight]) / $dbu }]
-  set depth [expr { double([$master getWidth]) / $dbu }]
+  set upright [expr { $facing ne "middle" }]
+  if { $upright } {
+    set length [expr { double([$master getWidth]) / $dbu }]
+    set depth [expr { double([$master getHeight]) / $dbu }]
+  } else {
+    set length [expr { double([$master getHeight]) / $dbu }]
+    set depth [expr { double([$master getWidth]) / $dbu }]
+  }
   set x [expr { $core_left + $centre * $core_width - $length / 2 }]
   if { [dict get $east_end $edge] ne "" } {
     set x [expr { max($x, [dict get $east_end $edge] + 2 * $halo) }]
   }
   set x [expr { $core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width }]
 
+  # Centre an upright macro between two neighbouring M9 straps, one of each net, since its own
+  # M8 straps are too short to be sure of reaching both otherwise
+  if { $upright } {
+    set strap_step [expr { $::env(FDE_M9_PITCH) / 2.0 }]
+    set first_gap [expr { $core_left + $::env(FDE_M9_OFFSET) + $strap_step / 2 }]
+    set gap [expr { $first_gap + round(($x + $length / 2 - $first_gap) / $strap_step) * $strap_step }]
+    set x [expr { $gap - $length / 2 }]
+  }
+
   # Stand it against its edge
   if { $edge eq "north" } {
     set y [expr { $core_top - $depth }]
-    set orientation R90
   } else {
     set y $core_bottom
-    set orientation R270
   }
+  set orientation [dict get {north,middle R90 south,middle R270 north,west R0 south,west R0
+    north,east MY south,east MY} $edge,$facing]
 
   # Place through odb: place_macro checks the core against the unrotated outline, which a
   # rotated macro on the north edge then fails
@@ -87,10 +105,9 @@ foreach {role master_name pattern edge centre} $plan {
   $inst setOrient $orientation
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
 
-  # Shift it onto the routing grid. The rotated pins lie along the long side on M4, and the
-  # router reaches them only where an M5 track crosses each pin and an M4 track runs through
-  # it. The pins share one 48 nm grid, so aligning one aligns all. The shift in y is away
-  # from the core edge.
+  # Shift it onto the routing grid. The pins are on M4, and the router reaches them only where
+  # an M5 track crosses each pin and an M4 track runs through it. The pins share one 48 nm
+  # grid, so aligning one aligns all. The shift in y is away from the core edge.
   foreach iterm [$inst getITerms] {
     if { [$iterm getSigType] ni {POWER GROUND} } {
       set pin [$iterm getBBox]
@@ -109,8 +126,22 @@ foreach {role master_name pattern edge centre} $plan {
     utl::error FLW 802 "macros: $role at x $x runs past the core"
   }
   dict set east_end $edge [expr { $x + $length }]
-  puts [format "macros: %-9s %-19s %-5s %-5s x %7.3f to %7.3f  %s" $role $master_name $edge \
-    $orientation $x [expr { $x + $length }] [$inst getName]]
+  puts [format "macros: %-9s %-19s %-5s %-5s pins %-6s x %7.3f to %7.3f  %s" $role $master_name \
+    $edge $orientation $facing $x [expr { $x + $length }] [$inst getName]]
+}
+
+# Macros on opposite edges must leave a channel between them
+set placed {}
+foreach inst $claimed {
+  set box [$inst getBBox]
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if { [$box xMin] < [$other_box xMax] + 2 * $halo * $dbu && [$other_box xMin] < [$box xMax] + 2 * $halo * $dbu &&
+         [$box yMin] < [$other_box yMax] + 2 * $halo * $dbu && [$other_box yMin] < [$box yMax] + 2 * $halo * $dbu } {
+      utl::error FLW 804 "macros: [$inst getName] and [$other getName] are closer than two keep-outs"
+    }
+  }
+  lappend placed $inst
 }
 
 # Every macro of the netlist must have a place in the plan

@@ -21,8 +21,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(FDE_STACK_COLUMNS) -cut_pitch 0.114
 
-# Macro grid
-# The rotated macros carry their supply on upright M4 stripes. Horizontal M8 straps cross them
+# Turned macros
+# The turned macros carry their supply on upright M4 stripes. Horizontal M8 straps cross them
 # and meet the M9 straps above, which the M9 pitch brings over every macro.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,9 +30,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+set macro_masters [lsort -unique $macro_masters]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -orient {R90 R270} -halo [lrepeat 4 $::env(FDE_MACRO_HALO)]
 add_pdn_stripe -grid macros -layer M8 -width $::env(FDE_M8_WIDTH) -pitch $::env(FDE_M8_PITCH) \
   -spacing [expr { $::env(FDE_M8_PITCH) / 2 - $::env(FDE_M8_WIDTH) }] -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M8}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+
+# Upright macros
+# Their M4 stripes run east to west, so upright M5 straps cross them, and M8 straps across the
+# macro and its keep-out join the M5 straps to the two M9 straps over the macro.
+define_pdn_grid -name upright_macros -voltage_domains CORE -macro -cells $macro_masters \
+  -orient {R0 MY} -halo [lrepeat 4 $::env(FDE_MACRO_HALO)]
+add_pdn_stripe -grid upright_macros -layer M5 -width $::env(FDE_M5_WIDTH) -pitch $::env(FDE_M5_PITCH) \
+  -spacing [expr { $::env(FDE_M5_PITCH) / 2 - $::env(FDE_M5_WIDTH) }] -offset 0.6
+add_pdn_stripe -grid upright_macros -layer M8 -width $::env(FDE_M8_WIDTH) -pitch $::env(FDE_M8_PITCH) \
+  -spacing [expr { $::env(FDE_M8_PITCH) / 2 - $::env(FDE_M8_WIDTH) }] -offset 0.6 -extend_to_boundary
+add_pdn_connect -grid upright_macros -layers {M4 M5}
+add_pdn_connect -grid upright_macros -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid upright_macros -layers {M8 M9} -cut_pitch 0.114

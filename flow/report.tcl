@@ -82,16 +82,41 @@ if { $core_area > 0 } {
 }
 puts [format "report: SLVT %.1f%% of cells" [expr { 100.0 * $slvt / max($cells, 1) }]]
 
-# Time the mode: setup at the slow corner, hold at the fast one
+# Annotate wires: extracted after detailed routing, read once for each corner, else global
+# route or placement estimates
 set placed [expr { [string index $stage 0] >= 3 }]
-if { $placed } {
+set routed [expr { [string index $stage 0] >= 6 || [string match 5_*route $stage] }]
+if { $routed } {
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  if { ![file exists $spef] } {
+    set spef $::env(REPORTS_DIR)/fde_$stage.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set wires "extracted parasitics"
+} elseif { [string match 5_1* $stage] } {
+  if { ![grt::have_routes] } {
+    read_guides $::env(RESULTS_DIR)/route.guide
+  }
+  estimate_parasitics -global_routing
+  set wires "global route parasitics"
+} elseif { $placed } {
   estimate_parasitics -placement
+  set wires "placement parasitics"
+} else {
+  set wires "no wires"
 }
+
+# Time the mode: setup at the slow corner, hold at the fast one
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-puts [format "report: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast%s" \
-  $setup $setup_tns $hold [expr { $placed ? ", placement parasitics" : ", no wires" }]]
+puts [format "report: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast, %s" \
+  $setup $setup_tns $hold $wires]
 
 # Write the worst setup slack of every endpoint at the slow corner, for the stage spread check
 if { $mode eq "func" } {
@@ -136,7 +161,8 @@ if { $strict && $mode eq "shift" } {
   }
 }
 
-# Hold the placed macros to the plan: locked, inside the core, apart, pins toward the middle
+# Hold the placed macros to the plan: locked, inside the core, apart, and the pins of a turned
+# macro toward the middle, those of an upright one on its west or east edge
 if { $strict && $mode eq "func" } {
   set core_middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
   set macros {}
@@ -160,21 +186,33 @@ if { $strict && $mode eq "func" } {
       }
     }
     lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set upright [expr { [$inst getOrient] in {R0 MY MX R180} }]
     set pins 0
     set facing 0
+    set west 0
+    set east 0
     foreach iterm [$inst getITerms] {
       if { [$iterm getSigType] in {POWER GROUND} } {
         continue
       }
-      set pin_y [lindex [$iterm getAvgXY] 2]
+      lassign [$iterm getAvgXY] - pin_x pin_y
       set macro_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
       incr pins
-      if { ($macro_y > $core_middle) == ($pin_y < $macro_y) } {
+      if { $pin_x - [$box xMin] < [$box getDX] / 8 } {
+        incr west
+      } elseif { [$box xMax] - $pin_x < [$box getDX] / 8 } {
+        incr east
+      }
+      if { !$upright && ($macro_y > $core_middle) == ($pin_y < $macro_y) } {
         incr facing
       }
     }
+    if { $upright } {
+      set facing [expr { max($west, $east) }]
+    }
     if { $facing != $pins } {
-      failure "macro $name has [expr { $pins - $facing }] of $pins pins away from the middle"
+      set wanted [expr { $upright ? "off its west or east edge" : "away from the middle" }]
+      failure "macro $name has [expr { $pins - $facing }] of $pins pins $wanted"
     }
   }
   puts "report: [llength $macros] macros checked"

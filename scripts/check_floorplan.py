@@ -176,10 +176,24 @@ def main():
         distances = {"south": pin_y - box.yMin(), "north": box.yMax() - pin_y,
                      "west": pin_x - box.xMin(), "east": box.xMax() - pin_x}
         pin_edge = min(distances, key=distances.get)
-        wanted = "north" if south else "south"
+        if pin_edge in ("north", "south"):
+            wanted = "north" if south else "south"
+            reason = "toward the middle"
+        else:
+            # An upright macro faces the logic that drives its address
+            drivers = [driver(iterm.getNet()) for iterm in macro.getITerms()
+                       if "addr" in iterm.getMTerm().getName() and iterm.getNet() is not None]
+            drivers = [inst for inst in drivers if inst is not None and inst.isPlaced()]
+            if not drivers:
+                check(False, f"macro {macro.getName()}: no placed driver of its address pins")
+                continue
+            address_x = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in drivers) / len(drivers)
+            wanted = "west" if address_x < (box.xMin() + box.xMax()) / 2 else "east"
+            reason = f"toward its address logic at x {address_x / unit:.1f} um"
         check(0 <= gap <= EDGE_GAP_UM * unit and pin_edge == wanted,
               f"macro {macro.getName()} ({macro.getMaster().getName()}, {macro.getOrient()}) "
-              f"{gap / unit:.2f} um from the {'south' if south else 'north'} edge, pins on its {pin_edge} edge")
+              f"{gap / unit:.2f} um from the {'south' if south else 'north'} edge, pins on its {pin_edge} edge, "
+              f"wanted {wanted} ({reason})")
         x0, y0, x1, y1 = box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo
         intruders = [inst.getName() for inst in cells if inst.isPlaced()
                      and inst.getBBox().xMax() > x0 and inst.getBBox().xMin() < x1

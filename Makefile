@@ -27,16 +27,19 @@ include flow/flow.mk
 # Continuous integration: function, then the flow through placement
 ci: model-check ci-bench ci-flow ci-checks
 
+CI_THREADS ?= 8
+
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci
 
 ci-flow: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 8 --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(CI_THREADS) --out build/signoff/early
 
 ci-checks: place
-	scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk
-	scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb
-	$(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
+	scripts/run_check.sh fde_floorplan scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb \
+		--synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk
+	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb
+	scripts/run_check.sh fde_slvt $(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
 
 # Hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC
 VIEWS := build/views

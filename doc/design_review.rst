@@ -84,7 +84,8 @@ Plan review
      - Scan-flop clock to output and the reset gate leave about 690 ps, not 850 ps, of logic.
      - medium
      - The plan budgets 690 ps, and datapath flops carry no reset.
-     - Placed timing at SS in mode ``func``, recorded in ``runs/``
+     - Timing at SS in mode ``func`` after placement, the clock tree and global route, recorded
+       in ``runs/``
    * - R11
      - One synchronized reset register would drive about 8,000 flops.
      - medium
@@ -119,7 +120,8 @@ Second review
      - The gated units get no clock edge during reset, so their control flops keep random values.
      - high
      - Each gate enable includes the reset from the same tree level as the gated flops.
-     - Gate-level simulation from random starts, and the four-state reset simulation
+     - ``scripts/four_state_sim.sh`` on the RTL, which passes. Gate-level simulation from random
+       starts belongs to the whole sign-off run, which has not been made yet
    * - S3
      - With count 1 and a long window, updates take every free read slot of the tap RAM, so a tap
        read waits without bound or takes an update's slot.

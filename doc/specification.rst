@@ -423,8 +423,7 @@ Sizing
 ------
 
 The transform size is 64. The first synthesis of the full design gave 67,946 cells, and the
-synthesis after the fanout fixes 72,458 (10,000 flops, of which the three transforms hold about
-8,400). That is well above the planned 50,000, because every stage is registered for the 941 ps
+synthesis of the frozen RTL 72,655 (13,378 flops), and placement 71,233. That is well above the planned 50,000, because every stage is registered for the 941 ps
 clock and the selects and operands are replicated for the 24-load rule. A 32-point transform would
 come nearer 50,000 (an estimate of about 55,000 from the per-unit counts), but its memories
 (16-word delay lines, a 32-word gradient RAM of 64 bits) have no macro in the kit, and the
@@ -434,8 +433,8 @@ therefore stays at 64. The ceiling in the sign-off limits is 100,000 cells.
 Floorplan
 ---------
 
-The outline is a strip of 346.5 by 69.1 um (5:1) with its long edges north and south. Its size
-comes from the synthesized netlist: standard cells plus macros over the core area give exactly
+The outline is a strip of 346.9 by 69.1 um (23,977 um2, 5.02:1) with its long edges north and
+south. Its size comes from the synthesized netlist: standard cells plus macros over the core area give exactly
 52% at the floorplan (``flow/outline.tcl``). The sample path runs from west to east along the
 middle of the strip, and the macros stand against the long edges in the order of the data flow.
 

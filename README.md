@@ -9,15 +9,33 @@ macros.
 
 ![Layout of fde](doc/layout.png)
 
-LAYOUT_CAPTION
+The picture shows the placed and routed block, drawn by `scripts/layout_picture.py` from the
+database of run `base-route-1` (see `runs/`).
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. The RTL is frozen at commit `5bcc858`, with the die outline
+346.896 x 69.120 um (die_area_um2 23,977.45) that 52% starting utilization gives at 5:1. The
+RTL passes its testbench bit-exact against the reference model, with coverage and mutants, and
+the layout has been taken through the clock tree and global route at 941 ps with setup and hold
+met on the flow's parasitics. A whole `signoff run` has not been made yet, so every check after
+placement (extracted timing, power, IR, DRC, LVS, gate-level simulation, equivalence) is open.
+Open items are listed in `signoff/pending`, and the run records are in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-TARGET_ROWS
+| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +8.2 ps after global route (flow parasitics), not yet extracted | base-grt-3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.0 ps after global route (flow parasitics) | base-grt-3 |
+| Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
+| Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
+| Update bound | taps in force by the 5th block | 4 blocks | bench `windows`, `workload` |
+| Register fanout, compute domain | at most 24 loads | 23 (synthesized netlist) | CI `check_fanout` |
+| Stage slack spread | within 90 ps | 13 ps at placement (estimate) | `check_spread`, base-place-1 |
+| SLVT share | at most 35% | 9.0% (synthesized netlist) | CI `check_slvt` |
+| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | CI `check_floorplan` |
+| Static IR drop | 2% per rail | 1.66% (estimate, uniform activity) | pdn-pitch |
+| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M8 and M9 | CI `check_floorplan` |
+| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 77,331 after global route | base-grt-3 |
 
 ## Using the repository
 

@@ -30,7 +30,7 @@ ci: model-check ci-bench ci-flow ci-checks
 CI_THREADS ?= 8
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,goals,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci
 
 ci-flow: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(CI_THREADS) --out build/signoff/early

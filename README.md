@@ -28,7 +28,7 @@ Open items are listed in `signoff/pending`, and the run records are in `runs/`.
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +8.0 ps after global route (flow parasitics) | base-grt-3 |
 | Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
 | Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
-| Update bound | taps in force by the 5th block | 4 blocks | bench `windows`, `workload` |
+| Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench `windows`, `workload` |
 | Register fanout, compute domain | at most 24 loads | 23 (synthesized netlist) | CI `check_fanout` |
 | Stage slack spread | within 90 ps | 13 ps at placement (estimate) | `check_spread`, base-place-1 |
 | SLVT share | at most 35% | 9.0% (synthesized netlist) | CI `check_slvt` |

@@ -118,8 +118,11 @@ set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "report: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast, %s" \
   $setup $setup_tns $hold $wires]
 
-# Write the worst setup slack of every endpoint at the slow corner, for the stage spread check
+# Write the worst setup slack of every endpoint at the slow corner, for the stage spread check.
+# The clocks are asynchronous, so the timer's warning that they share no period is left out of
+# the file, which the check reads line by line.
 if { $mode eq "func" } {
+  suppress_message STA 1010
   report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \
     -scenes slow > $summary.endpoints_slow.rpt
 }

@@ -5,3 +5,8 @@ m9p108-cts-1,2026-12-25,clock tree,21.2,0.0,9.6,,,10217.4
 base-grt-1,2026-12-25,clock tree (global route stopped),41.0,0.0,9.6,,,11841.9
 base-grt-2,2026-12-25,clock tree (global route stopped),0.4,0.0,9.5,,,11843.9
 base-place-3,2026-12-25,placement,17.7,0.0,-12.0,,,11182.8
+upright-pa-1,2026-12-25,placement (pin access passed),,,,,,
+base-place-4,2026-12-25,placement,82.3,0.0,-12.2,,,11190.1
+base-cts-3,2026-12-25,clock tree,57.1,0.0,8.7,,,11835.5
+base-grt-3,2026-12-25,global route,8.2,0.0,8.0,0,,11856.0
+base-route-1,2026-12-25,detailed route (stopped at iteration 8),,,,0,3598,11856.0

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+# Layout picture
+
+import argparse
+import os
+import pathlib
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "fde" / "base"
+MACROS = ["fakeregfile_64x64", "fakeregfile_32x46", "fakeregfile_128x64", "fakeram7_256x32"]
+COLOURS = {"M2": 0x4060ff, "M3": 0x40c040, "M4": 0xffa020, "M5": 0xff4080, "M6": 0x40e0e0,
+           "M7": 0xe0e040, "M8": 0x9060ff, "M9": 0xff6040}
+
+
+def fail(message):
+    print(f"layout_picture: FAIL: {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draw the final GDS, or the placed DEF before it exists.")
+    parser.add_argument("layout", nargs="?", help="GDS or DEF (default: 6_final.gds, else 5_1_grt.def or 3_place.def)")
+    parser.add_argument("--out", default=str(ROOT / "doc" / "layout.png"))
+    parser.add_argument("--width", type=int, default=1200)
+    args = parser.parse_args()
+
+    platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+    properties = platform / "KLayout" / "asap7.lyp"
+    if not properties.is_file():
+        fail(f"missing layer properties {properties}")
+
+    # Pick the layout
+    if args.layout:
+        layout_path = pathlib.Path(args.layout)
+    else:
+        candidates = [RESULTS / "6_final.gds", RESULTS / "5_1_grt.def", RESULTS / "3_place.def"]
+        layout_path = next((path for path in candidates if path.is_file()), candidates[0])
+    if not layout_path.is_file():
+        fail(f"missing layout {layout_path}")
+    print(f"layout_picture: drawing {layout_path}")
+
+    # Read a DEF with the kit's LEFs, or the GDS as it is
+    options = db.LoadLayoutOptions()
+    if layout_path.suffix == ".def":
+        config = db.LEFDEFReaderConfiguration()
+        lefs = sorted(str(path) for path in (platform / "lef").glob("asap7_tech*.lef"))
+        lefs += sorted(str(path) for path in (platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
+        lefs += [str(platform / "lef" / f"{macro}.lef") for macro in MACROS]
+        config.lef_files = lefs
+        config.read_lef_with_def = False
+        options.lefdef_config = config
+
+    # Draw every layer, top cell flattened, to a picture of the requested width
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.load_layout(str(layout_path), options, True)
+    if layout_path.suffix == ".def":
+        # Colour the metals of the DEF by name, since the kit's properties name GDS numbers
+        view.clear_layers()
+        layout = view.active_cellview().layout()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.name in COLOURS:
+                layer = lay.LayerPropertiesNode()
+                layer.source = f"{info.name} {info.layer}/{info.datatype}"
+                layer.fill_color = layer.frame_color = COLOURS[info.name]
+                layer.dither_pattern = 0 if info.name == "OUTLINE" else 5
+                view.insert_layer(view.end_layers(), layer)
+    else:
+        view.load_layer_props(str(properties))
+    view.max_hier()
+    view.zoom_fit()
+    box = view.active_cellview().layout().top_cell().dbbox()
+    if box.empty() or box.width() <= 0:
+        fail(f"{layout_path} has no shapes")
+    height = max(1, round(args.width * box.height() / box.width()))
+    out = pathlib.Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    view.save_image(str(out), args.width, height)
+    print(f"layout_picture: wrote {out} ({args.width} x {height} px) from {layout_path.name}, "
+          f"{box.width():.1f} by {box.height():.1f} um")
+
+
+if __name__ == "__main__":
+    main()

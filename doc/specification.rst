@@ -452,13 +452,13 @@ middle of the strip, and the macros stand against the long edges in the order of
      - 0.27
    * - Taps
      - North
-     - 0.41
+     - 0.435
    * - Inverse delay line
      - North
      - 0.60
    * - Delayed spectra
      - South
-     - 0.41
+     - 0.385
    * - Gradient sums and power
      - South
      - 0.53
@@ -469,11 +469,14 @@ middle of the strip, and the macros stand against the long edges in the order of
      - South
      - 0.92
 
-Each macro has its pins toward the logic that drives its address. The 64x64 and 32x46 register
-files lie turned along their edge with the pins facing the middle of the strip. The router cannot
-reach bit 0 of the read data of the 128x64 register file and the 256x32 RAM when they are turned
-(the pin lies 24 nm from the macro's own ground strip), so those three stand upright with their
-pin edge toward their neighbouring unit. Each macro has a 1.5 um keep-out.
+Every macro stands upright against its long edge, with its pin edge (the kit's macros have all
+pins on one short side) facing west, toward the logic that drives its address. A macro turned
+along the edge would show its pins to the middle of the strip, but its pins then lie 48 nm apart
+on M4, each needs its own via to M5, and the via pads break the M4 spacing rules against each
+other and against the macro's own ground strip. The detailed router stalled there with about
+3,600 markers (``runs/base-route-1.rst``). The upright taps and spectra RAMs take opposite edges
+13 um apart, so that half of the strip height stays free at every point along it. Each macro has
+a 1.5 um keep-out.
 
 The capture pins are on the south edge in its west third, the channelizer pins on the north edge
 in its east third, ``clk`` in the middle of the south edge, and APB, ``pclk``, the resets and the

@@ -31,22 +31,21 @@ proc nearest_track { layer axis coordinate direction } {
 }
 
 # Macros from west to east along the sample path, with the centre each would take as a fraction
-# of the strip and the edge its pins face. The kit's pins are on the west edge. A turned macro
-# lies along a long edge with its pins toward the middle of the strip (R90 on the north row,
-# R270 on the south row). The two fakeregfile_128x64 and the fakeram7_256x32 stand upright
-# against their long edge (R0 for pins west, MY for pins east), facing the unit that drives their
-# address: turned, the router finds no access to their first read data pin, which lies 24 nm
-# from the macro's own VSS strip on M4. The upright taps and spectra take alternate rows, so
-# that at any point along the strip half of its height is free.
+# of the strip and the edge its pins face. The kit's pins are on the west edge. Every macro
+# stands upright against its long edge (R0 for pins west, MY for pins east), facing the unit
+# that drives its address. Turned along the edge, the pins lie 48 nm apart on M4 and each needs
+# its own via to M5, whose pads break M4 spacing against each other and, for the first read data
+# pin of the 128x64 and 256x32 macros, against the macro's own VSS strip. The upright taps and
+# spectra take alternate rows, so that at any point along the strip half of its height is free.
 set plan {
-  ring      fakeregfile_64x64   input_stage.*            north 0.13 middle
-  forward   fakeregfile_32x46   forward_transform.*      north 0.27 middle
+  ring      fakeregfile_64x64   input_stage.*            north 0.13 west
+  forward   fakeregfile_32x46   forward_transform.*      north 0.27 west
   spectra   fakeregfile_128x64  adapt.spectra.*          south 0.385 west
   taps      fakeregfile_128x64  tap_multiply.*           north 0.435 west
-  gradient  fakeregfile_64x64   adapt.gradients.*        south 0.53 middle
-  inverse   fakeregfile_32x46   inverse_transform.*      north 0.60 middle
+  gradient  fakeregfile_64x64   adapt.gradients.*        south 0.53 west
+  inverse   fakeregfile_32x46   inverse_transform.*      north 0.60 west
   training  fakeram7_256x32     adapt.error_unit.*       south 0.78 west
-  error     fakeregfile_32x46   adapt.error_transform.*  south 0.92 middle
+  error     fakeregfile_32x46   adapt.error_transform.*  south 0.92 west
 }
 set claimed {}
 set east_end [dict create north "" south ""]

@@ -38,7 +38,7 @@ proc nearest_track { layer axis coordinate direction } {
 # pin of the 128x64 and 256x32 macros, against the macro's own VSS strip. The upright taps and
 # spectra take alternate rows, so that at any point along the strip half of its height is free.
 set plan {
-  ring      fakeregfile_64x64   input_stage.*            north 0.13 west
+  ring      fakeregfile_64x64   input_stage.*            north 0.13 east
   forward   fakeregfile_32x46   forward_transform.*      north 0.27 west
   spectra   fakeregfile_128x64  adapt.spectra.*          south 0.385 west
   taps      fakeregfile_128x64  tap_multiply.*           north 0.435 west

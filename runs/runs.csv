@@ -10,3 +10,6 @@ base-place-4,2026-12-25,placement,82.3,0.0,-12.2,,,11190.1
 base-cts-3,2026-12-25,clock tree,57.1,0.0,8.7,,,11835.5
 base-grt-3,2026-12-25,global route,8.2,0.0,8.0,0,,11856.0
 base-route-1,2026-12-25,detailed route (stopped at iteration 8),,,,0,3598,11856.0
+upright-place-1,2026-12-25,placement (all macros upright),75.9,0.0,-12.6,,,11191.2
+upright-cts-1,2026-12-25,clock tree,49.3,0.0,9.8,,,11835.8
+upright-grt-1,2026-12-25,global route,16.9,0.0,9.9,0,,11855.0

@@ -110,12 +110,12 @@ slot ends the window.
 Channelizer interface
 ---------------------
 
-While ``rst_n`` is asserted and until the first output after lock, ``out_valid`` is low and
-``out_i`` and ``out_q`` are undefined.
-
 ``out_valid`` is high for one cycle exactly ``L`` cycles after each accepted ``in_valid``, with
 ``out_i`` and ``out_q`` carrying that sample's output. Empty slots give no ``out_valid``. The
 channelizer has no way to hold the output back.
+
+While ``rst_n`` is asserted and until the first output after lock, ``out_valid`` is low and
+``out_i`` and ``out_q`` are undefined.
 
 APB interface
 -------------

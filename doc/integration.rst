@@ -55,8 +55,9 @@ against the ``clk`` pin latency of ``fde_ss.lib``.
 Clocks and resets
 -----------------
 
-``clk`` (941 ps) and ``pclk`` (10 ns) are asynchronous. All crossings are inside the block, each
-through two-flop synchronizers. ``rst_n`` and ``presetn`` may be asserted and released
+``clk`` (941 ps) and ``pclk`` (10 ns) are asynchronous. All crossings are inside the block. Requests,
+acknowledges, status levels and event toggles pass through two-flop synchronizers, and the
+configuration and response words are held stable while the other side loads them. ``rst_n`` and ``presetn`` may be asserted and released
 asynchronously, for at least 4 ``clk`` and 3 ``pclk`` cycles. Neither reset needs the other.
 
 Power

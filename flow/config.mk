@@ -84,3 +84,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Detailed routing
+# Iterations 0 to 7 take the markers to a few dozen, and the stubborn-tile pass after them ran
+# past 46 GB at 8 threads. The router stops before it, at its limit of 7, and the marked nets
+# are routed again.
+export DETAILED_ROUTE_END_ITERATION = 7
+export POST_DETAIL_ROUTE_TCL = flow/route_fix.tcl
+export FDE_ROUTE_FIX_ROUNDS = 2

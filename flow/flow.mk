@@ -33,7 +33,8 @@ TAPCELL_INPUTS = $(FLOW_SETTINGS) flow/tapcell.tcl
 PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
-ROUTE_INPUTS = $(FLOW_SETTINGS)
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/route_fix.tcl
+ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.tcl flow/stack_fix.tcl
 
 # Rewrite a stamp only when the content of its inputs changes, so that make rebuilds a stage
 # after an edit but not after a touch or a fresh checkout
@@ -53,8 +54,9 @@ $(eval $(call content_stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
-.PHONY: synth floorplan place cts grt route fill final picture FORCE
+.PHONY: synth floorplan place cts grt route fill eco final picture FORCE
 FORCE:
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -63,7 +65,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-fill: $(FLOW_RESULTS)/5_route.odb
+fill: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
 # Synthesis
@@ -102,15 +105,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(call FLOW_REPORT,4_cts,func,0)
 
 # Global route, detailed route, fill
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 	$(call FLOW_REPORT,5_1_grt,func,0)
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-5_2_route
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell
+
+# ECO on the routed, filled database: supply stacks beside pin vias, then a timing report
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || { rm -f $@; false; }
+	$(ORFS) do-5_route.sdc
 
 # Final report and GDS, then the sign-off figures of both modes from extracted parasitics
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
@@ -125,11 +133,12 @@ picture:
 # Sign-off: the command, then the project's own checks on the final results. Every check runs,
 # and the target fails at the end if any of them failed.
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
 SIGNOFF_PYTHON := $(firstword $(wildcard $(PYTHON_EXE)) python3)
 
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde || status=1; \
+	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde $(SIGNOFF_ARGS) || status=1; \
 	scripts/run_check.sh fde_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v \
 		--out build/signoff/scan_flush || status=1; \
 	FOUR_STATE_DIR=build/signoff/four_state scripts/run_check.sh fde_four_state \

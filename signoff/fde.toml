@@ -50,8 +50,18 @@ reason = "asynchronous reset pins, each synchronized in its own clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.*"]
-reason = "request, acknowledge, status levels and event toggles of the APB handshake"
+from = ["regs.apb.request", "regs.host.acknowledge", "regs.host.phase_toggle", "regs.host.status", "regs.host.update_toggle"]
+reason = "request and acknowledge of the four-phase handshake, the status levels and the event toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.apb.job_config", "regs.apb.job_op", "regs.apb.job_address", "regs.apb.job_write_data", "regs.apb.send_*"]
+reason = "held from before the request rises until the acknowledge falls, and loaded only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.host.response_data", "regs.host.response_error"]
+reason = "held while the acknowledge is high, and read only on the synchronized acknowledge"
 
 [power]
 mode = "func"

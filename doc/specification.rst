@@ -486,8 +486,14 @@ The power grid has rails on M1 and M2, vertical straps on M9 at a 10.8 um pitch 
 rails by via stacks, and horizontal M8 straps over each macro. The M9 pitch must stay under the
 shortest macro length less one strap, so that both nets cross every macro. Static analysis with
 1.5 mW for each two-port macro and 1.0 mW for the training RAM gave a worst drop of 1.66% of the
-supply at 10.8 um and 1.96% at 14.4 um, against the limit of 2%. These figures used a uniform
-switching activity and are estimates until the testbench workload gives the activity.
+supply at 10.8 um and 1.96% at 14.4 um, against the limit of 2%, with a uniform switching
+activity. On the final layout with the workload's activity, sign-off reads 1.95% on VDD and 2.02%
+on VSS (run ``signoff-1``), so the VSS figure is still over the limit.
+
+Where a pin under an M9 strap can only be reached by a via next to the M3 pad of a supply via
+stack, the router cannot clear the spacing between them. The ECO stage takes out each such
+stack (28 in run ``signoff-1``), and the rail there is fed by the stacks on the neighbouring
+straps.
 
 One clock tree is built for ``clk`` from its south-edge pin and one for ``pclk``, with the macros'
 clock pins on the register tree.

@@ -75,6 +75,14 @@ the residual error power falls from 310,638,209 to 1,222,912 (24.0 dB), the same
 ``--only coverage,mutants`` passed: line and branch coverage are above 90%, and the bench caught
 the required share of the 30 general and 20 control mutants.
 
+In the whole sign-off run ``signoff-1``, the bench also passed on the synthesized and final
+netlists from three random starts and from all ones (``gatesim``), and the final netlist was
+proved equal to the synthesized one and to the RTL in mode ``func``. The scan flush shifted a
+pattern through all eight chains of the final netlist. The four-state simulation of the final
+netlist fails: each ``scan_out`` is unknown after reset, because every chain ends on a datapath
+flop without a reset. The other control outputs are known. This miss stands in
+``signoff/pending``.
+
 Surviving mutants
 -----------------
 
@@ -116,3 +124,4 @@ What is not covered
 * A configuration change during a stream is tested only for ``SHIFT``.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in
   continuous integration.
+* The scan outputs are X after reset on the final netlist (four-state simulation).

@@ -13,3 +13,5 @@ base-route-1,2026-12-25,detailed route (stopped at iteration 8),,,,0,3598,11856.
 upright-place-1,2026-12-25,placement (all macros upright),75.9,0.0,-12.6,,,11191.2
 upright-cts-1,2026-12-25,clock tree,49.3,0.0,9.8,,,11835.8
 upright-grt-1,2026-12-25,global route,16.9,0.0,9.9,0,,11855.0
+upright-route-1,2026-12-25,detailed route (out of memory in the stubborn-tile pass),,,,0,31,11855.0
+signoff-1,2026-12-25,sign-off (GDS; SIGNOFF FAIL: drc; open: ir clocks electrical),51.7,0.0,2.0,0,0,11855.0

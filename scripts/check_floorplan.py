@@ -7,6 +7,7 @@ import re
 import sys
 
 from openroad import Design, Tech
+import odb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 UTILIZATION_PERCENT = 52.0
@@ -248,10 +249,15 @@ def main():
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND") or wire is None:
             continue
-        for shape in wire.getShapes():
-            layer = shape.getTechLayer().getName() if not shape.isVia() else None
-            if layer and layer not in SIGNAL_LAYERS:
-                high.add(layer)
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getName() not in SIGNAL_LAYERS:
+                high.add(layer.getName())
     check(not high, "signal wires on M1 to M7 only" + (f", found {sorted(high)}" if high else ""))
 
     # Trace each chain from its scan_in port

@@ -9,37 +9,49 @@ macros.
 
 ![Layout of fde](doc/layout.png)
 
-The picture shows the block after global route, drawn by `scripts/layout_picture.py` from the
-database of run `upright-grt-1` (see `runs/`). The eight macros stand upright against the north
-and south edges, and the M2 rails fill the rest.
+The picture shows the final layout, drawn by `scripts/layout_picture.py` from the GDS of run
+`signoff-1` (see `runs/`). The eight macros stand upright against the north and south edges and
+appear as their pin abstracts.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit `5bcc858`, with the die outline
 346.896 x 69.120 um (die_area_um2 23,977.45) that 52% starting utilization gives at 5:1. The
-RTL passes its testbench bit-exact against the reference model, with coverage and mutants, and
-the layout has been taken through the clock tree and global route at 941 ps, with no overflow and
-setup and hold met on the flow's parasitics. Detailed route has not been run on the current
-floorplan (the previous one, with five macros turned along the edges, stalled on their pin rows).
-No whole `signoff run` has been made, so every check after placement (extracted timing, power,
-IR, DRC, LVS, gate-level simulation, equivalence, crossings) is still open, and nothing is yet in
-`signoff/pending`. Continuous integration runs `signoff` lock, design, bench, goals, coverage and
-mutants, and `--early` on the placed database, which all pass. The run records are in `runs/`.
+layout has been taken to GDS, and one `make signoff` run (`runs/signoff-1.rst`) reached the
+verdict `SIGNOFF FAIL`: 24 checks passed, including setup and hold in both modes at SS, TT and
+FF with extracted parasitics, routing with no marker, LVS, equivalence, gate-level simulation,
+crossings, power and coverage. The open items stand in `signoff/pending`, each with its figure
+and cause:
+
+- DRC: 24 markers of the M6 maximum width, at the via stacks of the upright macros' power grid.
+- Clock slew: 73.7 ps against 60 ps at TT on 16 clock pins behind one leaf buffer.
+- Port buffers: the seven scan ports that stitching adds after placement have none.
+- Static IR drop: VSS 2.02% against 2%.
+- Four-state simulation: the scan outputs are unknown after reset on the final netlist.
+
+The DRC row was added after that run, so the verdict with it listed is expected to be
+`SIGNOFF OPEN` but has not been seen. The flow has no timing repair on the routed database:
+its one trial broke the routing guides and crashed (`runs/upright-route-1.rst`). Continuous
+integration runs `signoff` lock, design, bench, goals, coverage and mutants, and `--early` on
+the placed database, which all pass.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +16.9 ps after global route (flow parasitics), not yet extracted | upright-grt-1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.9 ps after global route (flow parasitics) | upright-grt-1 |
+| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +51.7 ps (extracted) | signoff-1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps in func, +2.0 ps in shift (extracted) | signoff-1 |
 | Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
 | Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
 | Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench `windows`, `workload` |
-| Register fanout, compute domain | at most 24 loads | 23 (synthesized netlist) | CI `check_fanout` |
-| Stage slack spread | within 90 ps | 66 ps after global route (estimate) | `check_spread`, base-grt-3 |
-| SLVT share | at most 35% | 9.0% (synthesized netlist) | CI `check_slvt` |
-| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | CI `check_floorplan` |
-| Static IR drop | 2% per rail | 1.66% (estimate, uniform activity) | pdn-pitch |
-| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | CI `check_floorplan` |
-| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 77,142 after global route | upright-grt-1 |
+| Register fanout, compute domain | at most 24 loads | 23 (synthesized netlist), passes on the final netlist | signoff-1 `check_fanout` (first database) |
+| Stage slack spread | within 90 ps | 19.9 ps with extracted parasitics | signoff-1 `check_spread` (first database) |
+| SLVT share | at most 35% | 9.0% synthesized, 5.7% final | signoff-1 `check_slvt` |
+| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | signoff-1 `check_floorplan` |
+| Static IR drop | 2% per rail | VDD 1.95%, VSS 2.02% (workload activity; macro power as specified) | signoff-1 |
+| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | signoff-1 `check_floorplan` |
+| Power | (no target) | 88.1 mW at TT on the workload | signoff-1 |
+| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 77,403 final | signoff-1 |
+
+Figures that involve the SRAM macros rest on their typical-only views and are estimates.
 
 ## Using the repository
 
@@ -52,9 +64,9 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `make ci` | The test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database and the floorplan, fanout and SLVT checks |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
-| `make place`, `make cts`, `make route`, `make final` | The flow up to each stage, in `build/flow` |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 `build/` is the only output folder. Every result is rebuilt from committed files.
 

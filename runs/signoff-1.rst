@@ -11,7 +11,9 @@ Verdict
 
 The second run ended ``SIGNOFF FAIL``: 24 checks passed, ``drc`` failed, and ``ir``, ``clocks``
 and ``electrical`` failed on items that ``signoff/pending`` lists. The DRC item has been added
-to ``signoff/pending`` since, and the command has not been run again with it.
+to ``signoff/pending`` since. A run of only ``drc``, ``ir``, ``clocks`` and ``electrical`` on
+the same database then showed all four as ``OPEN`` (``SIGNOFF PARTIAL``, by design of
+``--only``). A whole run with the new list has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +87,10 @@ passed (seven chains of 1,905 or 1,906 flops on ``clk`` and one of 195 on ``pclk
 passed on the synthesized and final netlists, and spread and SLVT passed. The four-state
 simulation failed, since each ``scan_out`` is X after reset. The floorplan check stopped on a
 fault of its own (it read the routed wires with a call that the Python database interface does
-not have). With that mended, it was run alone on the second database and passed. The own
-checks of the second ``make signoff`` were still running when this record was written, and
-their results are not in it.
+not have). With that mended, it was run alone on the second database and passed. In the second
+``make signoff`` the scan flush, fanout (both netlists), spread, SLVT and floorplan checks
+passed, and the four-state simulation failed again on the scan outputs, now as a listed item.
+The target then failed because the command had failed on ``drc``.
 
 What is open
 ------------

@@ -29,8 +29,8 @@ and cause:
 - Static IR drop: VSS 2.02% against 2%.
 - Four-state simulation: the scan outputs are unknown after reset on the final netlist.
 
-The DRC row was added after that run, so the verdict with it listed is expected to be
-`SIGNOFF OPEN` but has not been seen. The flow has no timing repair on the routed database:
+The DRC row was added after that run. A run of only the four failing checks on the same
+database showed each of them as open, but a whole run with the new list has not been made. The flow has no timing repair on the routed database:
 its one trial broke the routing guides and crashed (`runs/upright-route-1.rst`). Continuous
 integration runs `signoff` lock, design, bench, goals, coverage and mutants, and `--early` on
 the placed database, which all pass.

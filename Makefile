@@ -25,7 +25,23 @@ lock:
 include flow/flow.mk
 
 # Continuous integration: function, then the flow through placement
-ci: model-check ci-bench ci-flow ci-checks
+ci: model-check ci-bench ci-flow ci-checks check-bad
+
+# Each own check once on its bad input from tests/cases: every one of them must fail, and for
+# the stated reason
+.PHONY: check-bad
+check-bad: place
+	scripts/expect_fail.sh fde_fanout "FAIL: 1 clk registers drive more than 24 loads" \
+		scripts/check_fanout.py tests/cases/check_fanout_bad.v
+	scripts/expect_fail.sh fde_slvt "FAIL: SLVT cells are 60.0% of all cells" \
+		$(PYTHON) scripts/check_slvt.py tests/cases/check_slvt_bad.v
+	scripts/expect_fail.sh fde_spread "FAIL: the worst slacks spread over 125.78 ps" \
+		$(PYTHON) scripts/check_spread.py tests/cases/check_spread_bad.rpt
+	scripts/expect_fail.sh fde_floorplan "FAIL: 3 targets missed" \
+		scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --synth $(FLOW_RESULTS)/1_synth.odb \
+		--settings tests/cases/check_floorplan_bad.mk
+	FOUR_STATE_DIR=build/four_state/bad scripts/expect_fail.sh fde_four_state \
+		"FAIL: a control output is unknown after reset" scripts/four_state_sim.sh rtl tests/cases/four_state_bad.sv
 
 CI_THREADS ?= 8
 

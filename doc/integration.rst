@@ -74,4 +74,6 @@ Test
 Scan is full, with eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``.
 Hold ``test_mode`` and ``scan_en`` high to shift, at 100 MHz on both clocks. The ASAP7 scan flop
 has only an inverted output, so a chain inverts at every flop. Its length and parity are in the
-chain file that the flow writes (``scan_chains.txt`` beside the placed database).
+chain file that the flow writes (``scan_chains.txt`` beside the placed database). ``scan_out`` is
+gated by ``scan_en``: it is 0 while ``scan_en`` is low, and after capture the first bit appears
+once ``scan_en`` rises, ahead of the first shift edge.

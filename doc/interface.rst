@@ -95,7 +95,8 @@ Ports
      - in, out
      - 8 each
      - ``clk``/``pclk``
-     - Scan chains 0 to 7 (chain 7 is clocked by ``pclk``)
+     - Scan chains 0 to 7 (chain 7 is clocked by ``pclk``); ``scan_out`` is 0 while
+       ``scan_en`` is low
 
 Capture interface
 -----------------

@@ -369,7 +369,11 @@ ungated clock.
 
 Scan is full, with eight chains. Chains 0 to 6 hold the compute domain and chain 7 the APB
 domain, so no chain changes clock. Reset is synchronous, so every flop can be a plain scan flop.
-The ASAP7 scan flop has only an inverted output, so every chain inverts at each flop.
+The ASAP7 scan flop has only an inverted output, so every chain inverts at each flop. Each
+``scan_in`` meets a port buffer. Each ``scan_out`` is driven by a port buffer behind an AND gate
+that passes the chain's last flop only while ``scan_en`` is high: no scan flop has a reset, so
+without the gate the scan outputs would be unknown after reset, and with it they are 0 in
+functional operation, as the RTL ties them.
 
 Memories
 --------

@@ -72,23 +72,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
-# Clock tree
-# The flow repairs timing after the tree itself, once the SDC has been read again against the
-# built tree. Hold is repaired with a margin for the routed parasitics.
-export PRE_CTS_TCL = flow/cts.tcl
-export POST_CTS_TCL = flow/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Clock tree and detailed routing: settings kept apart, so that a change there reruns the flow
+# from that stage only (flow/flow.mk)
+include flow/cts.mk
+include flow/route.mk
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-
-# Detailed routing
-# Iterations 0 to 7 take the markers to a few dozen, and the stubborn-tile pass after them ran
-# past 46 GB at 8 threads. The router stops before it, at its limit of 7, and the marked nets
-# are routed again.
-export DETAILED_ROUTE_END_ITERATION = 7
-export POST_DETAIL_ROUTE_TCL = flow/route_fix.tcl
-export FDE_ROUTE_FIX_ROUNDS = 2

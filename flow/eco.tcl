@@ -7,12 +7,6 @@ set block [ord::get_db_block]
 # Clear the supply via stacks that crowd pin vias, and write the database
 # The write comes before extraction, which drops the router's patches from the wires.
 set ::fde_marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
-for { set round $::env(FDE_ROUTE_FIX_ROUNDS) } { $round >= 1 } { incr round -1 } {
-  if { [file exists $::env(REPORTS_DIR)/5_route_drc_fix_$round.rpt] } {
-    set ::fde_marker_report $::env(REPORTS_DIR)/5_route_drc_fix_$round.rpt
-    break
-  }
-}
 source flow/stack_fix.tcl
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -32,8 +32,8 @@ MACRO_INPUTS = $(FLOW_SETTINGS) flow/macros.tcl flow/pins.tcl
 TAPCELL_INPUTS = $(FLOW_SETTINGS) flow/tapcell.tcl
 PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/connect_supplies.tcl
-CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
-ROUTE_INPUTS = $(FLOW_SETTINGS) flow/route_fix.tcl
+CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/route.mk
 ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.tcl flow/stack_fix.tcl
 
 # Rewrite a stamp only when the content of its inputs changes, so that make rebuilds a stage
@@ -141,6 +141,10 @@ signoff: final
 	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde $(SIGNOFF_ARGS) || status=1; \
 	scripts/run_check.sh fde_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v \
 		--out build/signoff/scan_flush || status=1; \
+	$(SIGNOFF_PYTHON) scripts/damage_chains.py $(FLOW_RESULTS)/scan_chains.txt build/signoff/scan_chains_bad.txt \
+		&& scripts/expect_fail.sh fde_scan_flush "FAIL: chains \[0, 1\] do not shift" $(SIGNOFF_PYTHON) \
+		scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v --chains build/signoff/scan_chains_bad.txt \
+		--out build/signoff/scan_flush_bad || status=1; \
 	FOUR_STATE_DIR=build/signoff/four_state scripts/run_check.sh fde_four_state \
 		scripts/four_state_sim.sh $(FLOW_RESULTS)/6_final.v || status=1; \
 	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb || status=1; \

@@ -40,7 +40,9 @@ add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 # Upright macros
 # Their M4 stripes run east to west, so upright M5 straps cross them, and M8 straps across the
-# macro and its keep-out join the M5 straps to the two M9 straps over the macro.
+# macro and its keep-out join the M5 straps to the two M9 straps over the macro. The M5 to M8
+# stacks are held to four rows of cuts: sized to the 1.2 um M8 strap, their M6 pads broke the
+# deck's 640 nm maximum M6 width.
 define_pdn_grid -name upright_macros -voltage_domains CORE -macro -cells $macro_masters \
   -orient {R0 MY} -halo [lrepeat 4 $::env(FDE_MACRO_HALO)]
 add_pdn_stripe -grid upright_macros -layer M5 -width $::env(FDE_M5_WIDTH) -pitch $::env(FDE_M5_PITCH) \
@@ -48,5 +50,5 @@ add_pdn_stripe -grid upright_macros -layer M5 -width $::env(FDE_M5_WIDTH) -pitch
 add_pdn_stripe -grid upright_macros -layer M8 -width $::env(FDE_M8_WIDTH) -pitch $::env(FDE_M8_PITCH) \
   -spacing [expr { $::env(FDE_M8_PITCH) / 2 - $::env(FDE_M8_WIDTH) }] -offset 0.6 -extend_to_boundary
 add_pdn_connect -grid upright_macros -layers {M4 M5}
-add_pdn_connect -grid upright_macros -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid upright_macros -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid upright_macros -layers {M8 M9} -cut_pitch 0.114

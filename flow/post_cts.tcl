@@ -38,10 +38,27 @@ foreach net [$block getNets] {
   }
 }
 
-# Hang each macro clock pin on the nearest leaf of the tree it was taken from
+# Give each macro a clock buffer of its own, beside the leaf buffer nearest to its clock pins: driven
+# from that leaf buffer's input, it sits at the same depth of the tree without loading the leaf
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] - x y
+  dict lappend macro_pins [list [$iterm getInst] $root] $iterm
+}
+set core [$block getCoreArea]
+set index 0
+dict for {key iterms} $macro_pins {
+  lassign $key macro root
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr { $x / [llength $iterms] }]
+  set y [expr { $y / [llength $iterms] }]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -52,16 +69,102 @@ foreach entry $::macro_clock_pins {
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
     if { $best eq "" || $distance < $best_distance } {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    utl::error FLW 821 "post_cts: no leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::error FLW 821 "post_cts: no leaf of $root for [$macro getName]"
   }
-  $iterm connect $best
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best getFirstInput] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$macro_buffer getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$macro_buffer getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: clkbuf_macro_$index drives [llength $iterms] clock pins of [$macro getName], beside [$best getName]"
+  incr index
 }
-puts "post_cts: [llength $::macro_clock_pins] macro clock pins hung on the register tree"
+
+# Keep clock buffers off the ends of the rails. A rail between a row's end and the first M9 strap
+# of its net is fed from one side only, and a clock buffer there (tens of microamperes, every
+# cycle) gave the worst drop of the block. A buffer further than a quarter of the strap pitch
+# from that strap is moved just past it, clear of the via stack under the strap; detailed
+# placement then legalizes it.
+proc strap_centres { block net_name } {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M9" } {
+        lappend centres [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      }
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+set straps [list [strap_centres $block VDD] [strap_centres $block VSS]]
+set reach [expr { round($::env(FDE_M9_PITCH) / 4 * [$block getDbUnitsPerMicron]) }]
+set clear [expr { round(($::env(FDE_M9_WIDTH) / 2 + 0.1) * [$block getDbUnitsPerMicron]) }]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      set clock_driver 1
+    }
+  }
+  if { !$clock_driver } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set half [expr { [$box getDX] / 2 }]
+  set target $x
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if { $y < $y0 || $y >= $y1 || $x < $x0 || $x > $x1 } {
+      continue
+    }
+    foreach centres $straps {
+      set inside {}
+      foreach centre $centres {
+        if { $centre >= $x0 && $centre <= $x1 } {
+          lappend inside $centre
+        }
+      }
+      if { [llength $inside] == 0 } {
+        continue
+      }
+      set first [lindex $inside 0]
+      set last [lindex $inside end]
+      if { $x < $first - $reach } {
+        set target [expr { max($target, $first + $clear + $half) }]
+      } elseif { $x > $last + $reach } {
+        set target [expr { min($target, $last - $clear - $half) }]
+      }
+    }
+  }
+  if { $target != $x } {
+    $inst setLocation [expr { [$box xMin] + $target - $x }] [$box yMin]
+    incr moved
+  }
+}
+puts "post_cts: $moved clock buffers moved off one-sided rail ends"
 
 # Read the constraints again: port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

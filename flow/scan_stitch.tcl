@@ -155,6 +155,52 @@ dict for {clock chain_list} $chains_by_clock {
   }
 }
 
+# Port cells of the chains. Each scan_in meets a buffer. Each scan_out is driven by a buffer behind
+# an AND gate that passes the last flop only while scan_en is high, so that scan_out is 0 in
+# functional operation and known from reset, since no scan flop has a reset.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+if { $port_buffer == "NULL" || $port_gate == "NULL" } {
+  utl::error FLW 915 "scan stitch: BUFx2_ASAP7_75t_L or AND2x2_ASAP7_75t_L is not in the libraries"
+}
+set core [$block getCoreArea]
+
+# Place a port cell at its pin, pulled inside the core; detailed placement legalizes it
+proc scan_port_cell { block master name bterm } {
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [$bterm getFirstPinLocation] placed x y
+  set core [$block getCoreArea]
+  if { !$placed } {
+    set x [$core xMin]
+    set y [$core yMin]
+  }
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The scan enable as the flops see it: behind its port buffer, where there is one
+set scan_en_port [$block findBTerm scan_en]
+if { $scan_en_port == "NULL" || [$scan_en_port getNet] == "NULL" } {
+  utl::error FLW 916 "scan stitch: port scan_en is missing or unconnected"
+}
+set scan_enable [$scan_en_port getNet]
+set enable_loads {}
+foreach iterm [$scan_enable getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend enable_loads $iterm
+  }
+}
+if { [llength $enable_loads] == 1 } {
+  set enable_buffer [[lindex $enable_loads 0] getInst]
+  if { [regexp {^(BUF|HB[0-9])} [[$enable_buffer getMaster] getName]] } {
+    set scan_enable [[$enable_buffer findITerm Y] getNet]
+  }
+}
+puts "scan stitch: scan_out gates take the scan enable from net [$scan_enable getName]"
+
 # Stitch each chain from scan_in to scan_out
 set chain_file [expr { [info exists ::env(SCAN_CHAINS_FILE)] ? $::env(SCAN_CHAINS_FILE) : "$::env(RESULTS_DIR)/scan_chains.txt" }]
 set stream [open $chain_file w]
@@ -166,11 +212,17 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
   if { $scan_in == "NULL" || $scan_out == "NULL" } {
     utl::error FLW 914 "scan stitch: ports scan_in\[$chain\] and scan_out\[$chain\] are missing"
   }
-  set previous [$scan_in getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
+  } elseif { [llength [$port_net getITerms]] > 0 } {
+    utl::error FLW 917 "scan stitch: scan_in\[$chain\] already drives [llength [$port_net getITerms]] pins"
   }
+  set buffer [scan_port_cell $block $port_buffer "scan_in_buffer_$chain" $scan_in]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm Y] connect $previous
   puts $stream "chain $chain $clock [llength $order]"
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -183,10 +235,20 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
     puts $stream [$inst getName]
   }
 
-  # Move scan_out from its tie-off to the last flop, and delete the tie-off if nothing else uses it
+  # Move scan_out from its tie-off to the gate and buffer behind the last flop, and delete the
+  # tie-off if nothing else uses it
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set gate [scan_port_cell $block $port_gate "scan_out_gate_$chain" $scan_out]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  [$gate findITerm Y] connect $gated
+  set buffer [scan_port_cell $block $port_buffer "scan_out_buffer_$chain" $scan_out]
+  [$buffer findITerm A] connect $gated
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   while { $tied != "NULL" && [$tied getBTermCount] == 0 && [llength [$tied getITerms]] == 1 } {
     set driver [[lindex [$tied getITerms] 0] getInst]
     if { ![regexp {^(BUF|TIELO|TIEHI)} [[$driver getMaster] getName]] } {

@@ -20,6 +20,7 @@ GRID_LAYERS = {"M8": "horizontal", "M9": "vertical"}
 CHAINS = {chain: "clk" for chain in range(7)} | {7: "pclk"}
 ASYNCHRONOUS_INPUTS = {"rst_n", "presetn"}
 REPEATER = re.compile(r"(BUF|HB[0-9]|INV|CKINV)")
+SCAN_OUT_GATE = re.compile(r"AND2x")
 PIN_SIDES = [
     (r"in_(i|q|valid|train)", "south", (0.0, 1 / 3)),
     (r"out_(i|q|valid)", "north", (2 / 3, 1.0)),
@@ -46,6 +47,11 @@ def read_settings(path):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.split("#", 1)[0].strip()
         if not text:
+            continue
+        included = re.fullmatch(r"include\s+(\S+)", text)
+        if included:
+            # Included files are named from the repository's top, where make runs the flow
+            settings.update(read_settings(ROOT / included.group(1)))
             continue
         match = re.fullmatch(r"(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", text)
         if not match:
@@ -87,8 +93,19 @@ def trace_back(net):
     return None
 
 
+def passes_scan(iterm):
+    # A repeater, or the AND gate ahead of a scan_out port whose other input is the scan enable
+    inst = iterm.getInst()
+    master = inst.getMaster().getName()
+    if REPEATER.match(master):
+        return True
+    return (SCAN_OUT_GATE.match(master) is not None and iterm.getMTerm().getName() == "A"
+            and inst.findITerm("B").getNet() is not None and trace_back(inst.findITerm("B").getNet()) == "scan_en")
+
+
 def scan_successors(net, found, seen):
-    # Collect the scan-in pins and scan_out ports that a net reaches through repeaters
+    # Collect the scan-in pins and scan_out ports that a net reaches through repeaters and
+    # scan_out gates
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
             found.append(bterm.getName())
@@ -98,7 +115,7 @@ def scan_successors(net, found, seen):
             continue
         if iterm.getMTerm().getName() == "SI":
             found.append(inst)
-        elif REPEATER.match(inst.getMaster().getName()):
+        elif passes_scan(iterm):
             seen.add(inst.getName())
             output = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
             if output is not None and output.getNet() is not None:

@@ -63,8 +63,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Scan ports
 # The tester drives scan_in and reads scan_out only in shift mode, whose constraints time them.
-# Each port is given an arrival in its chain's clock, and the paths are then cut, since scan_en
-# holds every chain off in this mode.
+# Each port is given an arrival in its chain's clock. The paths from scan_in are then cut, since
+# scan_en holds every chain off in this mode; scan_out is held at 0 by its gate with scan_en, so
+# no path reaches it here.
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$compute 0 $compute_scan_in
@@ -72,4 +73,3 @@ set_input_delay {*}$apb 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$compute 0 $compute_scan_out
 set_output_delay {*}$apb 0 [get_ports {scan_out[7]}]
 set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

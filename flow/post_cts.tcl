@@ -92,6 +92,10 @@ dict for {key iterms} $macro_pins {
   incr index
 }
 
+# Legalize the macro clock buffers, which start on their macros' pins, so that each stands in a
+# row before the rail ends are looked at
+detailed_placement
+
 # Keep clock buffers off the ends of the rails. A rail between a row's end and the first M9 strap
 # of its net is fed from one side only, and a clock buffer there (tens of microamperes, every
 # cycle) gave the worst drop of the block. A buffer further than a quarter of the strap pitch

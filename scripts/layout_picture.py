@@ -12,6 +12,7 @@ import klayout.lay as lay
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "fde" / "base"
 MACROS = ["fakeregfile_64x64", "fakeregfile_32x46", "fakeregfile_128x64", "fakeram7_256x32"]
+GDS_METALS = [("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70), ("M8", 80), ("M9", 90)]
 COLOURS = {"M2": 0x4060ff, "M3": 0x40c040, "M4": 0xffa020, "M5": 0xff4080, "M6": 0x40e0e0,
            "M7": 0xe0e040, "M8": 0x9060ff, "M9": 0xff6040}
 
@@ -25,7 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the final GDS, or the placed DEF before it exists.")
     parser.add_argument("layout", nargs="?", help="GDS or DEF (default: 6_final.gds, else 5_1_grt.def or 3_place.def)")
     parser.add_argument("--out", default=str(ROOT / "doc" / "layout.png"))
-    parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--width", type=int, default=2400)
     args = parser.parse_args()
 
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -71,7 +72,15 @@ def main():
                 layer.dither_pattern = 0 if info.name == "OUTLINE" else 5
                 view.insert_layer(view.end_layers(), layer)
     else:
-        view.load_layer_props(str(properties))
+        # Signal metals solid, in the order they are stacked, then the M8 and M9 straps hatched
+        # over them, so that the routing, the grid and the macros' empty areas all show
+        view.clear_layers()
+        for name, number in GDS_METALS:
+            layer = lay.LayerPropertiesNode()
+            layer.source = f"{number}/0@1"
+            layer.fill_color = layer.frame_color = COLOURS[name]
+            layer.dither_pattern = 0 if name not in ("M8", "M9") else 5
+            view.insert_layer(view.end_layers(), layer)
     view.max_hier()
     view.zoom_fit()
     box = view.active_cellview().layout().top_cell().dbbox()

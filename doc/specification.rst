@@ -474,7 +474,9 @@ middle of the strip, and the macros stand against the long edges in the order of
      - 0.92
 
 Every macro stands upright against its long edge, with its pin edge (the kit's macros have all
-pins on one short side) facing the logic that drives its address (east for the overlap ring, west for the rest). A macro turned
+pins on one short side) facing the logic that drives its address: east for the overlap ring and
+for the error transform's delay line, whose logic lies at the east end, and west for the rest.
+A macro turned
 along the edge would show its pins to the middle of the strip, but its pins then lie 48 nm apart
 on M4, each needs its own via to M5, and the via pads break the M4 spacing rules against each
 other and against the macro's own ground strip. The detailed router stalled there with about

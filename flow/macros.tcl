@@ -45,7 +45,7 @@ set plan {
   gradient  fakeregfile_64x64   adapt.gradients.*        south 0.53 west
   inverse   fakeregfile_32x46   inverse_transform.*      north 0.60 west
   training  fakeram7_256x32     adapt.error_unit.*       south 0.78 west
-  error     fakeregfile_32x46   adapt.error_transform.*  south 0.92 west
+  error     fakeregfile_32x46   adapt.error_transform.*  south 0.92 east
 }
 set claimed {}
 set east_end [dict create north "" south ""]

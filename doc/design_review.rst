@@ -120,8 +120,9 @@ Second review
      - The gated units get no clock edge during reset, so their control flops keep random values.
      - high
      - Each gate enable includes the reset from the same tree level as the gated flops.
-     - ``scripts/four_state_sim.sh`` on the RTL, which passes, and sign-off ``gatesim`` from three
-       random starts and from all ones on both netlists, which passed in run ``signoff-1``
+     - ``scripts/four_state_sim.sh`` on the RTL and on the final netlist, and sign-off
+       ``gatesim`` from three random starts and from all ones on both netlists, which all passed
+       in run ``signoff-3``
    * - S3
      - With count 1 and a long window, updates take every free read slot of the tap RAM, so a tap
        read waits without bound or takes an update's slot.

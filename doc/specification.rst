@@ -493,13 +493,25 @@ rails by via stacks, and horizontal M8 straps over each macro. The M9 pitch must
 shortest macro length less one strap, so that both nets cross every macro. Static analysis with
 1.5 mW for each two-port macro and 1.0 mW for the training RAM gave a worst drop of 1.66% of the
 supply at 10.8 um and 1.96% at 14.4 um, against the limit of 2%, with a uniform switching
-activity. On the final layout with the workload's activity, sign-off reads 1.95% on VDD and 2.02%
-on VSS (run ``signoff-1``), so the VSS figure is still over the limit.
+activity. Over the upright macros, M5 straps cross the macros' M4 supply stripes and meet the M8
+straps in stacks of at most four rows of cuts, since an M6 pad may be at most 640 nm wide.
+
+A rail between a row's end and the first M9 strap of its net is fed from one side only. Clock
+buffers draw more current than any other standard cell (about 28 to 38 uW each on the workload),
+and one of them at such a rail end beside a macro gave a drop of 2.02%. After the tree, each
+clock buffer that stands more than a quarter of the strap pitch beyond the last strap of either
+net is moved just past that strap. On the final layout with the workload's activity, sign-off
+reads 1.12% on VDD and 1.16% on VSS (run ``signoff-3``).
 
 Where a pin under an M9 strap can only be reached by a via next to the M3 pad of a supply via
 stack, the router cannot clear the spacing between them. The ECO stage takes out each such
-stack (28 in run ``signoff-1``), and the rail there is fed by the stacks on the neighbouring
+stack (14 in run ``signoff-3``), and the rail there is fed by the stacks on the neighbouring
 straps.
 
-One clock tree is built for ``clk`` from its south-edge pin and one for ``pclk``, with the macros'
-clock pins on the register tree.
+One clock tree is built for ``clk`` from its south-edge pin and one for ``pclk``, with the tree
+builder's own clustering of the leaves. The macros' clock pins are taken off before the tree is
+built, so that they do not get a tree of their own ahead of the registers. Each macro then gets
+a clock buffer beside the nearest leaf buffer, driven from that leaf buffer's input, so that it
+sits at leaf depth without loading a leaf. Hanging the macro pins on a leaf instead stretched
+that leaf to its macro and gave a clock slew of 73.7 ps at TT, against 60 ps (run
+``signoff-1``). In run ``signoff-3`` the clock slew is at most 39.6 ps and the skew 48.8 ps.

@@ -75,13 +75,50 @@ the residual error power falls from 310,638,209 to 1,222,912 (24.0 dB), the same
 ``--only coverage,mutants`` passed: line and branch coverage are above 90%, and the bench caught
 the required share of the 30 general and 20 control mutants.
 
-In the whole sign-off run ``signoff-1``, the bench also passed on the synthesized and final
+In the whole sign-off run ``signoff-3``, the bench also passed on the synthesized and final
 netlists from three random starts and from all ones (``gatesim``), and the final netlist was
-proved equal to the synthesized one and to the RTL in mode ``func``. The scan flush shifted a
-pattern through all eight chains of the final netlist. The four-state simulation of the final
-netlist fails: each ``scan_out`` is unknown after reset, because every chain ends on a datapath
-flop without a reset. The other control outputs are known. This miss stands in
-``signoff/pending``.
+proved equal to the synthesized one and to the RTL in mode ``func``, with ``scan_en`` and
+``test_mode`` low. The scan flush shifted a pattern through all eight chains of the final
+netlist, and the four-state simulation of the final netlist found no unknown control output
+after reset. The scan outputs are known there because each passes through an AND gate with
+``scan_en``. Without that gate they were unknown (run ``signoff-1``), since no scan flop has a
+reset.
+
+Own checks on bad inputs
+------------------------
+
+Each of the project's own checks has a bad input, and ``make check-bad`` (part of ``make ci``)
+requires each check to fail on it with its own message, so that a check that cannot run is not
+taken for one that caught the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected failure
+   * - Register fanout
+     - ``tests/cases/check_fanout_bad.v``, a register that reaches 25 loads through a buffer and
+       an inverter
+     - 1 register over 24 loads
+   * - SLVT share
+     - ``tests/cases/check_slvt_bad.v``, 3 SLVT cells of 5
+     - 60% SLVT
+   * - Stage spread
+     - ``tests/cases/check_spread_bad.rpt``, worst slacks 125.78 ps apart
+     - spread over 90 ps
+   * - Floorplan
+     - the placed database against ``tests/cases/check_floorplan_bad.mk`` (60% utilization,
+       routing up to M9, no keep-out)
+     - 3 targets missed
+   * - Four-state reset
+     - ``tests/cases/four_state_bad.sv``, a top whose scan outputs come from a register that is
+       never reset
+     - an unknown control output after reset
+   * - Scan flush
+     - the final chain file with the last flop of chain 0 moved to chain 1
+       (``scripts/damage_chains.py``), in ``make signoff``
+     - chains 0 and 1 do not shift their pattern through
 
 Surviving mutants
 -----------------
@@ -124,4 +161,3 @@ What is not covered
 * A configuration change during a stream is tested only for ``SHIFT``.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in
   continuous integration.
-* The scan outputs are X after reset on the final netlist (four-state simulation).

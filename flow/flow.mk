@@ -7,9 +7,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fde/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fde/$(FLOW_VARIANT)
 
-# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
-# no scan twin, and the design has no use for negative-edge flops.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+include flow/dont_use.mk
 
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -24,7 +22,7 @@ FLOW_REPORT = $(ORFS) run RUN_SCRIPT=flow/report.tcl FDE_STAGE=$(1) FDE_MODE=$(2
 
 # Stage inputs
 FLOW_SETTINGS := flow/config.mk
-SYNTH_INPUTS = $(FLOW_SETTINGS) flow/flow.mk $(sort $(wildcard rtl/*.sv)) $(wildcard flow/cells/*.v) \
+SYNTH_INPUTS = $(FLOW_SETTINGS) flow/dont_use.mk $(sort $(wildcard rtl/*.sv)) $(wildcard flow/cells/*.v) \
 	flow/synth_keep.tcl
 SDC_INPUTS = $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 OUTLINE_INPUTS = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl

@@ -15,3 +15,13 @@ upright-cts-1,2026-12-25,clock tree,49.3,0.0,9.8,,,11835.8
 upright-grt-1,2026-12-25,global route,16.9,0.0,9.9,0,,11855.0
 upright-route-1,2026-12-25,detailed route (out of memory in the stubborn-tile pass),,,,0,31,11855.0
 signoff-1,2026-12-25,sign-off (GDS; SIGNOFF FAIL: drc; open: ir clocks electrical),51.7,0.0,2.0,0,0,11855.0
+layout2-place,2026-12-25,placement (scan port cells),64.0,0.0,-12.3,,,11192.1
+layout2-cts,2026-12-25,clock tree (macro clock buffers; rail-end move),36.2,0.0,14.0,,,12002.8
+layout2-grt,2026-12-25,global route,11.6,0.0,7.8,0,,12021.0
+layout2-route,2026-12-25,detailed route (iteration 7),,,,0,9,12021.0
+signoff-2,2026-12-25,sign-off (GDS; SIGNOFF FAIL: stale pending rows; ir VDD; exceptions),50.2,0.0,5.8,0,0,12021.0
+layout3-place,2026-12-25,placement (clean checkout; error RAM faces east),75.1,0.0,-12.6,,,11191.1
+layout3-cts,2026-12-25,clock tree (macro buffers legalized before the rail-end move),35.5,0.0,13.5,,,12026.0
+layout3-grt,2026-12-25,global route,7.3,0.0,8.9,0,,12044.0
+layout3-route,2026-12-25,detailed route (iteration 7),,,,0,14,12044.0
+signoff-3,2026-12-25,sign-off (GDS; SIGNOFF PASS; own checks pass),29.8,0.0,4.3,0,0,12044.0

@@ -37,7 +37,7 @@ database.
 | Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench `windows`, `workload` |
 | Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | signoff-3 `check_fanout` |
 | Stage slack spread | within 90 ps | 15.1 ps with extracted parasitics | signoff-3 `check_spread` |
-| SLVT share | at most 35% | 9.0% synthesized, 5.5% final | signoff-3 `check_slvt` |
+| SLVT share | at most 35% | 9.0% synthesized (`make ci`), 5.5% final | signoff-3 `check_slvt` |
 | Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | signoff-3 `check_floorplan` |
 | Static IR drop | 2% per rail | VDD 1.12%, VSS 1.16% (workload activity; macro power as specified) | signoff-3 |
 | Clock slew at TT | at most 60 ps | 39.6 ps | signoff-3 |

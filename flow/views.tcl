@@ -1,7 +1,6 @@
 # Hand-off views
 
 source $::env(SCRIPTS_DIR)/util.tcl
-set corner $::env(CORNERS)
 set views $::env(FDE_VIEWS_DIR)
 file mkdir $views
 
@@ -21,12 +20,14 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model of this corner
-set name [dict get {slow ss fast ff} $corner]
+# The platform's Liberty script unsets a global named corner, so the name is taken only here.
+set view_corner $::env(CORNERS)
+set name [dict get {slow ss fast ff} $view_corner]
 write_timing_model -library_name fde_$name $views/fde_$name.lib
 puts "views: wrote $views/fde_$name.lib"
 
 # Write the corner-free views once, with the slow session
-if { $corner eq "slow" } {
+if { $view_corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/fde.lef
   write_verilog $views/fde.v
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/fde.spef

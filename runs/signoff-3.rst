@@ -90,8 +90,12 @@ on ``clk`` (limit 47.05 ps). Static IR drop is 1.12% on VDD, at the forward dela
 88.25 mW at TT, 55.46 mW of it in the macros as their stated power. The block has 80,020 placed
 cells (cell area 12,044 um2), 303,603 um of wire and 719,124 vias.
 
-The DRC deck ran on 49 of the die's 245 windows. Two more draws of 49 windows each, with
-``signoff run --only drc --seed 2`` and ``--seed 3`` on the same GDS, were run beside it.
+The DRC deck ran on 49 of the die's 245 windows. Two more draws of 49 windows each were run
+beside it on the same GDS, with ``signoff run --only drc --seed 2`` and ``--seed 3``, and both
+passed::
+
+    PASS  drc          3 of 3 items passed, 876 s
+    PASS  drc          3 of 3 items passed, 893 s
 
 Own checks
 ----------

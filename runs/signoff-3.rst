@@ -11,8 +11,8 @@ transform's delay-line RAM faces east, and ``signoff/pending`` is empty. The fig
 Verdict
 -------
 
-The command ended ``SIGNOFF PASS``, with 28 checks passed and five not applicable (frozen,
-antenna, rebuilt, levels, faults)::
+The command ended ``SIGNOFF PASS``, with 28 checks passed and six not applicable (frozen,
+antenna, rebuilt, levels, faults, and the record check, which writes the figures)::
 
     SIGNOFF PASS fde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

@@ -57,9 +57,15 @@ ci-checks: place
 	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb
 	scripts/run_check.sh fde_slvt $(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
 
-# Hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC
+# Hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, the SDC of
+# each mode at each corner, scan chains. Each corner gets a session of its own, and FDE_RELEASE
+# names the release in the views.
 VIEWS := build/views
+FDE_RELEASE ?= 1.0
 .PHONY: views
 views: final
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_slow
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_fast
+	rm -rf $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
+		RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
+		RUN_LOG_NAME_STEM=views_fast

@@ -6,6 +6,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock tree slew
+set_max_transition -clock_path 75 [all_clocks]
+
 # Mode
 # Functional mode holds the scan enable and the clock gates' test enable low.
 set_case_analysis 0 [get_ports scan_en]
@@ -62,14 +65,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Scan ports
-# The tester drives scan_in and reads scan_out only in shift mode, whose constraints time them.
-# Each port is given an arrival in its chain's clock. The paths from scan_in are then cut, since
-# scan_en holds every chain off in this mode; scan_out is held at 0 by its gate with scan_en, so
-# no path reaches it here.
+# The tester drives scan_in and reads scan_out only in shift mode, so here they carry the shift
+# budgets, each in its chain's clock. scan_en low deselects every scan input, and a shift budget
+# would not fit the compute period, so the paths from scan_in are cut. scan_out is held at 0 by
+# its gate with scan_en, so no path reaches it.
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$compute 0 $compute_scan_in
-set_input_delay {*}$apb 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$compute 0 $compute_scan_out
-set_output_delay {*}$apb 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$compute -min 0 $compute_scan_in
+set_input_delay {*}$compute -max 5000 $compute_scan_in
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[7]}]
+set_output_delay {*}$compute -min 0 $compute_scan_out
+set_output_delay {*}$compute -max 5000 $compute_scan_out
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[7]}]
 set_false_path -from [get_ports scan_in*]

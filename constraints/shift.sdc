@@ -6,6 +6,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock tree slew
+set_max_transition -clock_path 75 [all_clocks]
+
 # Mode
 # Shift mode holds the scan enable high and opens both clock gates through their test enable.
 set_case_analysis 1 [get_ports scan_en]

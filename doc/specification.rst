@@ -375,6 +375,10 @@ that passes the chain's last flop only while ``scan_en`` is high: no scan flop h
 without the gate the scan outputs would be unknown after reset, and with it they are 0 in
 functional operation, as the RTL ties them.
 
+The scan ports carry the shift budget of 5 ns in both modes, each in the clock of its chain. In
+mode ``func`` the paths from ``scan_in`` are cut and ``scan_out`` is held at 0 by its gate, so
+there the budget constrains no path.
+
 Memories
 --------
 
@@ -423,16 +427,163 @@ registered and replicated so that no compute register drives more than 24 loads.
 tree gets its own copy of its operand registers. The arithmetic stages of the sample path are
 balanced so that their worst setup slacks lie within 90 ps.
 
+Timing margins
+~~~~~~~~~~~~~~
+
+Both mode constraints limit the slew of every clock path to 75 ps
+(``set_max_transition -clock_path``), at each corner. The limit keeps a clock edge to a tenth of
+the 941 ps period from rail to rail, 94 ps, which is 75 ps between the 10% and 90% points at
+which the kit's Liberty measures slew. It lies well inside the clock slews over which the clocked
+views are characterized, 5 to 320 ps for the flops and clock gates (SDFH, DFFHQN and ICG cells,
+every flavour and corner) and 9 to 227 ps for the SRAM views. The SRAM tables hold the same
+values at both ends, so only the flops respond to the clock slew. The table gives the LVT scan
+flop at SS (SDFHx1, 2.88 fF load, 20 ps data slew).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock slew (ps)
+     - Clock to output (ps)
+     - Setup (ps)
+     - Clock to output and setup (ps)
+     - Hold (ps)
+   * - 20
+     - 72.9
+     - 24.1
+     - 97.0
+     - 3.4
+   * - 40
+     - 77.5
+     - 23.0
+     - 100.5
+     - 9.0
+   * - 75
+     - 82.8
+     - 18.8
+     - 101.6
+     - 12.3
+   * - 160
+     - 91.4
+     - 16.7
+     - 108.1
+     - 21.6
+
+Against a 20 ps edge, a stage at the limit loses less than 5 ps of the period and needs 9 ps more
+hold, while at 160 ps it would lose 11 ps and need 18 ps more. The tree's buffers (BUFx4, BUFx8 and BUFx12, LVT) have 1.33 to 1.53 times their
+TT output slew at SS, so 75 ps at SS is about 49 to 56 ps at TT, inside the 60 ps to which
+sign-off limits the clock slew at TT.
+
+The SRAM views are typical only, with a flat hold of 50 ps at every input, and hold is signed
+off at FF. From TT to FF the kit's cells shorten their delays to 0.79 of TT for a buffer (BUFx4,
+LVT) and to 0.74 to 0.76 for a flop's clock to output (SDFHx1, LVT), so a 50 ps figure is
+uncertain by 50 x (1 - 0.74) = 13 ps at FF. Every SRAM input therefore needs 13 ps of hold slack
+beyond the 8 ps uncertainty at FF, in both modes. The flow repairs to it by carrying 21 ps of
+hold uncertainty at the SRAM clock pins, and the ECO on the routed database repairs every hold
+path to 3 ps more. The read side needs no margin, since even 0.72 of the views' 218 ps from clock
+to read data is far above any register's hold requirement.
+
 Sizing
 ------
 
-The transform size is 64. The first synthesis of the full design gave 67,946 cells, and the
-synthesis of the frozen RTL 72,655 (13,378 flops), and placement 71,233. That is well above the planned 50,000, because every stage is registered for the 941 ps
-clock and the selects and operands are replicated for the 24-load rule. A 32-point transform would
-come nearer 50,000 (an estimate of about 55,000 from the per-unit counts), but its memories
-(16-word delay lines, a 32-word gradient RAM of 64 bits) have no macro in the kit, and the
-specification's memory list and macro power figures are those of the 64-point design. The size
-therefore stays at 64. The ceiling in the sign-off limits is 100,000 cells.
+The transform size is 64. The synthesis of the frozen RTL gives 72,655 cells, 13,573 of them
+flops (13,378 on ``clk``), against an estimate of about 50,000. The flow synthesizes the block
+flat, so the table below comes from a second synthesis of the same RTL that keeps the units
+apart.
+
+.. list-table:: Cells by unit (``scripts/unit_sizes.py``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - In the complex multiplier
+     - Flops
+     - Share of cells
+   * - Input stage
+     - 1,315
+     -
+     - 387
+     - 1.7%
+   * - Forward transform
+     - 17,121
+     - 4,179
+     - 2,835
+     - 22.3%
+   * - Tap multiply
+     - 5,353
+     - 4,103
+     - 1,011
+     - 7.0%
+   * - Inverse transform
+     - 16,623
+     - 4,179
+     - 2,783
+     - 21.6%
+   * - Output stage
+     - 3,305
+     -
+     - 809
+     - 4.3%
+   * - Adaptation engine, error unit
+     - 986
+     -
+     - 176
+     - 1.3%
+   * - Adaptation engine, error transform
+     - 17,243
+     - 4,179
+     - 2,835
+     - 22.4%
+   * - Adaptation engine, gradient unit
+     - 12,432
+     - 4,726
+     - 2,194
+     - 16.2%
+   * - Adaptation engine, control
+     - 661
+     -
+     - 123
+     - 0.9%
+   * - Register file and handshake
+     - 1,645
+     -
+     - 387
+     - 2.1%
+   * - Reset tree and initialization
+     - 130
+     -
+     - 45
+     - 0.2%
+   * - Total
+     - 76,814
+     - 21,366
+     - 13,585
+     - 100.0%
+
+``scripts/unit_sizes.py`` made this table from a synthesis of the same RTL with the flow's
+settings that keeps each unit and each complex multiplier as a module. Its total of
+76,814 cells is 4,159 (5.7%) above the 72,655 of the flat synthesis.
+
+The difference comes from the module boundaries, which the mapper cannot optimize across, so use
+the shares rather than the counts when you compare with the flat netlist.
+
+The three transforms take two thirds of the cells, because each has a general complex
+multiplier, two constant multipliers, six rounding butterfly stages and 31 words of delay line in
+flops, with every stage registered for the 941 ps clock. The five complex multipliers alone are
+over 21,000 cells with their operand copies and three pipeline stages, and the gradient unit adds
+two squarers for the bin power. Flops make up 19% of the flat netlist, as pipeline registers,
+delay lines and the register copies that keep every load count at 24 or below.
+
+Layout brings the count to 80,020 placed cells (run ``signoff-3``). In run ``signoff-2``, which
+placed 79,654, the flow removed the 2,774 buffers of synthesis and added 6,396 hold buffers,
+1,988 clock-tree cells, 876 buffers from placement repair, 430 tie cells and 169 port and scan
+port cells. About two thirds of the hold-buffer chains end on a scan input, because the flow
+times the short scan connections between neighbouring flops.
+
+The five complex multipliers and the gradient arithmetic do not shrink with the transform size.
+A 32-point transform would save mainly delay-line flops and one butterfly stage in each
+transform, and its memories (16-word delay lines, a 32-word gradient RAM of 64 bits) have no
+macro in the kit. The size therefore stays at 64, and the memory list and macro power figures
+are those of the 64-point design. The ceiling in the sign-off limits is 100,000 cells.
 
 Floorplan
 ---------
@@ -515,3 +666,15 @@ a clock buffer beside the nearest leaf buffer, driven from that leaf buffer's in
 sits at leaf depth without loading a leaf. Hanging the macro pins on a leaf instead stretched
 that leaf to its macro and gave a clock slew of 73.7 ps at TT, against 60 ps (run
 ``signoff-1``). In run ``signoff-3`` the clock slew is at most 39.6 ps and the skew 48.8 ps.
+
+Power
+-----
+
+On the workload at TT, sign-off gives 88.25 mW (run ``signoff-3``), of which 32.79 mW is in the
+standard cells. The other 55.46 mW is the macros' and is an estimate, the sum of two figures.
+Their typical-only Liberty views give 43.96 mW, from a flat 1.345 pJ at every edge of
+each clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of
+leakage for each macro. Sign-off then adds the power that the sign-off limits state for each
+instance, 1.5 mW for each two-port macro and 1.0 mW for the training RAM (11.5 mW in all). The
+static IR drop is computed at the same power, so it counts the macros at almost five times the
+11.5 mW with which the grid pitch was chosen.

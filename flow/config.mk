@@ -61,7 +61,9 @@ export PDN_TCL = flow/pdn.tcl
 export FDE_M9_WIDTH = 1.2
 export FDE_M9_PITCH = 10.8
 export FDE_M9_OFFSET = 3.6
-export FDE_STACK_COLUMNS = 4
+export FDE_STACK_COLUMNS = 2
+export FDE_RAIL_CUT_PITCH = 0.54
+export POST_PDN_TCL = flow/stack_keepout.tcl
 export FDE_M8_WIDTH = 1.2
 export FDE_M8_PITCH = 2.7
 export FDE_M5_WIDTH = 0.216
@@ -72,10 +74,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 
-# Clock tree and detailed routing: settings kept apart, so that a change there reruns the flow
+# Clock tree and ECO: settings kept apart, so that a change there reruns the flow
 # from that stage only (flow/flow.mk)
 include flow/cts.mk
-include flow/route.mk
+include flow/eco.mk
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -12,3 +12,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # limit was loaded with macro clock pins, which now get buffers of their own (flow/post_cts.tcl).
 # The routed hold slack came out 6 to 8 ps under the margin repaired to at 10 ps.
 export HOLD_SLACK_MARGIN = 15
+
+# Clock-path slew target for the clock drivers after the tree, below the constraints' 75 ps
+export FDE_CLOCK_SLEW_TARGET = 60

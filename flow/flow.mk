@@ -28,11 +28,11 @@ SDC_INPUTS = $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 OUTLINE_INPUTS = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl
 MACRO_INPUTS = $(FLOW_SETTINGS) flow/macros.tcl flow/pins.tcl
 TAPCELL_INPUTS = $(FLOW_SETTINGS) flow/tapcell.tcl
-PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl
+PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl flow/stack_keepout.tcl
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
-ROUTE_INPUTS = $(FLOW_SETTINGS) flow/route.mk
-ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.tcl flow/stack_fix.tcl
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/eco.mk flow/route_eco.tcl
+ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.tcl
 
 # Rewrite a stamp only when the content of its inputs changes, so that make rebuilds a stage
 # after an edit but not after a touch or a fresh checkout
@@ -113,7 +113,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell
 
-# ECO on the routed, filled database: supply stacks beside pin vias, then a timing report
+# ECO on the routed, filled database: timing repair, reroute of the changed nets, fill
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || { rm -f $@; false; }
 	$(ORFS) do-5_route.sdc
@@ -134,7 +134,7 @@ SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_PYTHON := $(firstword $(wildcard $(PYTHON_EXE)) python3)
 
-signoff: final
+signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde $(SIGNOFF_ARGS) || status=1; \
 	scripts/run_check.sh fde_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v \
@@ -152,6 +152,21 @@ signoff: final
 	scripts/run_check.sh fde_slvt $(SIGNOFF_PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/6_final.v || status=1; \
 	scripts/run_check.sh fde_floorplan scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb \
 		--synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk || status=1; \
+	scripts/run_check.sh fde_clock_slew scripts/sta_check.sh scripts/check_clock_slew.tcl "SS TT FF" \
+		$(FLOW_RESULTS)/6_final.odb || status=1; \
+	scripts/expect_fail.sh fde_clock_slew "FAIL: [0-9]+ clock pins over the limit, worst .* against 20 ps" \
+		scripts/sta_check.sh scripts/check_clock_slew.tcl SS $(FLOW_RESULTS)/6_final.odb \
+		$(FLOW_RESULTS)/6_final.spef tests/cases/check_clock_slew_bad.sdc || status=1; \
+	scripts/run_check.sh fde_sram_hold scripts/sta_check.sh scripts/check_sram_hold.tcl FF \
+		$(FLOW_RESULTS)/6_final.odb || status=1; \
+	scripts/expect_fail.sh fde_sram_hold "FAIL: [0-9]+ SRAM inputs have less than 13 ps of hold slack, worst -" \
+		scripts/sta_check.sh scripts/check_sram_hold.tcl FF $(FLOW_RESULTS)/6_final.odb \
+		$(FLOW_RESULTS)/6_final.spef tests/cases/check_sram_hold_bad.sdc || status=1; \
+	scripts/run_check.sh fde_views $(SIGNOFF_PYTHON) scripts/check_views.py $(VIEWS) --release $(FDE_RELEASE) \
+		--out build/signoff/check_views || status=1; \
+	scripts/expect_fail.sh fde_views "FAIL: pin in_valid is on the north edge, not the south edge" \
+		$(SIGNOFF_PYTHON) scripts/check_views.py $(VIEWS) --lef tests/cases/check_views_bad.lef \
+		--out build/signoff/check_views_bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: own checks and signoff passed or are pending"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status

@@ -8,9 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 and upright M9 straps, joined by via stacks at each crossing. The stacks
-# are held to a few cuts across, so that they block few M3 to M7 tracks under the strap. Cuts
-# are set 114 nm apart on every level: pdngen's own spacing breaks the V6 spacing rule and, on
-# V8, the GDS check of wires.
+# are held to a few cuts across, so that they block few M3 to M7 tracks under the strap, and
+# flow/stack_keepout.tcl keeps cells out from under them. Cuts are set 114 nm apart on every
+# level: pdngen's own spacing breaks the V6 spacing rule and, on V8, the GDS check of wires.
+# The M1 and M2 rails lie one on the other. At pdngen's own pitch they were joined by 2.1
+# million V1 cuts, more than every other supply and signal via of the block together, which the
+# router holds in every window that it works on; one cut every 0.54 um leaves a rail's current
+# a path of at most 0.27 um on M1.
 set m9_pitch $::env(FDE_M9_PITCH)
 set m9_width $::env(FDE_M9_WIDTH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -18,7 +22,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr { $m9_pitch / 2 - $m9_width }] -offset $::env(FDE_M9_OFFSET)
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $::env(FDE_RAIL_CUT_PITCH)
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(FDE_STACK_COLUMNS) -cut_pitch 0.114
 
 # Turned macros

@@ -40,7 +40,7 @@ foreach net [$block getNets] {
 
 # Give each macro a clock buffer of its own, beside the leaf buffer nearest to its clock pins: driven
 # from that leaf buffer's input, it sits at the same depth of the tree without loading the leaf
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
@@ -92,8 +92,30 @@ dict for {key iterms} $macro_pins {
   incr index
 }
 
-# Legalize the macro clock buffers, which start on their macros' pins, so that each stands in a
-# row before the rail ends are looked at
+# Bring the first buffers of each clock to its pin
+# The tree builder puts a clock's first buffer near the middle of its sinks, so the port's
+# driver had to carry the wire from the pin, and the first buffer saw a slew of 100 to 190 ps at
+# SS. From beside the pin, the buffer carries that wire itself.
+foreach port_name {clk pclk} {
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $inst setLocation $x $y
+    puts "post_cts: [$inst getName] moved to the $port_name pin"
+  }
+}
+
+# Legalize the macro and port clock buffers, so that each stands in a row before the rail ends
+# are looked at
 detailed_placement
 
 # Keep clock buffers off the ends of the rails. A rail between a row's end and the first M9 strap
@@ -174,6 +196,47 @@ puts "post_cts: $moved clock buffers moved off one-sided rail ends"
 set ::clock_tree_built 1
 source $::env(FDE_FLOW_SDC)
 estimate_parasitics -placement
+
+# Upsize the drivers of clock pins over the slew target
+# The tree builder sizes its buffers against the Liberty limits, not against the constraints'
+# clock-path limit, and some of its buffers and the clock gates gave 100 to 120 ps at SS. The
+# target sits below the limit to leave room for the routed wires.
+set sizes [list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}]
+for { set round 1 } { $round <= 4 } { incr round } {
+  set drivers [dict create]
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    if { ![sta::is_clock $pin] || [get_property $pin direction] ne "input" ||
+         [get_property $pin slew_max] <= $::env(FDE_CLOCK_SLEW_TARGET) } {
+      continue
+    }
+    incr over
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 822 "post_cts: no instance $name"
+    }
+    set master [[$inst getMaster] getName]
+    foreach list $sizes {
+      set index [lsearch $list $master]
+      if { $index >= 0 && $index < [llength $list] - 1 } {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr { $index + 1 }]]]
+        incr resized
+      }
+    }
+  }
+  puts "post_cts: round $round, $over clock pins over $::env(FDE_CLOCK_SLEW_TARGET) ps, $resized drivers upsized"
+  if { $resized == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold, then legalize and connect the new cells
 repair_timing_helper

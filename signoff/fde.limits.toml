@@ -99,3 +99,8 @@ max = 0
 [[goal]]
 figure = "bench_max_update_blocks"
 max = 5
+
+# Frozen outline, 346.896 by 69.120 um: a 5:1 strip at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23977.5

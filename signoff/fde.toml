@@ -97,15 +97,15 @@ name = "test_mode"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 
-# Scan ports are idle in mode func, and carry the shift budgets there too
+# Scan ports in mode func, with the shift budgets
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.375]
+input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.375]
+output_ns = [0.0, 5.0]
 load_ff = 10.0

@@ -92,26 +92,30 @@ dict for {key iterms} $macro_pins {
   incr index
 }
 
-# Bring the first buffers of each clock to its pin
+# Buffer each clock port at its pin
 # The tree builder puts a clock's first buffer near the middle of its sinks, so the port's
 # driver had to carry the wire from the pin, and the first buffer saw a slew of 100 to 190 ps at
-# SS. From beside the pin, the buffer carries that wire itself.
+# SS. Moving that buffer to the pin left it a star of long wires to the next level. A buffer at
+# the pin drives the wire to the tree instead.
+set port_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach port_name {clk pclk} {
   set bterm [$block findBTerm $port_name]
-  set box [$bterm getBBox]
-  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set master [$inst getMaster]
-    set x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
-    set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
-    $inst setLocation $x $y
-    puts "post_cts: [$inst getName] moved to the $port_name pin"
+  set port_net [$bterm getNet]
+  set tree_net [odb::dbNet_create $block "clknet_port_$port_name"]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer "clkbuf_port_$port_name"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: clkbuf_port_$port_name drives the $port_name tree from its pin"
 }
 
 # Legalize the macro and port clock buffers, so that each stands in a row before the rail ends

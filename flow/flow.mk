@@ -31,7 +31,7 @@ TAPCELL_INPUTS = $(FLOW_SETTINGS) flow/tapcell.tcl
 PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl flow/stack_keepout.tcl
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
-ROUTE_INPUTS = $(FLOW_SETTINGS) flow/eco.mk flow/route_eco.tcl
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/eco.mk flow/route_eco.tcl flow/extract.tcl
 ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.tcl
 
 # Rewrite a stamp only when the content of its inputs changes, so that make rebuilds a stage

@@ -19,13 +19,16 @@ source $::env(FDE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set ::sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]
 
-# Extract the routed wires and read them at both corners
-define_process_corner -ext_model_index 0 X
+# Extract a copy of the routed wires in a session of its own, and read them at both corners
+# Extraction in this session would drop the router's patches from the wires that it keeps.
 proc extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set ::env(FDE_EXTRACT_DB) $::env(RESULTS_DIR)/$name.odb
+  set ::env(FDE_EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  write_db $::env(FDE_EXTRACT_DB)
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $::env(FDE_EXTRACT_DB)
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $::env(FDE_EXTRACT_SPEF)
   }
 }
 

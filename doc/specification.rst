@@ -573,7 +573,7 @@ over 21,000 cells with their operand copies and three pipeline stages, and the g
 two squarers for the bin power. Flops make up 19% of the flat netlist, as pipeline registers,
 delay lines and the register copies that keep every load count at 24 or below.
 
-Layout brings the count to 80,020 placed cells (run ``signoff-3``). In run ``signoff-2``, which
+Layout brings the count to 79,795 placed cells (run ``signoff-4``). In run ``signoff-2``, which
 placed 79,654, the flow removed the 2,774 buffers of synthesis and added 6,396 hold buffers,
 1,988 clock-tree cells, 876 buffers from placement repair, 430 tie cells and 169 port and scan
 port cells. About two thirds of the hold-buffer chains end on a scan input, because the flow
@@ -652,25 +652,32 @@ buffers draw more current than any other standard cell (about 28 to 38 uW each o
 and one of them at such a rail end beside a macro gave a drop of 2.02%. After the tree, each
 clock buffer that stands more than a quarter of the strap pitch beyond the last strap of either
 net is moved just past that strap. On the final layout with the workload's activity, sign-off
-reads 1.12% on VDD and 1.16% on VSS (run ``signoff-3``).
+reads 1.12% on VDD and 0.97% on VSS (run ``signoff-4``).
 
-Where a pin under an M9 strap can only be reached by a via next to the M3 pad of a supply via
-stack, the router cannot clear the spacing between them. The ECO stage takes out each such
-stack (14 in run ``signoff-3``), and the rail there is fed by the stacks on the neighbouring
-straps.
+Each M9 strap joins the rails of its net through a via stack, two cuts across, at every
+crossing, and the stack's M3 pad covers the M3 tracks beside it. A cell pin under or next to a
+stack could only be reached by a pin via whose M3 pad broke the spacing to the stack's pad, and
+the router could not clear those markers (14 in run ``signoff-3``). No cell stands there now:
+each column of stacks gets a placement blockage 0.27 um wide (5.0% of the core width) until
+routing is done, and the columns are then filled with fill cells, which have no pins. The M1
+and M2 rails are joined by one cut every 0.54 um. At pdngen's own pitch they had 2.1 million
+cuts, which filled the router's memory (``runs/route-keepout-1.rst``).
 
-One clock tree is built for ``clk`` from its south-edge pin and one for ``pclk``, with the tree
-builder's own clustering of the leaves. The macros' clock pins are taken off before the tree is
-built, so that they do not get a tree of their own ahead of the registers. Each macro then gets
-a clock buffer beside the nearest leaf buffer, driven from that leaf buffer's input, so that it
-sits at leaf depth without loading a leaf. Hanging the macro pins on a leaf instead stretched
-that leaf to its macro and gave a clock slew of 73.7 ps at TT, against 60 ps (run
-``signoff-1``). In run ``signoff-3`` the clock slew is at most 39.6 ps and the skew 48.8 ps.
+One clock tree is built for ``clk`` and one for ``pclk``, with the tree builder's own
+clustering of the leaves, and a BUFx16f beside each clock pin drives the wire to the tree's
+first buffer. The macros' clock pins are taken off before the tree is built, so that they do not
+get a tree of their own ahead of the registers. Each macro then gets a BUFx16f beside the nearest
+leaf buffer, driven from that leaf buffer's input, so that it sits at leaf depth without loading
+a leaf. Its two clock pins load it with 50 fF. The tree builder sizes its buffers against the
+Liberty limits rather than against the 75 ps clock-path limit, so after the tree every clock
+driver whose loads see more than 60 ps at SS (placement parasitics) is upsized, in up to four
+rounds, to at most BUFx24. In the layout before these steps, the macro buffers (then BUFx4) and
+the ports' drivers gave clock slews of 100 to 190 ps at SS.
 
 Power
 -----
 
-On the workload at TT, sign-off gives 88.25 mW (run ``signoff-3``), of which 32.79 mW is in the
+On the workload at TT, sign-off gives 88.33 mW (run ``signoff-4``), of which 32.87 mW is in the
 standard cells. The other 55.46 mW is the macros' and is an estimate, the sum of two figures.
 Their typical-only Liberty views give 43.96 mW, from a flat 1.345 pJ at every edge of
 each clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of

@@ -119,6 +119,18 @@ taken for one that caught the fault.
      - the final chain file with the last flop of chain 0 moved to chain 1
        (``scripts/damage_chains.py``), in ``make signoff``
      - chains 0 and 1 do not shift their pattern through
+   * - Clock-path slew
+     - ``tests/cases/check_clock_slew_bad.sdc``, a 20 ps clock-path limit on top of the mode
+       constraints, at SS, in ``make signoff``
+     - clock pins over the limit against 20 ps
+   * - SRAM input hold
+     - ``tests/cases/check_sram_hold_bad.sdc``, 68 ps of hold uncertainty at every SRAM clock
+       pin, at FF, in ``make signoff``
+     - SRAM inputs under 13 ps, with a negative worst slack
+   * - Hand-off views
+     - ``tests/cases/check_views_bad.lef``, the abstract with ``in_valid`` on the north edge, in
+       ``make signoff``
+     - ``in_valid`` on the wrong edge
 
 Surviving mutants
 -----------------

@@ -25,3 +25,15 @@ layout3-cts,2026-12-25,clock tree (macro buffers legalized before the rail-end m
 layout3-grt,2026-12-25,global route,7.3,0.0,8.9,0,,12044.0
 layout3-route,2026-12-25,detailed route (iteration 7),,,,0,14,12044.0
 signoff-3,2026-12-25,sign-off (GDS; SIGNOFF PASS; own checks pass),29.8,0.0,4.3,0,0,12044.0
+eco-session-1,2026-12-25,timing ECO in a new session (earlier layout; every net routed again; crashed),50.2,0.0,-5.6,,1610205,
+layout4-place,2026-12-25,placement (stack columns blocked; rail cuts every 0.54 um),74.8,0.0,-12.6,,,11195.6
+layout4-cts,2026-12-25,clock tree,25.4,0.0,12.1,,,12063.4
+layout4-grt,2026-12-25,global route,4.6,0.0,15.0,0,,12091.3
+layout4-route,2026-12-25,detailed route (no iteration limit; 0 markers at iteration 4; 18.2 GB),,,,0,0,12091.3
+layout4-eco,2026-12-25,timing ECO in the routing session (2 hold buffers; 0 markers),21.4,0.0,5.9,0,0,12091.5
+layout4-signoff,2026-12-25,sign-off not recorded (FAIL: patches dropped by extraction in the routing session),21.4,0.0,5.9,0,16922,12091.5
+layout5-place,2026-12-25,placement (clean checkout of ab9ef40),74.8,0.0,-12.6,,,11195.6
+layout5-cts,2026-12-25,clock tree (port buffers; BUFx16f macro buffers; clock drivers upsized),45.4,0.0,10.8,,,11998.4
+layout5-grt,2026-12-25,global route,9.1,0.0,14.0,0,,12033.6
+layout5-route,2026-12-25,detailed route (0 markers at iteration 4; 18.7 GB with the ECO),,,,0,0,12033.6
+signoff-4,2026-12-25,sign-off (GDS; SIGNOFF PASS; own clock-path slew check missed at 89.8 ps),44.2,0.0,4.3,0,0,12033.6

@@ -87,7 +87,11 @@ path ends on a macro whose timing view is typical only, so its figure is an esti
 slew at TT is at most 39.6 ps (limit 60 ps), the clock skew 48.8 ps and the port skew 25.8 ps
 on ``clk`` (limit 47.05 ps). Static IR drop is 1.12% on VDD, at the forward delay RAM, and
 1.16% on VSS, at the clock buffer ``clkbuf_6_62__f_clk_regs``. Power on the workload run is
-88.25 mW at TT, 55.46 mW of it in the macros as their stated power. The block has 80,020 placed
+88.25 mW at TT, 32.79 mW of it in the standard cells. The macros' 55.46 mW is an estimate. It is
+what their typical-only Liberty views state (43.96 mW, mostly 1.345 pJ at every edge of each
+clock pin in every cycle) plus the 1.5 mW per two-port macro and 1.0 mW for the training RAM of
+the sign-off limits (11.5 mW), which sign-off adds to each instance. The static IR drop is
+computed at this power. The block has 80,020 placed
 cells (cell area 12,044 um2), 303,603 um of wire and 719,124 vias.
 
 The DRC deck ran on 49 of the die's 245 windows. Two more draws of 49 windows each were run
@@ -128,3 +132,5 @@ What was not run or stays open
 * Hold at FF has 4.3 ps of margin on an estimate that rests on the training RAM's typical-only
   view.
 * The flow has no timing repair on the routed database. None was needed in this run.
+* Power and IR drop count the macros at 55.46 mW, their Liberty placeholder power plus the
+  11.5 mW of the limits.

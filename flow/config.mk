@@ -82,3 +82,4 @@ include flow/eco.mk
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl

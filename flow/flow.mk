@@ -31,6 +31,7 @@ TAPCELL_INPUTS = $(FLOW_SETTINGS) flow/tapcell.tcl
 PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl flow/stack_keepout.tcl
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.mk flow/cts.tcl flow/post_cts.tcl flow/connect_supplies.tcl
+GRT_INPUTS = $(FLOW_SETTINGS) flow/route_layers.tcl
 ROUTE_INPUTS = $(FLOW_SETTINGS) flow/eco.mk flow/route_eco.tcl flow/extract.tcl
 ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.tcl
 
@@ -51,6 +52,7 @@ $(eval $(call content_stamp,tapcell,$(TAPCELL_INPUTS)))
 $(eval $(call content_stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
@@ -103,7 +105,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(call FLOW_REPORT,4_cts,func,0)
 
 # Global route, detailed route, fill
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt
 	$(ORFS) do-5_1_grt
 	$(call FLOW_REPORT,5_1_grt,func,0)
 

@@ -45,8 +45,10 @@ check-bad: place
 
 CI_THREADS ?= 8
 
-ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,goals,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci
+# The goals include the frozen outline, which the placement check measures on the placed database
+ci-bench: place
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,goals,coverage,mutants,placement -D layout=3_place \
+		-j $(CI_THREADS) --out build/signoff/ci
 
 ci-flow: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(CI_THREADS) --out build/signoff/early

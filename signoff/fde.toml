@@ -3,9 +3,13 @@ include = "signoff/fde.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout that a run reads: CI gives the placed database (-D layout=3_place)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/fde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fde/base/6_final.odb"
+odb = "build/flow/results/asap7/fde/base/$layout.odb"
 gds = "build/flow/results/asap7/fde/base/6_final.gds"
 
 # Functional and scan-shift modes

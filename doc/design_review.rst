@@ -122,7 +122,7 @@ Second review
      - Each gate enable includes the reset from the same tree level as the gated flops.
      - ``scripts/four_state_sim.sh`` on the RTL and on the final netlist, and sign-off
        ``gatesim`` from three random starts and from all ones on both netlists, which all passed
-       in run ``signoff-3``
+       in runs ``signoff-3`` and ``signoff-5``
    * - S3
      - With count 1 and a long window, updates take every free read slot of the tap RAM, so a tap
        read waits without bound or takes an update's slot.

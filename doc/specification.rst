@@ -573,7 +573,7 @@ over 21,000 cells with their operand copies and three pipeline stages, and the g
 two squarers for the bin power. Flops make up 19% of the flat netlist, as pipeline registers,
 delay lines and the register copies that keep every load count at 24 or below.
 
-Layout brings the count to 79,795 placed cells (run ``signoff-4``). In run ``signoff-2``, which
+Layout brings the count to 79,593 placed cells (run ``signoff-5``). In run ``signoff-2``, which
 placed 79,654, the flow removed the 2,774 buffers of synthesis and added 6,396 hold buffers,
 1,988 clock-tree cells, 876 buffers from placement repair, 430 tie cells and 169 port and scan
 port cells. About two thirds of the hold-buffer chains end on a scan input, because the flow
@@ -652,7 +652,7 @@ buffers draw more current than any other standard cell (about 28 to 38 uW each o
 and one of them at such a rail end beside a macro gave a drop of 2.02%. After the tree, each
 clock buffer that stands more than a quarter of the strap pitch beyond the last strap of either
 net is moved just past that strap. On the final layout with the workload's activity, sign-off
-reads 1.12% on VDD and 0.97% on VSS (run ``signoff-4``).
+reads 1.12% on VDD and 0.97% on VSS (run ``signoff-5``).
 
 Each M9 strap joins the rails of its net through a via stack, two cuts across, at every
 crossing, and the stack's M3 pad covers the M3 tracks beside it. A cell pin under or next to a
@@ -672,12 +672,16 @@ a leaf. Its two clock pins load it with 50 fF. The tree builder sizes its buffer
 Liberty limits rather than against the 75 ps clock-path limit, so after the tree every clock
 driver whose loads see more than 60 ps at SS (placement parasitics) is upsized, in up to four
 rounds, to at most BUFx24. In the layout before these steps, the macro buffers (then BUFx4) and
-the ports' drivers gave clock slews of 100 to 190 ps at SS.
+the ports' drivers gave clock slews of 100 to 190 ps at SS. The global router keeps the tree's
+upper nets, which run tens of microns from one level to the next, on M5 to M7 (12 to 19
+ohm/um), the layers with which the flow estimates clock wires. Laid on M2 to M4 in run
+``signoff-4``, two of them gave 86 to 90 ps at leaf-buffer inputs at every corner, since M2 and
+M3 have 36 to 46 ohm/um. The leaf nets keep the signal layers.
 
 Power
 -----
 
-On the workload at TT, sign-off gives 88.33 mW (run ``signoff-4``), of which 32.87 mW is in the
+On the workload at TT, sign-off gives 88.30 mW (run ``signoff-5``), of which 32.84 mW is in the
 standard cells. The other 55.46 mW is the macros' and is an estimate, the sum of two figures.
 Their typical-only Liberty views give 43.96 mW, from a flat 1.345 pJ at every edge of
 each clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of

@@ -75,7 +75,7 @@ the residual error power falls from 310,638,209 to 1,222,912 (24.0 dB), the same
 ``--only coverage,mutants`` passed: line and branch coverage are above 90%, and the bench caught
 the required share of the 30 general and 20 control mutants.
 
-In the whole sign-off run ``signoff-3``, the bench also passed on the synthesized and final
+In the whole sign-off runs ``signoff-3`` and ``signoff-5``, the bench also passed on the synthesized and final
 netlists from three random starts and from all ones (``gatesim``), and the final netlist was
 proved equal to the synthesized one and to the RTL in mode ``func``, with ``scan_en`` and
 ``test_mode`` low. The scan flush shifted a pattern through all eight chains of the final

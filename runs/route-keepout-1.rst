@@ -80,6 +80,41 @@ two SRAM inputs under its 3 ps target against the SRAM margin and added two hold
 The SRAM figures there are against 21 ps of hold uncertainty, so 5.2 ps is 18.2 ps beyond the
 8 ps of the mode constraints.
 
+The ECO report (``5_2_route_eco.rpt``) lists the cells whose master, place or nets changed: the
+two new hold buffers, and the inverter and buffer whose loads they took. The six nets on them
+were routed again among the kept wires, with 9 markers after the first pass and 0 after the
+second::
+
+    4 cells added, resized or removed, on 6 nets
+      INVx1_ASAP7_75t_R _122489_
+      BUFx2_ASAP7_75t_R hold9826
+      BUFx2_ASAP7_75t_R hold9827
+      BUFx3_ASAP7_75t_L place2183
+
+The worst hold endpoints at FF against the flow constraints, from ``5_2_route_eco_paths.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Before (ps)
+     - After (ps)
+   * - ``adapt.error_unit.training.gen_256x32.ram/wd_in[16]``
+     - +1.6
+     - +5.9 or more
+   * - ``adapt.gradient_unit.update_write_data[55]``
+     - +2.9
+     - +5.9 or more
+   * - ``adapt.gradient_unit.tap_previous[27]``
+     - +3.0
+     - +5.9 or more
+   * - ``adapt.error_unit.training.gen_256x32.ram/wd_in[29]``
+     - +5.2
+     - +5.2
+
+Setup stayed at +21.4 ps. The incremental route took 12.4 minutes, most of it the router's pin
+access and its first pass over every worker window, though only the six nets were routed.
+
 Sign-off of this run
 --------------------
 

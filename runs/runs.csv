@@ -37,3 +37,8 @@ layout5-cts,2026-12-25,clock tree (port buffers; BUFx16f macro buffers; clock dr
 layout5-grt,2026-12-25,global route,9.1,0.0,14.0,0,,12033.6
 layout5-route,2026-12-25,detailed route (0 markers at iteration 4; 18.7 GB with the ECO),,,,0,0,12033.6
 signoff-4,2026-12-25,sign-off (GDS; SIGNOFF PASS; own clock-path slew check missed at 89.8 ps),44.2,0.0,4.3,0,0,12033.6
+layout6-place,2026-12-25,placement (clean checkout of eb2ef32),74.8,0.0,-12.6,,,11195.6
+layout6-cts,2026-12-25,clock tree (port buffers; BUFx16f macro buffers; clock drivers upsized),45.4,0.0,10.8,,,11998.4
+layout6-grt,2026-12-25,global route (non-leaf clock nets on M5 to M7),16.8,0.0,14.0,0,,12018.8
+layout6-route,2026-12-25,detailed route (0 markers at iteration 4; 18.4 GB with the ECO),,,,0,0,12018.8
+signoff-5,2026-12-25,sign-off (GDS; SIGNOFF PASS; own checks pass; clock-path slew 69.1 ps at SS),50.9,0.0,5.7,0,0,12018.8

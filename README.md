@@ -10,52 +10,52 @@ macros.
 ![Layout of fde](doc/layout.png)
 
 The picture shows the final layout, drawn by `scripts/layout_picture.py` from the GDS of run
-`signoff-4` (see `runs/`), with M2 to M7 in solid colours and the M8 and M9 straps hatched over
+`signoff-5` (see `runs/`), with M2 to M7 in solid colours and the M8 and M9 straps hatched over
 them. The eight macros stand upright against the north and south edges and appear as their pin
 abstracts.
 
 ## Status
 
-`signoff run` passes, but the project's own clock-path slew check does not. One `make signoff`
-run from a clean checkout of commit `ab9ef40` (`runs/signoff-4.rst`) ended `SIGNOFF PASS`, with
-all 28 applicable checks passed and nothing listed in `signoff/pending`. In the same run every
-own check passed except the clock-path slew limit of 75 ps: 11 leaf-buffer inputs of the two
-gated trees reach 86 to 90 ps at every corner, on wires of 40 to 80 um whose resistance, not
-their drivers, sets the slew. The RTL is frozen at commit `5bcc858`, with the die outline
-346.896 x 69.120 um (die_area_um2 23,977.45) that 52% starting utilization gives at 5:1.
+The block is **signed off**. One `make signoff` run from a clean checkout of commit `eb2ef32`
+(`runs/signoff-5.rst`) ended `SIGNOFF PASS`, with all 28 applicable checks passed and nothing
+listed in `signoff/pending`, and every one of the project's own checks passed in the same run.
+The later commits change documents and the CI target, which now also judges the goals on the
+placed database. The RTL is frozen at commit `5bcc858`, with the die
+outline 346.896 x 69.120 um (die_area_um2 23,977.45) that 52% starting utilization gives at 5:1.
 
-The detailed router reaches zero markers by itself, with no iteration limit, in 18.7 GB. A
+The detailed router reaches zero markers by itself, with no iteration limit, in 18.4 GB. A
 timing ECO stage repairs setup and hold on the routed database, in the routing session, and
 routes only the nets that it changed. Own checks hold every pin of both clock trees to 75 ps of
-slew at SS, TT and FF (missed, as above) and every SRAM input to 13 ps of hold slack beyond the
-8 ps uncertainty at FF (met).
+slew at SS, TT and FF, and every SRAM input to 13 ps of hold slack beyond the 8 ps uncertainty
+at FF. Run `signoff-4`, from the commit before, missed the slew limit at 11 leaf-buffer inputs
+(up to 89.8 ps) on upper tree nets laid on M2 to M4, which now run on M5 to M7.
 
 Figures that involve the SRAM macros rest on their typical-only views and are estimates. The
 macros' power is what their Liberty views state (43.96 mW on the workload, mostly a flat
 clock-pin energy charged in every cycle) plus the 11.5 mW that the sign-off limits give them
 (1.5 mW for each two-port macro, 1.0 mW for the training RAM), which sign-off adds to each
 instance. The DRC deck checks a draw of one fifth of the die's windows in each run, so some
-windows are still unchecked. Hold at FF has 4.3 ps of margin on register paths.
+windows are still unchecked. Hold at FF has 5.7 ps of margin.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +44.2 ps (extracted) | signoff-4 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps in func and in shift (extracted) | signoff-4 |
-| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 19.3 ps beyond the uncertainty in func and in shift | signoff-4 `check_sram_hold` |
+| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +50.9 ps (extracted) | signoff-5 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.7 ps in func and in shift (extracted) | signoff-5 |
+| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 17.0 ps beyond the uncertainty in func and in shift | signoff-5 `check_sram_hold` |
 | Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
 | Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
 | Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench `windows`, `workload` |
-| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | signoff-4 `check_fanout` |
-| Stage slack spread | within 90 ps | 28.5 ps with extracted parasitics | signoff-4 `check_spread` |
-| SLVT share | at most 35% | 9.0% synthesized (`make ci`), 5.5% final | signoff-4 `check_slvt` |
-| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | signoff-4 `check_floorplan` |
-| Static IR drop | 2% per rail | VDD 1.12%, VSS 0.97% (workload activity; macros at 55.46 mW, their Liberty power plus the 11.5 mW of the limits) | signoff-4 |
-| Clock slew at TT, register clock pins | at most 60 ps | 38.1 ps | signoff-4 |
-| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | **missed**: 89.8 ps at SS, 86.9 at TT, 89.4 at FF, at 11 leaf-buffer inputs of the gated trees; every other pin under 75 ps | signoff-4 `check_clock_slew` |
-| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | signoff-4 `check_floorplan` |
-| Detailed routing | no markers | 0 markers at iteration 4, no limit, 18.7 GB | signoff-4 |
-| Power | (no target) | 88.33 mW at TT on the workload, 55.46 mW of it in the macros (an estimate: 43.96 mW from their Liberty views plus 11.5 mW from the sign-off limits) | signoff-4 |
-| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 79,795 placed (by unit in the specification's sizing section) | signoff-4 |
+| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | signoff-5 `check_fanout` |
+| Stage slack spread | within 90 ps | 21.5 ps with extracted parasitics | signoff-5 `check_spread` |
+| SLVT share | at most 35% | 9.0% synthesized (`make ci`), 5.5% final | signoff-5 `check_slvt` |
+| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | signoff-5 `check_floorplan` |
+| Static IR drop | 2% per rail | VDD 1.12%, VSS 0.97% (workload activity; macros at 55.46 mW, their Liberty power plus the 11.5 mW of the limits) | signoff-5 |
+| Clock slew at TT, register clock pins | at most 60 ps | 50.3 ps | signoff-5 |
+| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 69.1 ps at SS, 64.1 at TT, 64.3 at FF (89.8 ps at SS in signoff-4) | signoff-5 `check_clock_slew` |
+| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | signoff-5 `check_floorplan` |
+| Detailed routing | no markers | 0 markers at iteration 4, no limit, 18.4 GB | signoff-5 |
+| Power | (no target) | 88.30 mW at TT on the workload, 55.46 mW of it in the macros (an estimate: 43.96 mW from their Liberty views plus 11.5 mW from the sign-off limits) | signoff-5 |
+| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 79,593 placed (by unit in the specification's sizing section) | signoff-5 |
 
 ## Using the repository
 

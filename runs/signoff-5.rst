@@ -100,9 +100,17 @@ buffer. Power on the workload run is 88.30 mW at TT, of which 55.46 mW is the ma
 (their Liberty power plus the 11.5 mW of the sign-off limits). The block has 79,593 placed cells
 (cell area 12,019 um2), 310,546 um of wire and 718,117 vias.
 
-The DRC deck ran on 49 of the die's 245 windows. Two more draws of 49 windows each were run
-beside it on the same GDS, with ``signoff run --only drc --seed 2`` and ``--seed 3``, and both
-passed. Some windows may still be undrawn.
+The DRC deck ran on 49 of the die's 245 windows. Five more draws of 49 windows each were run
+beside it on the same GDS, with ``signoff run --only drc --seed N`` for seeds 2 to 6, each with
+its own ``--out``, and all five passed::
+
+    PASS  drc          3 of 3 items passed, 521 s     (seed 2)
+    PASS  drc          3 of 3 items passed, 527 s     (seed 3)
+    PASS  drc          3 of 3 items passed, 572 s     (seed 4)
+    PASS  drc          3 of 3 items passed, 547 s     (seed 5)
+    PASS  drc          3 of 3 items passed, 553 s     (seed 6)
+
+The draws overlap, so some windows may still be undrawn.
 
 Own checks
 ----------
@@ -142,7 +150,8 @@ and the four hand-off constraint files that ``make views`` wrote from this layou
 What was not run or stays open
 ------------------------------
 
-* The DRC deck has not covered every window, since each run draws a fifth of them.
+* The DRC deck has not been shown to cover every window: six draws of a fifth each passed, and
+  draws overlap.
 * Hold at FF has 5.7 ps of margin. The ECO repairs to 3 ps, so a path that extracts a little
   differently at sign-off could come close to zero.
 * The ECO's repair was not needed here. It was exercised on the layout of ``route-keepout-1``.

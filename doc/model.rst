@@ -192,9 +192,12 @@ reads are loaded.
      - Configuration
      - Coverage
    * - ``workload``
-     - COUNT 2, DELAY 16, STEP 4
-     - 4,096 valid slots with two training windows (66 training blocks,
-       33 updates). Gives the throughput and the activity for power
+     - COUNT 1, DELAY 16, STEP 0, FLOOR 1
+     - 4,480 valid slots of uniform random full-scale I and Q through
+       ``x[n] = d[n] + 0.85 d[n-1]``, with blocks 3 to 131 training on a
+       random full-scale sequence that holds a tone at bin 8 (129 training
+       blocks, 129 updates), then 8 plain blocks. Saturates the tap product
+       and the output. Gives the throughput and the activity for power
    * - ``fullscale``
      - Adaptation off
      - Finding R1. Twelve blocks of the clipped fs/8 carrier, ten of random
@@ -208,6 +211,10 @@ reads are loaded.
    * - ``windows_c2``
      - COUNT 2, DELAY 16, STEP 1
      - Finding R2. Windows of 3, 1 and 4 training blocks
+   * - ``windows_long``
+     - COUNT 2, DELAY 16, STEP 4
+     - Two windows of 700 and 560 samples that start in mid-block and wrap
+       the training RAM, at the default STEP
    * - ``converge``
      - COUNT 4, DELAY 16, STEP 0, FLOOR 8
      - Findings R6 and R7. Channel ``x[n] = d[n] + 0.3 (d[n-1] + d[n+1])`` on
@@ -259,8 +266,9 @@ interrupt status lives in the APB domain, so its UPDATE bit from
 The converge case brings the residual error power from 310,638,209 to
 1,222,912 (24.0 dB). The taps of the bins near half the sample rate need a
 gain of 2.5 and stop at the 14-bit limit, so the residual does not fall
-further. The workload case adapts at STEP 4 and barely moves its residual
-within its 66 training blocks. It is there for traffic, not convergence.
+further. The workload case updates on every block of a channel whose
+inverse needs taps above 2, and lowers its residual by only 6.4 dB. It is
+there for activity, not convergence.
 
 Weaknesses
 ----------

@@ -266,10 +266,55 @@ def adaptive_case(name, description, seed, blocks, config, windows, gaps=(), alp
 
 # Cases
 
+def full_scale(rng, count):
+    parts = rng.integers(-2048, 2048, size=(count, 2))
+    return parts[:, 0] + 1j * parts[:, 1]
+
+
 def case_workload():
-    config = dict(adapt_enable=1, count=1, delay=16, step=4)
-    return adaptive_case("workload", "sustained traffic with two training windows", 101, 128, config,
-                         windows=[(700, 1200), (2300, 1000)], amplitude=300)
+    rng = np.random.default_rng(101)
+    config = dict(adapt_enable=1, count=0, delay=16, step=0, floor=1)
+    case = Case("workload", "random full-scale input, training and an update in every block, then plain blocks")
+    case.config = dict(fm.Fde().config)
+    case.config.update(config)
+    blocks = WORKLOAD_BLOCKS
+
+    # Build a full-scale sequence with a two-block tone at bin 8
+    sequence = full_scale(rng, 256)
+    n = np.arange(64)
+    tone = 2048 * math.sqrt(2) * np.exp(2j * math.pi * 8 * n / 64)
+    sequence[144:208] = np.clip(np.round(tone.real), -2048, 2047) + 1j * np.clip(np.round(tone.imag), -2048, 2047)
+
+    # The window opens at position 16 and DELAY is 16, so sequence index 144 falls on a block start
+    # and the tone's second block fills a whole transform. Equalized, it saturates the tap product.
+    begin = 2 * 32 + 16
+    end = (blocks - WORKLOAD_TAIL) * 32
+    data = full_scale(rng, 32 * blocks)
+    data[begin:end] = sequence[np.arange(end - begin) % 256]
+    train = np.zeros(32 * blocks, dtype=bool)
+    train[begin:end] = True
+    samples = apply_channel(data, np.array([1.0, 0.85]), 0)
+    slots = [(1, int(t), int(i) & 0xFFF, int(q) & 0xFFF) for t, (i, q) in zip(train, samples)]
+    words = training_words(sequence)
+
+    model = fm.Fde()
+    apb = Apb(model)
+    start(model, apb, config, words, range(256))
+    case.apb = apb.end()
+    finish(case, model, slots, post_adaptive)
+
+    # Check the traffic that the power window relies on
+    result = case.result
+    trained = result["training_blocks"]
+    if len(result["updates"]) != len(trained) or trained != list(range(trained[0], trained[0] + len(trained))):
+        case.problems.append("training blocks are not contiguous with an update on each")
+    if not result["saturation"]["tap_product"] or not result["saturation"]["output"]:
+        case.problems.append("the tap product or the output never saturates")
+    return case
+
+
+WORKLOAD_BLOCKS = 140
+WORKLOAD_TAIL = 8
 
 
 def case_fullscale():
@@ -311,6 +356,12 @@ def case_windows_c8():
     config = dict(adapt_enable=1, count=7, delay=16, step=1)
     windows = [(3 * 32 + 16, 16 + 32), (12 * 32 + 16, 16 + 7 * 32), (26 * 32 + 16, 16 + 32), (36 * 32 + 16, 16 + 9 * 32)]
     return adaptive_case("windows_c8", "windows of 1, 7, 1 and 9 training blocks at count 8", 103, 52, config, windows)
+
+
+def case_windows_long():
+    config = dict(adapt_enable=1, count=1, delay=16, step=4)
+    windows = [(7 * 32 + 20, 700), (31 * 32 + 9, 560)]
+    return adaptive_case("windows_long", "two long windows at count 2 and the default step", 113, 54, config, windows)
 
 
 def case_windows_c2():
@@ -506,19 +557,19 @@ def write_case(case, folder):
 def summary(case):
     result = case.result
     saturation = ", ".join("%s %d" % item for item in result["saturation"].items())
-    print("%-11s %s" % (case.name, case.description))
-    print("%-11s %5d slots %5d outputs %3d training blocks %3d updates  saturation: %s" % (
+    print("%-12s %s" % (case.name, case.description))
+    print("%-12s %5d slots %5d outputs %3d training blocks %3d updates  saturation: %s" % (
         "", len(case.slots), len(result["outputs"]), len(result["training_blocks"]),
         len(result["updates"]), saturation))
     if result["training_blocks"]:
-        print("%-11s training blocks %s" % ("", compact(result["training_blocks"])))
-        print("%-11s update blocks %s" % ("", " ".join("%d->%d" % u for u in result["updates"])))
+        print("%-12s training blocks %s" % ("", compact(result["training_blocks"])))
+        print("%-12s update blocks %s" % ("", " ".join("%d->%d" % u for u in result["updates"])))
     if case.residual != (0, 0):
         before, after = case.residual
-        print("%-11s residual error power %d -> %d (%.1f dB)" % (
+        print("%-12s residual error power %d -> %d (%.1f dB)" % (
             "", before, after, 10 * math.log10(max(after, 1) / max(before, 1))))
     for problem in case.problems:
-        print("%-11s WARNING %s" % ("", problem))
+        print("%-12s WARNING %s" % ("", problem))
 
 
 def compact(values):
@@ -531,8 +582,8 @@ def compact(values):
     return " ".join(("%d" % a) if a == b else ("%d-%d" % (a, b)) for a, b in runs)
 
 
-BUILDERS = [case_workload, case_fullscale, case_windows_c8, case_windows_c2, case_converge, case_highgain,
-            case_count1, case_count2, case_gaps, case_edges, case_tapload, case_reset_pair]
+BUILDERS = [case_workload, case_fullscale, case_windows_c8, case_windows_c2, case_windows_long, case_converge,
+            case_highgain, case_count1, case_count2, case_gaps, case_edges, case_tapload, case_reset_pair]
 
 
 def main():

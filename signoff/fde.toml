@@ -67,8 +67,11 @@ scheme = "qualified"
 from = ["regs.host.response_data", "regs.host.response_error"]
 reason = "held while the acknowledge is high, and read only on the synchronized acknowledge"
 
+# Power from the sustained training part of the workload run
 [power]
 mode = "func"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 
 # Ports that the locked limits leave out of mode func
 [[timing.port]]

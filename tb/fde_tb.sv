@@ -249,6 +249,10 @@ module fde_tb;
   int case_first_cycle;
   int case_last_cycle;
   real stream_end_time;
+  int busy_first_slot;
+  int busy_last_slot;
+  real busy_start_time;
+  real busy_end_time;
   logic [32:0] expected [MAX_SLOTS];
   logic [31:0] captured_outputs [$];
   int captured_cycles [$];
@@ -289,6 +293,10 @@ module fde_tb;
           pending_tags.push_back(tag);
           pending_slots.push_back(slot);
           pending_cycles.push_back(cycle);
+          if (busy_first_slot >= 0 && slot == busy_first_slot)
+            busy_start_time = $realtime;
+          if (busy_first_slot >= 0 && slot == busy_last_slot)
+            busy_end_time = $realtime;
         end
       end
     end
@@ -937,6 +945,94 @@ module fde_tb;
                    handshake_wait_limit));
   endtask
 
+  // Harmless reads while the case streams
+  task automatic status_reads_during_stream();
+    int local_index [8];
+    int counts [5];
+    int kind;
+    int index;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    local_index = '{0, 1, 2, 3, 4, 5, 6, 9};
+    counts = '{0, 0, 0, 0, 0};
+    handshake_max_waits = 0;
+
+    // Wait until lock has reached STATUS
+    while (case_compared == 0 && queued_words.size() > 0)
+      @(posedge clk);
+
+    kind = 0;
+    while (queued_words.size() > 0) begin
+      case (kind % 8)
+        1: begin
+          index = $urandom_range(0, 255);
+          if (train_known[index]) begin
+            apb_read_check(REG_TRAIN + 12'(4 * index), train_shadow[index], 32'hFFFF_FFFF, 1'b0);
+            counts[1]++;
+          end
+        end
+        3: begin
+          apb_read(REG_TAP + 12'(4 * $urandom_range(0, 63)), data, error);
+          if (error)
+            fail("TAP read during the stream answered PSLVERR");
+          counts[2]++;
+        end
+        5: begin
+          index = local_index[$urandom_range(0, 7)];
+          apb_read_check(12'(4 * index), register_shadow[index], 32'hFFFF_FFFF, 1'b0);
+          counts[3]++;
+        end
+        7: begin
+          address = 12'(REG_GRAD_I + 12'h100 * $urandom_range(0, 2) + 4 * $urandom_range(0, 63));
+          apb_read_check(address, 32'h0, 32'h0, 1'b1);
+          counts[4]++;
+        end
+        default: begin
+          apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED | STATUS_BUSY, 32'hFFFF_FFFF, 1'b0);
+          counts[0]++;
+        end
+      endcase
+      kind++;
+    end
+    note($sformatf("reads during the stream: %0d STATUS, %0d TRAIN, %0d TAP, %0d local, %0d refused GRAD or POWER", counts[0],
+                   counts[1], counts[2], counts[3], counts[4]));
+    note($sformatf("at most %0d wait states (limit %0d)", handshake_max_waits, handshake_wait_limit));
+  endtask
+
+  // Find the busy part of the workload from its training blocks
+  task automatic mark_busy_part();
+    int training;
+    int first;
+    int last;
+    if (!case_has_info || info[6][32]) begin
+      fail({"case ", case_name, " has no training blocks in its info"});
+      return;
+    end
+    training = int'(info[6][31:0]);
+    first = int'(info[7 + case_updates][31:0]);
+    last = int'(info[7 + case_updates + training - 1][31:0]);
+    if (training < 8 || last - first + 1 != training || case_updates != training) begin
+      fail($sformatf("case %s: %0d training blocks from %0d to %0d with %0d updates, not one sustained run", case_name, training,
+                     first, last, case_updates));
+      return;
+    end
+
+    // Start five blocks in, once the first block's taps are being written, so every unit is busy
+    busy_first_slot = 32 * (first + 5);
+    busy_last_slot = 32 * last + 31;
+    note($sformatf("case %s: busy part from block %0d to block %0d", case_name, first + 5, last));
+  endtask
+
+  function automatic void print_busy_part();
+    if (busy_start_time <= 0.0 || busy_end_time <= busy_start_time) begin
+      fail("the busy part of the workload was not seen");
+      return;
+    end
+    $display("FIGURE busy_start_ns %0.0f", busy_start_time);
+    $display("FIGURE busy_end_ns %0.0f", busy_end_time);
+  endfunction
+
   // Disable adaptation in the middle of a training window
   task automatic disable_mid_window();
     logic [31:0] previous [8];
@@ -1555,6 +1651,10 @@ module fde_tb;
     case_first_cycle = 0;
     case_last_cycle = 0;
     stream_end_time = 0.0;
+    busy_first_slot = -1;
+    busy_last_slot = -1;
+    busy_start_time = 0.0;
+    busy_end_time = 0.0;
     phase_error_request = 1'b0;
     apb_end_time = -1.0;
     apb_setup_time = 0.0;
@@ -1620,10 +1720,13 @@ module fde_tb;
     case (test_name)
       "workload": begin
         case_setup("workload");
+        mark_busy_part();
         $display("FIGURE stream_start_ns %0.0f", $realtime);
         case_stream();
+        status_reads_during_stream();
         case_finish();
         print_cadence();
+        print_busy_part();
       end
       "fullscale": begin
         run_case("fullscale");
@@ -1633,6 +1736,8 @@ module fde_tb;
         run_case("windows_c8");
         fresh_start();
         run_case("windows_c2");
+        fresh_start();
+        run_case("windows_long");
       end
       "converge": begin
         run_case("converge");

@@ -83,14 +83,25 @@ rest on their typical-only views with a 10% derate, and are estimates.
 
 Port budgets are 375 ps for the capture and channelizer interfaces and 5 ns for APB, counted from
 the mean clock arrival at the block's registers. The block's own constraints take that reference
-from a command of the sign-off tool, which you will not have. The hand-off constraint files
-replace it with numbers: each input delay is the budget plus the mean arrival that was measured
-on the final layout, with extracted parasitics and the port drivers, and each output delay is the
-budget less that arrival. The delays then count from the clock pins, with propagated clocks. The
-arrival depends on the corner, so use ``fde_func.sdc`` and ``fde_shift.sdc`` at SS and the
-``_ff`` files at FF. The comment above the port delays of each file gives its arrivals. Sign-off
-also derates the reference register's own arrival, so its port slacks are smaller than those
-from these files by the on-chip variation of the tree.
+from a command of the sign-off tool, which you will not have. Sign-off counts each budget from the
+clock pin of one register whose arrival is near the mean, and takes that pin's arrival from the
+same side of the analysis as the check, with the 5% derates applied. A setup check, of an input or
+an output, sees the late arrival, and a hold check the early one.
+
+The hand-off constraint files replace the reference with numbers, measured on the final layout
+with extracted parasitics and the port drivers at the register that sign-off chooses. Each
+``-max`` delay is the budget plus the late arrival for an input, or the budget less it for an
+output, and each ``-min`` delay is formed in the same way from the early arrival. Each delay is
+rounded to 0.1 ps towards the harder check. The delays then count from the clock pins, with
+propagated clocks, and give the port slacks of sign-off to within that rounding, never above them.
+The arrivals depend on the corner, so use ``fde_func.sdc`` and ``fde_shift.sdc`` at SS and the
+``_ff`` files at FF. The comment above the port delays of each file names the reference register
+of each clock and gives its early and late arrivals.
+
+``make signoff`` also runs ``scripts/port_slack.py``. It times every port of the views in OpenSTA,
+with the kit's Liberty at SS and at FF and each constraint file, and compares each slack with the
+one that the sign-off run reports for the same port and endpoint. It fails if any slack from the
+views exceeds sign-off's by more than 0.5 ps, or if a report or a port is missing.
 
 The table gives what the top sees at the pins from the two models: setup and hold of the inputs,
 clock to output of the outputs, and the latency from each clock pin to the block's registers.

@@ -169,6 +169,14 @@ signoff: final views
 	scripts/expect_fail.sh fde_views "FAIL: pin in_valid is on the north edge, not the south edge" \
 		$(SIGNOFF_PYTHON) scripts/check_views.py $(VIEWS) --lef tests/cases/check_views_bad.lef \
 		--out build/signoff/check_views_bad || status=1; \
+	scripts/run_check.sh fde_port_slack $(SIGNOFF_PYTHON) scripts/port_slack.py $(VIEWS) --signoff build/signoff/fde \
+		--out build/signoff/port_slack || status=1; \
+	mkdir -p build/signoff/port_slack_bad && awk '$$1 == "set_input_delay" { for (i = 1; i < NF; i++) \
+		if ($$i == "-max") $$(i + 1) -= 20 } { print }' $(VIEWS)/fde_func.sdc > build/signoff/port_slack_bad/fde_func.sdc \
+		&& scripts/expect_fail.sh fde_port_slack "FAIL: func SS: [0-9]+ port slacks in all exceed sign-off's" \
+		$(SIGNOFF_PYTHON) scripts/port_slack.py $(VIEWS) --signoff build/signoff/fde --sdc \
+		build/signoff/port_slack_bad/fde_func.sdc $(VIEWS)/fde_shift.sdc $(VIEWS)/fde_func_ff.sdc $(VIEWS)/fde_shift_ff.sdc \
+		--out build/signoff/port_slack_bad/work || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: own checks and signoff passed or are pending"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status

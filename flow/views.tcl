@@ -63,53 +63,96 @@ if { ![regsub {comment\s*:\s*"";} $lib_text "comment : \"$stamp, $conditions\";"
 write_text $lib_path $lib_text
 puts "views: wrote $lib_path, library $library"
 
-# Mean clock arrival at the registers of each clock that a mode's port budgets count from
-proc mode_arrivals { mode text } {
-  set arrivals {}
+# Reference register of each clock that a mode's port budgets count from
+# Sign-off takes the reference pin's clock arrival from the same side of the analysis as the
+# data, so a setup check (input or output) sees the late derated arrival and a hold check the
+# early one. Both are read at the pin that the sign-off helper chooses on this layout.
+proc mode_references { mode text } {
+  set references {}
   foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
-    set arrival [mean_clock_arrival $clock]
-    if { $arrival <= 0 } {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if { $at < 0 } {
       utl::error FLW 934 "views: $clock reaches no register through a propagated tree in mode $mode"
     }
-    dict set arrivals $clock $arrival
-    puts [format "views: mode %s, mean arrival of %s at its registers %.1f ps" $mode $clock $arrival]
+    set pin [lindex $words $at+1]
+    set arrivals [rising_arrivals $pin $clock]
+    dict set references $clock [list [get_full_name $pin] {*}$arrivals]
+    puts [format "views: mode %s, %s from %s, early %.1f ps, late %.1f ps" $mode $clock \
+      [get_full_name $pin] {*}$arrivals]
   }
-  return $arrivals
+  return $references
 }
 
-# Measure the functional arrivals with the port drivers in place, as sign-off has them
-eval [join $drivers \n]
-dict set arrivals func [mode_arrivals func $func_text]
+# Early and late arrival of a clock's rising edge at a register clock pin
+proc rising_arrivals { pin clock } {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock } {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if { [dict exists $found $side] } {
+        set time [expr { $side eq "min" ? min($time, [dict get $found $side]) : max($time, [dict get $found $side]) }]
+      }
+      dict set found $side $time
+    }
+    $paths finish
+  }
+  if { [dict size $found] != 2 } {
+    utl::error FLW 937 "views: no propagated rising edge of $clock at [get_full_name $pin]"
+  }
+  return [list [dict get $found min] [dict get $found max]]
+}
 
-# Measure the shift arrivals
-# The functional port delays refer to register pins, and OpenSTA can neither replace nor unset
-# such a delay, so the shift constraints are read here without their port delays. The clock
-# arrival depends only on the clocks, case analysis, drivers and derates, which are all read.
+# Measure the functional references with the port drivers in place, as sign-off has them
+# A driver or load that is set after the first timing update is timed wrongly until the SPEF is
+# read again, so it is read again before the measurement.
+eval [join $drivers \n]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+dict set references func [mode_references func $func_text]
+
+# Take the shift references from the functional measurement
+# Shift mode has the same clocks, tree, drivers and derates, and differs only in the case values
+# at the clock gates' enables. With the kit's clock gate view, OpenSTA leaves the registers behind
+# the gates without a clock arrival in shift mode, so a measurement there would choose another
+# register than sign-off, which times them.
 set shift_text [read_text $::env(FDE_SHIFT_SDC)]
-regsub -all -line {^set_(input|output)_delay .*$} $shift_text {} arrival_text
-set arrival_sdc $::env(OBJECTS_DIR)/views_shift_arrival_$view_corner.sdc
-write_text $arrival_sdc $arrival_text
-source $arrival_sdc
-dict set arrivals shift [mode_arrivals shift $shift_text]
+foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $shift_text] {
+  if { ![dict exists $references func $clock] } {
+    utl::error FLW 938 "views: mode shift counts port budgets from $clock, which mode func does not"
+  }
+}
+dict set references shift [dict get $references func]
 
 # Write each mode's constraints with the port budgets counted from the clock pins
 # The mode files take their reference from at_mean_arrival, which only the sign-off command
-# provides. Here each budget gets the measured arrival added (inputs) or subtracted (outputs),
-# which holds at this corner only, so each corner writes its own pair.
+# provides. Here a -max delay gets the late arrival of the reference pin and a -min delay the
+# early one, added for inputs and subtracted for outputs. A delay given for both sides is split
+# into the two. Rounding goes up for -max and down for -min, so that no port gains slack. The
+# figures hold at this corner only, so each corner writes its own pair.
 set suffix [dict get {slow "" fast _ff} $view_corner]
 set other [dict get {slow _ff fast ""} $view_corner]
 foreach mode {func shift} source_path [list $::env(FDE_FUNC_SDC) $::env(FDE_SHIFT_SDC)] {
-  set mode_arrival [dict get $arrivals $mode]
+  set mode_references [dict get $references $mode]
   set figures {}
-  dict for {clock arrival} $mode_arrival {
-    lappend figures [format "%s %.1f ps" $clock $arrival]
+  dict for {clock reference} $mode_references {
+    lassign $reference pin early late
+    lappend figures [format "# %s at %s, early %.1f ps, late %.1f ps" $clock $pin $early $late]
   }
   set note [list \
-    "# That arrival is written here as numbers. mean_clock_arrival on the final layout, with its" \
-    "# extracted parasitics and the drivers above, gave [join $figures { and }] at" \
-    "# $conditions in mode $mode. Each input delay below is its budget plus that arrival, and" \
-    "# each output delay its budget less the arrival, so the delays count from the clock pins with" \
-    "# propagated clocks." \
+    "# Sign-off counts them from the clock pin of one register near that mean, and takes the pin's" \
+    "# arrival from the same side of the analysis as the check, with the derates above: late for" \
+    "# setup, early for hold. On the final layout, with its extracted parasitics and the drivers" \
+    "# above, those pins and arrivals are, at $conditions in mode func, which has the same tree:" \
+    {*}$figures \
+    "# Each -max delay below is its budget plus the late arrival (inputs) or less it (outputs), and" \
+    "# each -min delay the same with the early arrival, so the delays count from the clock pins" \
+    "# with propagated clocks. Each is rounded to 0.1 ps towards the harder check." \
     "# They hold at [string toupper $name] only, and fde_$mode$other.sdc has the figures of the other corner." \
     "set_propagated_clock \[all_clocks\]"]
   set lines [split [string trimright [read_text $source_path]] \n]
@@ -127,9 +170,15 @@ foreach mode {func shift} source_path [list $::env(FDE_FUNC_SDC) $::env(FDE_SHIF
     if { [regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) ((?:-min |-max )?)(-?[0-9.]+) (.+)$} \
             $line -> command variable side budget objects] && [dict exists $variables $variable] } {
       set clock [dict get $variables $variable]
-      set arrival [dict get $mode_arrival $clock]
-      set delay [expr { $command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival }]
-      set line [format "%s -clock %s %s%.1f %s" $command $clock $side $delay $objects]
+      lassign [dict get $mode_references $clock] pin early late
+      set sign [expr { $command eq "set_input_delay" ? 1 : -1 }]
+      set sides [expr { $side eq "" ? {-min -max} : [list [string trim $side]] }]
+      foreach side $sides {
+        set delay [expr { $budget + $sign * ($side eq "-max" ? $late : $early) }]
+        set delay [expr { $side eq "-max" ? ceil($delay * 10) / 10 : floor($delay * 10) / 10 }]
+        lappend written [format "%s -clock %s %s %.1f %s" $command $clock $side $delay $objects]
+      }
+      continue
     }
     foreach variable [dict keys $variables] {
       if { [regexp "\\\$$variable\\M" $line] } {

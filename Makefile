@@ -63,7 +63,7 @@ ci-checks: place
 # each mode at each corner, scan chains. Each corner gets a session of its own, and FDE_RELEASE
 # names the release in the views.
 VIEWS := build/views
-FDE_RELEASE ?= 1.0
+FDE_RELEASE ?= 1.1
 .PHONY: views
 views: final
 	rm -rf $(VIEWS)

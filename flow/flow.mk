@@ -180,3 +180,12 @@ signoff: final views
 	if [ $$status -eq 0 ]; then echo "signoff: own checks and signoff passed or are pending"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
+
+# Static drop map at the workload's activity, from the instance table of the sign-off power check
+.PHONY: ir-picture
+IR_WORK := build/ir
+ir-picture:
+	FDE_IR_ODB=$(FLOW_RESULTS)/6_final.odb FDE_IR_OUT=$(CURDIR)/$(IR_WORK) \
+		FDE_IR_POWER=$(CURDIR)/build/signoff/fde/power/instances.tsv \
+		$(ORFS) run RUN_SCRIPT=scripts/ir_locate.tcl RUN_LOG_NAME_STEM=ir_locate
+	$(SIGNOFF_PYTHON) scripts/ir_map.py $(IR_WORK) --picture doc/ir_drop.png

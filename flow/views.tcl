@@ -18,7 +18,7 @@ proc write_text { path text } {
 }
 
 # Take the release name
-set release [expr { [env_var_exists_and_non_empty FDE_RELEASE] ? $::env(FDE_RELEASE) : "1.0" }]
+set release [expr { [env_var_exists_and_non_empty FDE_RELEASE] ? $::env(FDE_RELEASE) : "1.1" }]
 if { ![regexp {^[A-Za-z0-9][A-Za-z0-9._-]*$} $release] } {
   utl::error FLW 931 "views: release name '$release' may hold only letters, digits, dots, dashes and underscores"
 }

@@ -78,7 +78,7 @@ Open, and listed in the run records:
 ### Hand-off views
 
 `make views` builds them in `build/views` from the final layout (`make signoff` builds them as
-well, and checks them). `FDE_RELEASE` (1.0 by default) names the release in the LEF and netlist
+well, and checks them). `FDE_RELEASE` (1.1 by default) names the release in the LEF and netlist
 headers, the Liberty library names and the SDC headers. The sizes are those of run `release-1.0`:
 
 | File | Contents | Size |
@@ -122,7 +122,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.0 by default) |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.1 by default) |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release run did) |
 
 `build/` is the only output folder. Every result is rebuilt from committed files.

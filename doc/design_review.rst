@@ -129,7 +129,7 @@ Second review
      - medium
      - A tap read is served by capturing the word when the tap multiply reads it, once every
        64 cycles.
-     - ``tapload`` run (tap read during count-1 training) and the 64-cycle service assertion
+     - ``count1`` run (tap reads during count-1 training) and the 64-cycle service assertion
    * - S4
      - Updates in flight after adaptation is disabled can overwrite taps that software is loading.
      - medium
@@ -148,3 +148,49 @@ Second review
      - An output with window index ``n`` has a training sample only when ``D ≤ n`` inside the
        window, and the modulo applies only to the training RAM address.
      - ``edges`` run
+
+Release 1.0 review
+------------------
+
+These cases were raised against release 1.0 and its records, and are fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The static drop was signed off on a workload with two training windows at count 2 and
+       32.84 mW in the cells, while the flow's stock report, at OpenSTA's default activity, read
+       13.69% on VDD and 23.29% on VSS.
+     - high
+     - The workload run is the busiest sustained traffic (an update in every block, random
+       full-scale input, APB reads beside it), and sign-off takes power and drop over its
+       sustained part. The grid is derived from that current in the Power section.
+     - Sign-off ``power`` and ``ir`` on the ``workload`` run, run ``traffic-1`` (worst nodes,
+       stock activity, pitches)
+   * - V2
+     - The hand-off SDCs gave 6 to 27 ps more port slack than sign-off, because they counted the
+       budgets from the mean clock arrival without the derates that sign-off applies to its
+       reference register.
+     - medium
+     - Each ``-max`` delay takes the reference register's late arrival and each ``-min`` delay
+       its early one.
+     - ``scripts/port_slack.py`` in ``make signoff``, and once on constraints with 20 ps less
+       input delay, where it must fail
+   * - V3
+     - The README and the release record named a tag that the repository does not hold.
+     - low
+     - Releases are named by commit in the README's release table, with the command that
+       rebuilds each.
+     - README
+   * - V4
+     - The run records gave no timing paths.
+     - low
+     - Each record of a run that reaches the final layout gives the worst setup path at SS and
+       the worst hold path at FF (``scripts/path_summary.py``).
+     - Records ``signoff-6``, ``release-1.1`` and ``release-1.0``

@@ -641,18 +641,17 @@ scan ports on the west edge. Signals use M2 to M7.
 
 The power grid has rails on M1 and M2, vertical straps on M9 at a 10.8 um pitch joined to the
 rails by via stacks, and horizontal M8 straps over each macro. The M9 pitch must stay under the
-shortest macro length less one strap, so that both nets cross every macro. Static analysis with
-1.5 mW for each two-port macro and 1.0 mW for the training RAM gave a worst drop of 1.66% of the
-supply at 10.8 um and 1.96% at 14.4 um, against the limit of 2%, with a uniform switching
-activity. Over the upright macros, M5 straps cross the macros' M4 supply stripes and meet the M8
-straps in stacks of at most four rows of cuts, since an M6 pad may be at most 640 nm wide.
+shortest macro length less one strap, so that both nets cross every macro. The Power section
+derives the pitch from the current of the busiest traffic. Over the upright macros, M5 straps
+cross the macros' M4 supply stripes and meet the M8 straps in stacks of at most four rows of cuts,
+since an M6 pad may be at most 640 nm wide.
 
 A rail between a row's end and the first M9 strap of its net is fed from one side only. Clock
-buffers draw more current than any other standard cell (about 28 to 38 uW each on the workload),
-and one of them at such a rail end beside a macro gave a drop of 2.02%. After the tree, each
-clock buffer that stands more than a quarter of the strap pitch beyond the last strap of either
-net is moved just past that strap. On the final layout with the workload's activity, sign-off
-reads 1.12% on VDD and 0.97% on VSS (run ``signoff-5``).
+buffers draw more current than any other standard cell (about 28 to 38 uW each on the earlier,
+milder workload), and one of them at such a rail end beside a macro gave a drop of 2.02%. After
+the tree, each clock buffer that stands more than a quarter of the strap pitch beyond the last
+strap of either net is moved just past that strap. On the final layout at the busiest traffic,
+sign-off reads 1.27% on VDD and 1.12% on VSS (run ``traffic-1``), both at such rail ends.
 
 Each M9 strap joins the rails of its net through a via stack, two cuts across, at every
 crossing, and the stack's M3 pad covers the M3 tracks beside it. A cell pin under or next to a
@@ -681,11 +680,50 @@ M3 have 36 to 46 ohm/um. The leaf nets keep the signal layers.
 Power
 -----
 
-On the workload at TT, sign-off gives 88.30 mW (run ``signoff-5``), of which 32.84 mW is in the
-standard cells. The other 55.46 mW is the macros' and is an estimate, the sum of two figures.
-Their typical-only Liberty views give 43.96 mW, from a flat 1.345 pJ at every edge of
-each clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of
-leakage for each macro. Sign-off then adds the power that the sign-off limits state for each
-instance, 1.5 mW for each two-port macro and 1.0 mW for the training RAM (11.5 mW in all). The
-static IR drop is computed at the same power, so it counts the macros at almost five times the
-11.5 mW with which the grid pitch was chosen.
+The workload run is the busiest sustained traffic that the interface allows: a sample in every
+slot, random full-scale input, and a training block with an update in every block. Over its
+sustained part, sign-off gives 121.54 mW at TT (run ``traffic-1``), of which 65.93 mW is in the
+standard cells (15.18 mW in the clock tree). The earlier, milder workload gave 88.30 mW with 32.84
+mW in the cells. The other 55.62 mW is the macros' and is an estimate, the sum of two figures.
+Their typical-only Liberty views give 44.12 mW, mostly from a flat 1.345 pJ at every edge of each
+clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of leakage
+for each macro. Sign-off then adds the power that the sign-off limits state for each instance,
+1.5 mW for each two-port macro and 1.0 mW for the training RAM (11.5 mW in all). The static IR
+drop is computed at the same power.
+
+The grid is sized from the cells' current at that traffic, 94.2 mA at 0.70 V. Each M9 strap feeds
+every rail of its net that it crosses through a via stack, 3,539 stacks on VDD and 3,568 on VSS,
+which carry 26.6 uA on average and 86.9 uA at most. A node's drop has two parts: the drop across
+the stack that feeds its rail, about 58 ohm from the M2 rail to the strap, and the drop along the
+rail, 27.9 ohm/um with M1 (70.4 ohm/um) and M2 (46.2 ohm/um) in parallel. With a current of j per
+micron of rail, a span of pitch p between two straps drops j·27.9·p²/8 at its middle. A rail end
+of length c, between the last strap and a macro's keep-out or the die edge, is fed from one side
+only and drops j·27.9·c²/2, and its stack carries j·(p/2 + c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Mean current per micron of rail (26.6 uA per 10.8 um)
+     - 2.5 uA/um
+   * - Longest rail end c at a 10.8 um pitch
+     - 9.0 um
+   * - Drop at that end, j·((p/2 + c)·58 + 27.9·c²/2)
+     - j × 1,965 ohm·um
+   * - Current per micron that keeps it within 2% (14 mV)
+     - 7.1 uA/um
+   * - Worst node at the busiest traffic (rail end of 7.8 um beside the spectra RAM)
+     - j = 5.5 uA/um, 72.7 uA in its stack, 4.2 + 4.7 = 8.9 mV
+
+At 10.8 um the rail ends allow 2.9 times the mean current per micron, and the worst node of the
+busiest traffic draws 2.2 times the mean. Sign-off reads 1.27% on VDD and 1.12% on VSS there.
+Pitches of 7.2 and 5.4 um would lower VDD only to 1.10% and 0.97% (``runs/pdn-pitch.rst``), at up
+to twice the stack columns, so the pitch stays at 10.8 um. Every worst node lies at a rail end that is fed from one side, so a denser grid would
+add straps at the rows' ends rather than between them.
+
+The flow's stock final report computes the drop at SS with OpenSTA's default activity, which
+derives each net's activity from signal probabilities without data. It gives 325 mW, and 13.69% on
+VDD and 23.29% on VSS. A solve at the same corner and activity put 270 mW in the cells, four times
+the busiest traffic's, and 17 and 21 times its power around the two worst nodes, so the figure
+does not describe any traffic of this block (``runs/traffic-1.rst``).

@@ -73,3 +73,34 @@ Notes
   read 108 mV at 14.4 um.
 * Regenerating the grid on a placed database to sweep more pitches gave disconnected rails at
   the top row, so only the two pitches above, each built by the flow, are compared.
+
+At the busiest traffic
+----------------------
+
+The workload run has since become the busiest sustained traffic that the interface allows, and
+run ``traffic-1`` solved the final layout of release 1.0 at its power from the sign-off power check
+(121.54 mW at TT, 65.93 mW in the cells), with the grid rebuilt at each pitch on the placed and
+routed cells. At 10.8 um this gives the figures of sign-off itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 pitch (um)
+     - VDD worst drop (% of supply)
+     - VSS worst drop (% of supply)
+   * - 5.4
+     - 0.97
+     - 0.69
+   * - 7.2
+     - 1.10
+     - 0.87
+   * - 10.8
+     - 1.27
+     - 1.12
+   * - 14.4
+     - no figure: the rebuilt grid leaves the VDD pins of two delay RAMs unconnected
+     - no figure
+
+The worst nodes at 10.8 um are rail ends beside the spectra and gradient RAMs, fed from one side
+over 7.8 um. The Power section of the specification derives the pitch from these currents, and
+the pitch stays at 10.8 um.

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 The release run ``release-1.0`` was one ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
-commit ``e299f58`` (tag ``v1.0``) with an empty ``build/`` and eight threads. It took 77 minutes from synthesis
+commit ``e299f58`` with an empty ``build/`` and eight threads. It took 77 minutes from synthesis
 to GDS, the hand-off views, the command and the project's own checks, and peaked at 18.4 GB in
 the route stage. ``--release`` holds the release bars, with nothing allowed open, and the record
 check held the run's figures to the committed ``runs/signoff.csv``, which run ``signoff-5``
@@ -110,6 +110,30 @@ port skew 14.3 ps on ``clk`` (limit 47.05 ps). Static IR drop on the workload's 
 on VDD, at the forward delay RAM, and 0.97% on VSS, at a hold buffer. Power on the workload at
 TT is 88.30 mW, of which 55.46 mW is the macros' estimate. The block has 79,593 placed cells,
 310,546 um of wire and 718,117 vias on a die of 346.896 x 69.120 um.
+
+The run did not keep its timing reports. The same layout, built again from commit ``bf72343`` for
+run ``traffic-1`` (same flow inputs), gave these worst paths in a sign-off run of the timing group
+alone, printed by ``scripts/path_summary.py``::
+
+    timing/func/SS/setup.rpt: 15 paths, worst slack 50.9 ps (clk)
+      start adapt.gradient_unit.product_held_re[10]$_DFF_P_
+      end   adapt.gradient_unit.total_re[22]$_DFF_P_
+      clock at the start point 358.0 ps, at the end point 1233.6 ps (times from the launching edge)
+      data path 805.0 ps in 21 stages, largest:
+         100.7 ps  adapt.gradient_unit.product_held_re[10]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+          73.8 ps  _077065_/Y (OR4x1_ASAP7_75t_SL)
+          68.1 ps  place1586/Y (BUFx2_ASAP7_75t_L)
+    timing/func/FF/hold.rpt: 10 paths, worst slack 5.7 ps (clk)
+      start adapt.error_unit.error_im[4]$_SDFF_PN0_
+      end   adapt.error_transform.sdf[2].w64.twiddle_multiplier.tree[0].booth[0].digit_row[4].source[12]$_DFF_P_
+      clock at the start point 161.0 ps, at the end point 185.8 ps (times from the launching edge)
+      data path 40.4 ps in 2 stages, largest:
+          40.1 ps  adapt.error_unit.error_im[4]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+           0.3 ps  adapt.error_transform.sdf[2]...source[12]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+
+The worst setup path runs through the gradient unit's accumulator, with its capture clock 65 ps
+earlier than its launch clock. The worst hold path is a scan-chain hop straight from one flop's
+output to the next one's scan input, with 24.8 ps of skew against it.
 
 DRC draws
 ---------

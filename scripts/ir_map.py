@@ -199,7 +199,7 @@ def main():
                 top = sorted(local, key=lambda c: -c[6])[:3]
                 names = ", ".join(f"{c[1]} {c[6] * 1e6:.1f} uW" for c in top)
                 print(f"ir_map: {net}:   {2 * half_x:.1f} by {2 * half_y:.2f} um around it: {len(local)} cells, "
-                      f"{power * 1e3:.3f} mW, {ratio:.1f} times the mean density; largest {names}")
+                      f"{power * 1e3:.3f} mW, {ratio:.1f} times the die's mean density; largest {names}")
     if args.picture:
         draw(pathlib.Path(args.picture), maps, macros, worst_nodes, limit, args.scale, args.bin)
         print(f"ir_map: wrote {args.picture}, VDD above VSS, {args.bin} um bins, red at {limit:.1f} mV")

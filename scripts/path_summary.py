@@ -64,6 +64,11 @@ def main():
         finish = next((i for i in range(begin, len(stages)) if stages[i][2].startswith(worst["end"] + "/")),
                       len(stages) - 1)
         data = stages[begin:finish + 1]
+        launch = next((s[1] for s in stages if s[2] == worst["start"] + "/CLK"), None)
+        capture = next((s[1] for s in reversed(stages) if s[2] == worst["end"] + "/CLK"), None)
+        if launch is not None and capture is not None:
+            print(f"  clock at the start point {launch * 1000:.1f} ps, at the end point {capture * 1000:.1f} ps "
+                  "(times from the launching edge)")
         print(f"  data path {sum(s[0] for s in data) * 1000:.1f} ps in {len(data)} stages, largest:")
         for delay, _, pin, cell in sorted(data, key=lambda s: -s[0])[:args.stages]:
             print(f"    {delay * 1000:6.1f} ps  {pin} {cell}")

@@ -43,3 +43,5 @@ layout6-grt,2026-12-25,global route (non-leaf clock nets on M5 to M7),16.8,0.0,1
 layout6-route,2026-12-25,detailed route (0 markers at iteration 4; 18.4 GB with the ECO),,,,0,0,12018.8
 signoff-5,2026-12-25,sign-off (GDS; SIGNOFF PASS; own checks pass; clock-path slew 69.1 ps at SS),50.9,0.0,5.7,0,0,12018.8
 release-1.0,2026-12-25,release sign-off of e299f58 (GDS; --release; SIGNOFF PASS; record check against signoff-5; own checks pass; DRC seeds 1 to 6 pass),50.9,0.0,5.7,0,0,12018.8
+traffic-1,2026-12-26,power and static drop of the release 1.0 layout at the earlier workload and at the busiest traffic (121.54 mW; VDD 1.27% VSS 1.12%),,,,,,12018.8
+signoff-6,2026-12-26,sign-off at the busiest traffic (GDS; SIGNOFF PASS; own checks pass; renews runs/signoff.csv),50.9,0.0,5.7,0,0,12018.8

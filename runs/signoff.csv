@@ -1,9 +1,11 @@
 name,figure,value
+fde,bench_busy_end_ns,23791
+fde,bench_busy_start_ns,16325
 fde,bench_cycles_per_sample,2
 fde,bench_latency_cycles,166
 fde,bench_residual_after,1.22291e+06
 fde,bench_residual_before,3.10638e+08
-fde,bench_stream_end_ns,23706
+fde,bench_stream_end_ns,24429
 fde,bench_stream_start_ns,15842
 fde,bench_update_blocks,4
 fde,cell_area_um2,12018.8
@@ -15,7 +17,7 @@ fde,hold_slack_ns,0.005674
 fde,latency_spread_cycles,0
 fde,max_delays_ns,0.941
 fde,period_ns,0.941
-fde,power_mw,88.2966
+fde,power_mw,121.543
 fde,setup_slack_ns,0.050924
 fde,synth_cells,72655
 fde,timed_endpoints,55256

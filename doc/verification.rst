@@ -248,8 +248,9 @@ after reset. The scan outputs are known there because each passes through an AND
 ``scan_en``. Without that gate they were unknown (run ``signoff-1``), since no scan flop has a
 reset.
 
-Those sign-off runs used the earlier workload traffic. The present workload and ``windows_long``
-have run on RTL only.
+Those two runs used the earlier workload. With the present workload and ``windows_long``,
+``gatesim`` passed on both netlists in run ``traffic-1``, and the bench, ``gatesim``, coverage and
+mutants in the whole runs ``signoff-6`` and ``release-1.1``.
 
 Own checks on bad inputs
 ------------------------

@@ -45,3 +45,4 @@ signoff-5,2026-12-25,sign-off (GDS; SIGNOFF PASS; own checks pass; clock-path sl
 release-1.0,2026-12-25,release sign-off of e299f58 (GDS; --release; SIGNOFF PASS; record check against signoff-5; own checks pass; DRC seeds 1 to 6 pass),50.9,0.0,5.7,0,0,12018.8
 traffic-1,2026-12-26,power and static drop of the release 1.0 layout at the earlier workload and at the busiest traffic (121.54 mW; VDD 1.27% VSS 1.12%),,,,,,12018.8
 signoff-6,2026-12-26,sign-off at the busiest traffic (GDS; SIGNOFF PASS; own checks pass; renews runs/signoff.csv),50.9,0.0,5.7,0,0,12018.8
+release-1.1,2026-12-26,release sign-off of 6d333e7 (GDS; --release; SIGNOFF PASS; record check against signoff-6; own checks pass; DRC seeds 1 to 6 pass),50.9,0.0,5.7,0,0,12018.8

@@ -9,77 +9,116 @@ macros.
 
 ![Layout of fde](doc/layout.png)
 
-The picture shows the final layout of release 1.0, drawn by `scripts/layout_picture.py` from the
-GDS of run `release-1.0` (`runs/release-1.0.rst`), with M2 to M7 in solid colours and the M8 and
+The picture shows the final layout of release 1.1, drawn by `scripts/layout_picture.py` from the
+GDS of run `release-1.1` (`runs/release-1.1.rst`), with M2 to M7 in solid colours and the M8 and
 M9 straps hatched over them. The eight macros stand upright against the north and south edges
-and appear as their pin abstracts.
+and appear as their pin abstracts. The layout is the one of release 1.0.
 
-The targets, as run `release-1.0` measured them (the `check_*` entries are the project's own
+The targets, as run `release-1.1` measured them (the `check_*` entries are the project's own
 checks in the same run):
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +50.9 ps (extracted) | release-1.0 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.7 ps in func and in shift (extracted) | release-1.0 |
-| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 17.0 ps beyond the uncertainty in func and in shift | release-1.0 `check_sram_hold` |
+| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +50.9 ps (extracted) | release-1.1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.7 ps in func and in shift (extracted) | release-1.1 |
+| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 17.0 ps beyond the uncertainty in func and in shift | release-1.1 `check_sram_hold` |
 | Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
 | Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
-| Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench `windows`, `workload` |
-| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | release-1.0 `check_fanout` |
-| Stage slack spread | within 90 ps | 21.5 ps with extracted parasitics | release-1.0 `check_spread` |
-| SLVT share | at most 35% | 9.0% synthesized (`make ci`), 5.5% final | release-1.0 `check_slvt` |
-| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | release-1.0 `check_floorplan` |
-| Static IR drop | 2% per rail | VDD 1.12%, VSS 0.97% (workload activity; macros at 55.46 mW, their Liberty power plus the 11.5 mW of the limits) | release-1.0 |
-| Clock slew at TT, register clock pins | at most 60 ps | 50.3 ps | release-1.0 |
-| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 69.1 ps at SS, 64.1 at TT, 64.3 at FF (89.8 ps at SS in run signoff-4) | release-1.0 `check_clock_slew` |
-| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | release-1.0 `check_floorplan` |
-| Detailed routing | no markers | 0 markers at iteration 4, no limit, 18.4 GB | release-1.0 |
-| Power | (no target) | 88.30 mW at TT on the workload, 55.46 mW of it in the macros (an estimate: 43.96 mW from their Liberty views plus 11.5 mW from the sign-off limits) | release-1.0 |
-| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 79,593 placed (by unit in the specification's sizing section) | release-1.0 |
+| Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench, all runs |
+| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | release-1.1 `check_fanout` |
+| Stage slack spread | within 90 ps | 21.5 ps with extracted parasitics | release-1.1 `check_spread` |
+| SLVT share | at most 35% | 9.0% synthesized (`make ci`), 5.5% final | release-1.1 `check_slvt` |
+| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | release-1.1 `check_floorplan` |
+| Static IR drop | 2% per rail | VDD 1.27%, VSS 1.12% at the busiest sustained traffic (the workload run: a sample in every slot, random full-scale input, an update in every block; macros at 55.62 mW, their Liberty power plus the 11.5 mW of the limits) | release-1.1 |
+| Clock slew at TT, register clock pins | at most 60 ps | 50.3 ps | release-1.1 |
+| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 69.1 ps at SS, 64.1 at TT, 64.3 at FF | release-1.1 `check_clock_slew` |
+| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | release-1.1 `check_floorplan` |
+| Detailed routing | no markers | 0 markers at iteration 4, no limit, 18.5 GB | release-1.1 |
+| Power | (no target) | 121.54 mW at TT at the busiest traffic, 65.93 mW of it in the cells and 55.62 mW in the macros (an estimate: 44.12 mW from their Liberty views plus 11.5 mW from the sign-off limits) | release-1.1 |
+| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 79,593 placed (by unit in the specification's sizing section) | release-1.1 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `e299f58`, tagged `v1.0`. Its release run `release-1.0` was one
+Each release is a commit of `main`, signed off by one release run on a fresh clone of that commit
+with an empty `build/`:
+
+| Release | Commit | Release run | Date |
+|---|---|---|---|
+| 1.1 | `6d333e7` | `release-1.1` (`runs/release-1.1.rst`) | 2026-12-26 |
+| 1.0 | `e299f58` | `release-1.0` (`runs/release-1.0.rst`) | 2026-12-25 |
+
+To rebuild a release, clone the repository, run `git checkout COMMIT`, make `build/` empty, and run
+`make signoff` (`make signoff SIGNOFF_ARGS=--release` holds the release bars and the record check,
+as the release run did). The views name the release that `FDE_RELEASE` gives, 1.1 by default from
+release 1.1 on.
+
+## Release 1.1
+
+Release 1.1 is commit `6d333e7`. Its release run `release-1.1` was one
 `make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty `build/`
-(record: `runs/release-1.0.rst`). `signoff run signoff/fde.toml --release` ended
+(record: `runs/release-1.1.rst`). `signoff run signoff/fde.toml --release` ended
 `SIGNOFF PASS fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
 nothing open in `signoff/pending`. Its record check held all 23 recorded figures to
-`runs/signoff.csv` (written by run `signoff-5`), and every one of the project's own checks passed
-in the same run, the views check included. The drc check passed on its own draw of windows and,
-beside the run on the same GDS, on the draws of seeds 2 to 30, which covered 232 of the die's
-245 windows.
+`runs/signoff.csv` (written by run `signoff-6`), and every one of the project's own checks passed
+in the same run, the views check and the port slack check included. Beside it, DRC draws of seeds
+2 to 6 passed on its GDS.
+
+Release 1.1 keeps the RTL, the flow and the layout of release 1.0: its final database and netlist
+have the same SHA-256 as those built again from release 1.0's flow inputs in run `traffic-1`. It
+changes what the block is signed off against, and the hand-off constraints.
+
+- The workload run is now the busiest sustained traffic that the interface allows: a sample in
+  every slot, uniform random full-scale input through a channel whose inverse needs taps above 2,
+  training and an update in every block of a 129-block window, saturation at the tap product and
+  the output, and APB reads beside the stream. Power and static drop are taken over its sustained
+  part. Release 1.0 took them from a workload with two training windows. The earlier workload's
+  one setting that no other run had (STEP 4) is kept in the `windows` run.
+- At that traffic the cells draw twice the power (65.93 against 32.84 mW), and the drop grows to
+  1.27% on VDD and 1.12% on VSS, within the 2% limit, so the grid stays. Both worst nodes are
+  rail ends fed from one side beside a macro. The flow's stock final report, which reads 13.69%
+  and 23.29% at OpenSTA's default activity, gives the adder trees 17 to 21 times the power of the
+  busiest traffic and does not describe any traffic of the block (`runs/traffic-1.rst`).
+- The hand-off SDCs count the port budgets from the reference register's late arrival for setup
+  and its early arrival for hold, as sign-off does. In release 1.0 they used the underated mean
+  arrival and gave 6 to 27 ps more port slack than sign-off. `scripts/port_slack.py`, run by
+  `make signoff`, now holds every port's slack from the views to sign-off's.
+- Run records that reach the final layout give the worst setup path at SS and the worst hold path
+  at FF (`scripts/path_summary.py`).
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Workload for power and drop | two training windows, 16-QAM at about two thirds of full scale | busiest sustained traffic |
+| Power at TT | 88.30 mW (cells 32.84 mW) | 121.54 mW (cells 65.93 mW) |
+| Static drop, VDD and VSS | 1.12%, 0.97% | 1.27%, 1.12% |
+| Hand-off port slack against sign-off's | up to 27 ps more | at most 0.1 ps less, never more |
+| Setup at SS, hold at FF | +50.9 ps, +5.7 ps | +50.9 ps, +5.7 ps |
 
 Closed in this release: every check of the sign-off command; every target in the table above; the
 scan flush through all eight chains of the final netlist; the four-state reset simulation; the
-views check, which reads every hand-off view back in fresh OpenROAD sessions with only the kit's
-libraries.
+views check; the hand-off port slack check.
 
 Open, and listed in the run records:
 
-- The DRC deck draws a fifth of the die's 245 windows in each run. Thirty draws on the release
-  GDS passed and covered 232 windows (counted by `scripts/drc_windows.py`); the 13 never drawn,
-  12 of them mostly over SRAM macros, are unchecked.
-- Hold at FF has 5.7 ps of margin, and the timing ECO repairs only to 3 ps.
+- The DRC deck draws a fifth of the die's 245 windows in each run. The layout is release 1.0's,
+  on whose GDS thirty draws passed and covered 232 windows; the 13 never drawn, 12 of them mostly
+  over SRAM macros, are unchecked.
+- Hold at FF has 5.7 ps of margin, and the timing ECO repairs only to 3 ps. The worst hold path
+  is a scan-chain hop from one flop's output to the next one's scan input.
 - Clock skew is 62.0 ps.
 - Figures that involve the SRAMs rest on their typical-only views. The macros' power is what
-  their Liberty views state (43.96 mW on the workload, mostly a flat clock-pin energy charged in
-  every cycle) plus the 11.5 mW that the sign-off limits give them (1.5 mW for each two-port
-  macro, 1.0 mW for the training RAM).
-- The static drop is measured on the workload's activity. The flow's stock final report, at SS
-  with OpenSTA's default activity (325 mW against 88.30 mW), reads 13.69% on VDD and 23.29% on
-  VSS; it is not a sign-off figure, but a use with much more activity than the workload would
-  need a new analysis.
-- The hand-off SDCs give 10 to 22 ps more port slack than sign-off's reference-pin budgets, by
-  the tree's on-chip variation (see the integration notes).
+  their Liberty views state (44.12 mW on the workload, mostly a flat clock-pin energy charged in
+  every cycle) plus the 11.5 mW that the sign-off limits give them.
+- The drop is static, at the power averaged over the workload's sustained part; dynamic drop was
+  not analysed.
 - In OpenSTA, shift mode leaves the registers behind the two clock gates untimed. Sign-off times
-  them itself.
+  them itself, and the hand-off shift constraints take their reference arrivals from mode func.
 - Five mutants survive; the Verification document gives the reason for each (Surviving mutants).
 
 ### Hand-off views
 
 `make views` builds them in `build/views` from the final layout (`make signoff` builds them as
 well, and checks them). `FDE_RELEASE` (1.1 by default) names the release in the LEF and netlist
-headers, the Liberty library names and the SDC headers. The sizes are those of run `release-1.0`:
+headers, the Liberty library names and the SDC headers. The sizes are those of run `release-1.1`:
 
 | File | Contents | Size |
 |---|---|---|
@@ -87,14 +126,23 @@ headers, the Liberty library names and the SDC headers. The sizes are those of r
 | `fde.lef` | Abstract: outline, pins on their edges, obstructions | 27.5 kB |
 | `fde.v` | Sign-off netlist | 14.5 MB |
 | `fde.spef` | Extracted parasitics of the final layout | 101.1 MB |
-| `fde_ss.lib`, `fde_ff.lib` | Timing models at SS and FF (libraries `fde_1_0_ss`, `fde_1_0_ff`) | 121.8 kB, 121.4 kB |
-| `fde_func.sdc`, `fde_shift.sdc` | Constraints of each mode at SS, port budgets as figures | 4.3 kB, 3.4 kB |
-| `fde_func_ff.sdc`, `fde_shift_ff.sdc` | The same at FF | 4.3 kB, 3.4 kB |
+| `fde_ss.lib`, `fde_ff.lib` | Timing models at SS and FF (libraries `fde_1_1_ss`, `fde_1_1_ff`) | 121.8 kB, 121.4 kB |
+| `fde_func.sdc`, `fde_shift.sdc` | Constraints of each mode at SS, port delays from the reference register's late and early arrivals | 4.9 kB, 4.0 kB |
+| `fde_func_ff.sdc`, `fde_shift_ff.sdc` | The same at FF | 4.8 kB, 3.9 kB |
 | `fde_scan_chains.txt` | Scan chains, flops in shift order | 0.8 MB |
 
 `doc/integration.rst` tells chip integration how to use them: the macros as black boxes, the
 port timing that the top sees, the share of the IR-drop limit left for the top, and the scan
 chains.
+
+## Release 1.0
+
+Release 1.0 is commit `e299f58`. Its release run `release-1.0` was one
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty `build/`
+(record: `runs/release-1.0.rst`), and ended `SIGNOFF PASS fde: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` with nothing open. It signed off the static drop on the earlier
+workload, and its hand-off constraints were easier than sign-off's at the ports; release 1.1
+replaces both.
 
 ## History
 
@@ -106,8 +154,9 @@ iteration limit, in 18.4 GB. A timing ECO stage repairs setup and hold on the ro
 the routing session, and routes only the nets that it changed. Own checks hold every pin of both
 clock trees to 75 ps of slew at SS, TT and FF, and every SRAM input to 13 ps of hold slack beyond
 the 8 ps uncertainty at FF. Run `signoff-4` missed the slew limit at 11 leaf-buffer inputs (up to
-89.8 ps) on upper tree nets laid on M2 to M4, which now run on M5 to M7. `runs/` holds every
-run's record and `runs/runs.csv` the table of runs.
+89.8 ps) on upper tree nets laid on M2 to M4, which now run on M5 to M7. Run `signoff-6` renewed
+`runs/signoff.csv` for the busiest-traffic workload of release 1.1. `runs/` holds every run's
+record and `runs/runs.csv` the table of runs.
 
 ## Using the repository
 
@@ -123,7 +172,8 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.1 by default) |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release run did) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks, the views check and the hand-off port slack check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release runs did) |
+| `make ir-picture` | After `make signoff`: the static drop of both nets at the workload's power, solved again on the final layout, drawn into `doc/ir_drop.png` with the worst nodes listed |
 
 `build/` is the only output folder. Every result is rebuilt from committed files.
 
@@ -137,7 +187,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `tb/`, `tests/cases/` | Top-level testbench and its vectors |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own |
 | `flow/` | Tcl flow on OpenROAD-flow-scripts, by stage |
-| `scripts/` | The project's own checks, the layout picture, the sizing table and port table generators, the DRC window count |
+| `scripts/` | The project's own checks, the layout picture and drop map, the sizing, unit power and port table generators, the worst-path summary, the DRC window count |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, integration notes, verification, design review, model |
 | `runs/` | Run table and records |

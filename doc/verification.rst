@@ -102,6 +102,11 @@ the tap product into saturation. Over the run the model counts 16 saturated tap-
 saturated errors and 46 taps held at the 14-bit limit. The gradient sums do not saturate, because
 each count is a single block.
 
+The window's input is less random than the input outside it: it repeats every 256 samples, since
+the training RAM holds 256 words, and a quarter of each period is the tone. The power window
+starts five blocks into the training window, which is a choice, so that every unit of the
+adaptation engine is already busy.
+
 While the stream runs, the testbench keeps the APB busy with reads that change nothing:
 
 * ``STATUS``, which must read RUNNING, LOCKED and BUSY

@@ -336,3 +336,10 @@ What was not run or stays open
 * In OpenSTA, shift mode leaves the registers behind the two clock gates untimed. Sign-off times
   them, and the hand-off shift constraints take their reference arrivals from mode func.
 * Five mutants survive; the Verification document gives the reason for each.
+* The port slack check compares the port and endpoint pairs that sign-off's timing facts
+  (``timing/MODE/CORNER/sta.tsv``) name: every output, and an input wherever it starts an
+  endpoint's worst path. About 60 input and check combinations in each of its four sessions have
+  no sign-off figure to compare with; the check only requires that their group has some. The check reads that file of the
+  command and fails if its format changes.
+* The busiest traffic repeats every 256 samples inside its training window, since the training
+  RAM holds 256 words, and a quarter of each period is a tone.

@@ -198,6 +198,23 @@ def output_stage(z, shift):
     return sat16(np.asarray(z, dtype=np.int64) * (1 << shift))
 
 
+# Saturation status events
+
+OUT_CLIP = (32767, -32768)
+TAP_CLIP = (16383, -16383)
+
+
+def output_event(output, valid):
+    """True when a sent output part sits at a clip level, clipped or not."""
+    output = np.asarray(output, dtype=np.int64).reshape(-1, 2)[np.asarray(valid, dtype=bool)]
+    return bool(np.isin(output, OUT_CLIP).any())
+
+
+def tap_event(product):
+    """True when a tap product part sits at +-16383, clipped or not."""
+    return bool(np.isin(np.asarray(product, dtype=np.int64), TAP_CLIP).any())
+
+
 def input_value(i, q):
     return (sign_extend(i, 12) << 3, sign_extend(q, 12) << 3)
 
@@ -443,7 +460,7 @@ class Fde:
             "error_power": {}, "spectra": [], "tap_sets": [], "block_taps": [],
             "saturation": {"tap_product": 0, "output": 0, "error": 0, "gradient": 0, "tap": 0},
             "windows": windows, "blocks": blocks, "valid": [s[0] for s in slots],
-            "train_addresses": set(),
+            "train_addresses": set(), "events": [],
         }
         saturation = result["saturation"]
         if self.committed is not None:
@@ -474,6 +491,8 @@ class Fde:
             for q in range(H):
                 if slots[H * b + q][0]:
                     result["outputs"].append((int(output[q, 0]), int(output[q, 1])))
+            valid = [slots[H * b + q][0] for q in range(H)]
+            result["events"].append((output_event(output, valid), tap_event(product)))
 
             if b not in schedule:
                 continue
@@ -518,6 +537,11 @@ class Fde:
                 result["tap_sets"].append(taps)
                 pending[b + UPDATE_BLOCKS] = len(result["tap_sets"]) - 1
                 result["updates"].append((b, b + UPDATE_BLOCKS))
+
+        # The block after the stream holds the last samples and zeros, and sends nothing
+        taps = result["tap_sets"][pending[blocks]] if blocks in pending else self.active
+        spectrum = fft64(np.concatenate([previous, np.zeros((H, 2), dtype=np.int64)]))
+        result["events"].append((False, tap_event(sat15s(cmul(spectrum, taps[BITREV6])))))
 
         # Updates that become active only after the stream leave their timing to the bench
         self.in_flight = bool(pending)

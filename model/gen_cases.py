@@ -523,6 +523,172 @@ def case_reset_pair():
     return [pre, post_case]
 
 
+# Saturation status cases of release 1.2
+
+QUIET = dict(adapt_enable=0, shift=7, step=4, count=7, delay=16, floor=64)
+
+# One sample whose output lands on a single clip level, I or Q at the top or the bottom
+CLIP_SAMPLES = {"I+": (2047, 0), "I-": (-2048, 0), "Q+": (0, 2047), "Q-": (0, -2048)}
+
+
+def clean_parts(rng, blocks):
+    data = symbols(rng, 32 * blocks, QAM16, 300)
+    return np.stack([np.round(data.real), np.round(data.imag)], axis=-1).astype(np.int64)
+
+
+def square_tone(length, amplitude, quarter):
+    """Square wave at bin 8, turned by quarter turns, so that one part of bin 8 passes 16,383."""
+    angle = np.pi * np.arange(length) / 4
+    parts = np.stack([np.sign(np.round(np.cos(angle), 9)), np.sign(np.round(np.sin(angle), 9))], axis=-1) * amplitude
+    for _ in range(quarter % 4):
+        parts = np.stack([-parts[:, 1], parts[:, 0]], axis=-1)
+    return np.clip(parts, -2048, 2047).astype(np.int64)
+
+
+def event_blocks(result, column):
+    return [b for b, flags in enumerate(result["events"]) if flags[column]]
+
+
+def post_status(apb):
+    apb.read(fm.REG_STATUS)
+    apb.read(fm.REG_SHIFT)
+    apb.read(fm.REG_CTRL)
+
+
+def burst_case(name, description, seed, blocks, outputs, products, config=QUIET):
+    """Clean traffic with one sample at a clip level in each output block, and a tone over the
+    two blocks that end at each product block."""
+    rng = np.random.default_rng(seed)
+    case = Case(name, description)
+    case.config = dict(config)
+    parts = clean_parts(rng, blocks)
+    for block, kind in outputs:
+        parts[32 * block + 12] = CLIP_SAMPLES[kind]
+    for block, quarter in products:
+        parts[32 * (block - 1):32 * (block + 1)] = square_tone(64, 2000, quarter)
+    slots = [(1, 0, int(i) & 0xFFF, int(q) & 0xFFF) for i, q in parts]
+
+    model = fm.Fde()
+    apb = Apb(model)
+    start(model, apb, config)
+    case.apb = apb.end()
+    finish(case, model, slots, post_status)
+
+    # Hold the model to the planned blocks, since the testbench times its checks by them
+    planned = ([b for b, _ in outputs], [b for b, _ in products])
+    found = (event_blocks(case.result, 0), event_blocks(case.result, 1))
+    if found != planned:
+        case.problems.append("saturation in blocks %s and %s, planned %s and %s" % (found + planned))
+    return case
+
+
+def case_single():
+    return burst_case("single", "one block with a saturated output and one with a saturated tap product",
+                      121, 36, [(8, "I+")], [(24, 0)])
+
+
+def case_apb_reset():
+    return burst_case("apb_reset", "saturation before and after an APB reset in clean traffic",
+                      123, 60, [(6, "I-"), (44, "Q+")], [(10, 2), (50, 1)])
+
+
+def case_compute_reset():
+    pre = burst_case("compute_reset_pre", "saturation before a compute reset in clean traffic",
+                     124, 24, [(6, "Q-")], [(12, 3)])
+    post_case = burst_case("compute_reset_post", "clean traffic after a compute reset, then saturation",
+                           125, 40, [(24, "I+")], [(30, 0)])
+    return [pre, post_case]
+
+
+def case_first_block():
+    """A tap of -2.0 at bin 0 saturates the first product of the first block after the lock, and
+    nothing else in that block."""
+    rng = np.random.default_rng(127)
+    case = Case("first_block", "a saturated tap product in the first product of the first block")
+    case.config = dict(QUIET)
+    parts = clean_parts(rng, 10)
+    parts[:32] = (-2048, 0)
+    parts[32:96] = (512, 0)
+    slots = [(1, 0, int(i) & 0xFFF, int(q) & 0xFFF) for i, q in parts]
+
+    model = fm.Fde()
+    apb = Apb(model)
+    start(model, apb, QUIET)
+    apb.write(fm.REG_TAP + 4 * 0, fm.pack_tap((-8192, 0)))
+    apb.write(fm.REG_COMMIT, 1)
+    case.apb = apb.end()
+    finish(case, model, slots, post_status)
+    if event_blocks(case.result, 1) != [0]:
+        case.problems.append("tap products saturate in blocks %s" % compact(event_blocks(case.result, 1)))
+    return case
+
+
+POSITION_BLOCKS = 106
+
+
+def case_positions():
+    """One sample at a clip level in every position of a block, three blocks apart, then a constant
+    window whose only saturated tap product is the first of its block."""
+    rng = np.random.default_rng(126)
+    case = Case("positions", "a saturated output at each position of a block, then a saturated first tap product")
+    case.config = dict(QUIET)
+    parts = clean_parts(rng, POSITION_BLOCKS)
+    kinds = sorted(CLIP_SAMPLES)
+    outputs = [4 + 3 * position for position in range(32)]
+    parts[32 * 100:32 * 102] = (-2048, 0)
+    for position, block in enumerate(outputs):
+        parts[32 * block + position] = CLIP_SAMPLES[kinds[position % 4]]
+
+    # Some samples land one step inside the clip level after the transforms, so try the other kinds there
+    for attempt in range(4):
+        slots = [(1, 0, int(i) & 0xFFF, int(q) & 0xFFF) for i, q in parts]
+        result = fm.Fde().run(slots)
+        missing = [b for b in outputs if not result["events"][b][0]]
+        if not missing:
+            break
+        for block in missing:
+            position = outputs.index(block)
+            parts[32 * block + position] = CLIP_SAMPLES[kinds[(position + attempt + 1) % 4]]
+
+    model = fm.Fde()
+    apb = Apb(model)
+    start(model, apb, QUIET)
+    case.apb = apb.end()
+    finish(case, model, slots, post_status)
+    planned = (outputs + [100, 101], [101])
+    found = (event_blocks(case.result, 0), event_blocks(case.result, 1))
+    if found != planned:
+        case.problems.append("saturation in blocks %s and %s, planned %s and %s" % (found + planned))
+    return case
+
+
+SHIFT15_BLOCKS = 96
+
+
+def case_shift15():
+    rng = np.random.default_rng(122)
+    config = dict(QUIET, shift=15)
+    case = Case("shift15", "full-scale input at SHIFT 15 with adaptation off, then a full-scale tone")
+    case.config = dict(config)
+    length = 32 * SHIFT15_BLOCKS
+    parts = np.concatenate([rng.integers(-2048, 2048, size=(length, 2)), square_tone(length, 2047, 1)])
+    slots = [(1, int(t), int(i) & 0xFFF, int(q) & 0xFFF) for t, (i, q) in zip(rng.integers(0, 2, size=len(parts)), parts)]
+
+    model = fm.Fde()
+    apb = Apb(model)
+    start(model, apb, config)
+    case.apb = apb.end()
+    finish(case, model, slots, post_status)
+
+    # Every block must saturate the output, and every whole block of the tone the tap product
+    blocks = 2 * SHIFT15_BLOCKS
+    if event_blocks(case.result, 0) != list(range(blocks)):
+        case.problems.append("a block without a saturated output")
+    if event_blocks(case.result, 1) != list(range(SHIFT15_BLOCKS + 1, blocks)):
+        case.problems.append("tap products saturate in blocks %s" % compact(event_blocks(case.result, 1)))
+    return case
+
+
 # Output files
 
 def write_lines(path, lines):
@@ -554,6 +720,13 @@ def write_case(case, folder):
     write_lines(base + ".info.hex", lines)
 
 
+def write_events(case, folder):
+    lines = ["// one word a block: bit 0 a sent output part at a clip level, bit 1 a tap product part at +-16383",
+             "// the last word is the block after the stream, which holds its last samples and zeros"]
+    lines += ["%08x" % (int(out) | (int(tap) << 1)) for out, tap in case.result["events"]]
+    write_lines(os.path.join(folder, case.name + ".sat.hex"), lines)
+
+
 def summary(case):
     result = case.result
     saturation = ", ".join("%s %d" % item for item in result["saturation"].items())
@@ -568,6 +741,8 @@ def summary(case):
         before, after = case.residual
         print("%-12s residual error power %d -> %d (%.1f dB)" % (
             "", before, after, 10 * math.log10(max(after, 1) / max(before, 1))))
+    print("%-12s saturation events: outputs in %d blocks, tap products in %d blocks" % (
+        "", len(event_blocks(result, 0)), len(event_blocks(result, 1))))
     for problem in case.problems:
         print("%-12s WARNING %s" % ("", problem))
 
@@ -585,6 +760,10 @@ def compact(values):
 BUILDERS = [case_workload, case_fullscale, case_windows_c8, case_windows_c2, case_windows_long, case_converge,
             case_highgain, case_count1, case_count2, case_gaps, case_edges, case_tapload, case_reset_pair]
 
+# Release 1.2 cases, with the saturation events of every case, go to their own folder
+ECO_FOLDER = "eco"
+ECO_BUILDERS = [case_single, case_shift15, case_apb_reset, case_compute_reset, case_positions, case_first_block]
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of tests/cases")
@@ -592,16 +771,18 @@ def main():
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case builders to run (default: all)")
     options = parser.parse_args()
-    os.makedirs(options.out, exist_ok=True)
+    eco = os.path.join(options.out, ECO_FOLDER)
+    os.makedirs(eco, exist_ok=True)
 
     total = 0
     problems = 0
-    for builder in BUILDERS:
+    for builder in BUILDERS + ECO_BUILDERS:
         if options.only and builder.__name__[5:] not in options.only:
             continue
         made = builder()
         for case in made if isinstance(made, list) else [made]:
-            write_case(case, options.out)
+            write_case(case, eco if builder in ECO_BUILDERS else options.out)
+            write_events(case, eco)
             summary(case)
             total += len(case.slots)
             problems += len(case.problems)

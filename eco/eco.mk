@@ -1,0 +1,79 @@
+# Release 1.2: saturation status by functional ECO on release 1.1's routed database
+
+ECO_WORK := $(CURDIR)/build/eco
+ECO_SRC := build/eco/src
+
+# Patched copies of the frozen RTL and testbench. Like the flow's stages, each step runs again
+# when the content of its inputs changes.
+ECO_STAMPS := build/eco/stamps
+
+define eco_stamp
+$(ECO_STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_stamp,rtl,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch))
+$(eval $(call eco_stamp,tb,tb/fde_tb.sv $(wildcard eco/tb.patch)))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/rtl/.patched $(ECO_SRC)/tb/.patched
+
+$(ECO_SRC)/rtl/.patched: $(ECO_STAMPS)/rtl
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < eco/rtl.patch
+	touch $@
+
+$(ECO_SRC)/tb/.patched: $(ECO_STAMPS)/tb
+	rm -rf $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r tb $(ECO_SRC)/
+	if [ -f eco/tb.patch ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < eco/tb.patch; fi
+	touch $@
+
+ECO_VARIANT := eco1
+ECO_RESULTS := $(ECO_WORK)/flow/results/asap7/fde/$(ECO_VARIANT)
+ECO_REPORTS := $(ECO_WORK)/flow/reports/asap7/fde/$(ECO_VARIANT)
+ORFS_ECO = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=eco/config.mk WORK_HOME=$(ECO_WORK)/flow FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+# Resynthesize the patched copy with release 1.1's synthesis settings, for equivalence
+.PHONY: eco-synth
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(eval $(call eco_stamp,synth,$(SYNTH_INPUTS) eco/config.mk))
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/rtl/.patched $(ECO_STAMPS)/synth
+	$(ORFS_ECO) do-yosys-canonicalize do-yosys
+
+# The ECO starts from release 1.1's final database, which the frozen flow rebuilds
+ECO_START_SHA256 := 54963f1d693a0b32993e9132c1e664454ec30da9d732775ca6855a3793fb53a1
+$(eval $(call eco_stamp,eco1,flow/eco1.tcl flow/stack_keepout.tcl flow/route_layers.tcl eco/config.mk))
+
+.PHONY: eco1 eco1-final
+eco1: $(ECO_RESULTS)/5_route.odb
+eco1-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v $(ECO_STAMPS)/eco1
+	@echo "$(ECO_START_SHA256)  $(FLOW_RESULTS)/6_final.odb" | sha256sum --check --quiet \
+		|| { echo "eco1: $(FLOW_RESULTS)/6_final.odb is not release 1.1's final database"; false; }
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb $(ORFS_ECO) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1 \
+		|| { rm -f $@; false; }
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+# Final report and GDS of the ECO database, extracted in a session of its own, then the figures of
+# both modes
+ECO_REPORT = $(ORFS_ECO) run RUN_SCRIPT=flow/report.tcl FDE_STAGE=$(1) FDE_MODE=$(2) FDE_STRICT=$(3) \
+	RUN_LOG_NAME_STEM=report_$(1)_$(2) || { rm -f $@; false; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish do-gds
+	$(call ECO_REPORT,6_final,func,0)
+	$(call ECO_REPORT,6_final,shift,0)

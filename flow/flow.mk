@@ -130,53 +130,68 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 picture:
 	$(firstword $(wildcard $(PYTHON_EXE)) python3) scripts/layout_picture.py
 
-# Sign-off: the command, then the project's own checks on the final results. Every check runs,
-# and the target fails at the end if any of them failed.
+# Sign-off: the command, then the project's own checks on the final results, first of release
+# 1.1's database and then of the ECO's. Every check runs, and the target fails at the end if any
+# of them failed.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_PYTHON := $(firstword $(wildcard $(PYTHON_EXE)) python3)
 
-signoff: final views
+# Own checks of one level: OWN_CHECKS,NAME,RESULTS,REPORTS,SYNTH,VIEWS,RELEASE
+define OWN_CHECKS
+	scripts/run_check.sh $(1)_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(2)/6_final.v \
+		--out build/signoff/$(1)_scan_flush || status=1; \
+	$(SIGNOFF_PYTHON) scripts/damage_chains.py $(2)/scan_chains.txt build/signoff/$(1)_scan_chains_bad.txt \
+		&& scripts/expect_fail.sh $(1)_scan_flush "FAIL: chains \[0, 1\] do not shift" $(SIGNOFF_PYTHON) \
+		scripts/scan_flush.py $(2)/6_final.v --chains build/signoff/$(1)_scan_chains_bad.txt \
+		--out build/signoff/$(1)_scan_flush_bad || status=1; \
+	FOUR_STATE_DIR=build/signoff/$(1)_four_state scripts/run_check.sh $(1)_four_state \
+		scripts/four_state_sim.sh $(2)/6_final.v || status=1; \
+	scripts/run_check.sh $(1)_fanout scripts/check_fanout.py $(4) || status=1; \
+	scripts/run_check.sh $(1)_fanout scripts/check_fanout.py $(2)/6_final.odb || status=1; \
+	scripts/run_check.sh $(1)_spread $(SIGNOFF_PYTHON) scripts/check_spread.py \
+		$(3)/fde_6_final_func.endpoints_slow.rpt || status=1; \
+	scripts/run_check.sh $(1)_slvt $(SIGNOFF_PYTHON) scripts/check_slvt.py $(2)/6_final.v || status=1; \
+	scripts/run_check.sh $(1)_floorplan scripts/check_floorplan.py $(2)/6_final.odb \
+		--synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk || status=1; \
+	FDE_CHECK_WORK=build/signoff/$(1)_clock_slew scripts/run_check.sh $(1)_clock_slew scripts/sta_check.sh \
+		scripts/check_clock_slew.tcl "SS TT FF" $(2)/6_final.odb || status=1; \
+	FDE_CHECK_WORK=build/signoff/$(1)_clock_slew scripts/expect_fail.sh $(1)_clock_slew \
+		"FAIL: [0-9]+ clock pins over the limit, worst .* against 20 ps" \
+		scripts/sta_check.sh scripts/check_clock_slew.tcl SS $(2)/6_final.odb \
+		$(2)/6_final.spef tests/cases/check_clock_slew_bad.sdc || status=1; \
+	FDE_CHECK_WORK=build/signoff/$(1)_sram_hold scripts/run_check.sh $(1)_sram_hold scripts/sta_check.sh \
+		scripts/check_sram_hold.tcl FF $(2)/6_final.odb || status=1; \
+	FDE_CHECK_WORK=build/signoff/$(1)_sram_hold scripts/expect_fail.sh $(1)_sram_hold \
+		"FAIL: [0-9]+ SRAM inputs have less than 13 ps of hold slack, worst -" \
+		scripts/sta_check.sh scripts/check_sram_hold.tcl FF $(2)/6_final.odb \
+		$(2)/6_final.spef tests/cases/check_sram_hold_bad.sdc || status=1; \
+	scripts/run_check.sh $(1)_views $(SIGNOFF_PYTHON) scripts/check_views.py $(5) --release $(6) \
+		--out build/signoff/$(1)_check_views || status=1; \
+	scripts/expect_fail.sh $(1)_views "FAIL: pin in_valid is on the north edge, not the south edge" \
+		$(SIGNOFF_PYTHON) scripts/check_views.py $(5) --lef tests/cases/check_views_bad.lef \
+		--out build/signoff/$(1)_check_views_bad || status=1; \
+	scripts/run_check.sh $(1)_port_slack $(SIGNOFF_PYTHON) scripts/port_slack.py $(5) --signoff build/signoff/$(1) \
+		--out build/signoff/$(1)_port_slack || status=1; \
+	mkdir -p build/signoff/$(1)_port_slack_bad && awk '$$1 == "set_input_delay" { for (i = 1; i < NF; i++) \
+		if ($$i == "-max") $$(i + 1) -= 20 } { print }' $(5)/fde_func.sdc > build/signoff/$(1)_port_slack_bad/fde_func.sdc \
+		&& scripts/expect_fail.sh $(1)_port_slack "FAIL: func SS: [0-9]+ port slacks in all exceed sign-off's" \
+		$(SIGNOFF_PYTHON) scripts/port_slack.py $(5) --signoff build/signoff/$(1) --sdc \
+		build/signoff/$(1)_port_slack_bad/fde_func.sdc $(5)/fde_shift.sdc $(5)/fde_func_ff.sdc $(5)/fde_shift_ff.sdc \
+		--out build/signoff/$(1)_port_slack_bad/work || status=1;
+endef
+
+signoff: final views-1.1 eco1-final views
 	@status=0; \
 	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde $(SIGNOFF_ARGS) || status=1; \
-	scripts/run_check.sh fde_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v \
-		--out build/signoff/scan_flush || status=1; \
-	$(SIGNOFF_PYTHON) scripts/damage_chains.py $(FLOW_RESULTS)/scan_chains.txt build/signoff/scan_chains_bad.txt \
-		&& scripts/expect_fail.sh fde_scan_flush "FAIL: chains \[0, 1\] do not shift" $(SIGNOFF_PYTHON) \
-		scripts/scan_flush.py $(FLOW_RESULTS)/6_final.v --chains build/signoff/scan_chains_bad.txt \
-		--out build/signoff/scan_flush_bad || status=1; \
-	FOUR_STATE_DIR=build/signoff/four_state scripts/run_check.sh fde_four_state \
-		scripts/four_state_sim.sh $(FLOW_RESULTS)/6_final.v || status=1; \
-	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb || status=1; \
-	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/6_final.odb || status=1; \
-	scripts/run_check.sh fde_spread $(SIGNOFF_PYTHON) scripts/check_spread.py \
-		$(FLOW_REPORTS)/fde_6_final_func.endpoints_slow.rpt || status=1; \
-	scripts/run_check.sh fde_slvt $(SIGNOFF_PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/6_final.v || status=1; \
-	scripts/run_check.sh fde_floorplan scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb \
-		--synth $(FLOW_RESULTS)/1_synth.odb --settings flow/config.mk || status=1; \
-	scripts/run_check.sh fde_clock_slew scripts/sta_check.sh scripts/check_clock_slew.tcl "SS TT FF" \
-		$(FLOW_RESULTS)/6_final.odb || status=1; \
-	scripts/expect_fail.sh fde_clock_slew "FAIL: [0-9]+ clock pins over the limit, worst .* against 20 ps" \
-		scripts/sta_check.sh scripts/check_clock_slew.tcl SS $(FLOW_RESULTS)/6_final.odb \
-		$(FLOW_RESULTS)/6_final.spef tests/cases/check_clock_slew_bad.sdc || status=1; \
-	scripts/run_check.sh fde_sram_hold scripts/sta_check.sh scripts/check_sram_hold.tcl FF \
-		$(FLOW_RESULTS)/6_final.odb || status=1; \
-	scripts/expect_fail.sh fde_sram_hold "FAIL: [0-9]+ SRAM inputs have less than 13 ps of hold slack, worst -" \
-		scripts/sta_check.sh scripts/check_sram_hold.tcl FF $(FLOW_RESULTS)/6_final.odb \
-		$(FLOW_RESULTS)/6_final.spef tests/cases/check_sram_hold_bad.sdc || status=1; \
-	scripts/run_check.sh fde_views $(SIGNOFF_PYTHON) scripts/check_views.py $(VIEWS) --release $(FDE_RELEASE) \
-		--out build/signoff/check_views || status=1; \
-	scripts/expect_fail.sh fde_views "FAIL: pin in_valid is on the north edge, not the south edge" \
-		$(SIGNOFF_PYTHON) scripts/check_views.py $(VIEWS) --lef tests/cases/check_views_bad.lef \
-		--out build/signoff/check_views_bad || status=1; \
-	scripts/run_check.sh fde_port_slack $(SIGNOFF_PYTHON) scripts/port_slack.py $(VIEWS) --signoff build/signoff/fde \
-		--out build/signoff/port_slack || status=1; \
-	mkdir -p build/signoff/port_slack_bad && awk '$$1 == "set_input_delay" { for (i = 1; i < NF; i++) \
-		if ($$i == "-max") $$(i + 1) -= 20 } { print }' $(VIEWS)/fde_func.sdc > build/signoff/port_slack_bad/fde_func.sdc \
-		&& scripts/expect_fail.sh fde_port_slack "FAIL: func SS: [0-9]+ port slacks in all exceed sign-off's" \
-		$(SIGNOFF_PYTHON) scripts/port_slack.py $(VIEWS) --signoff build/signoff/fde --sdc \
-		build/signoff/port_slack_bad/fde_func.sdc $(VIEWS)/fde_shift.sdc $(VIEWS)/fde_func_ff.sdc $(VIEWS)/fde_shift_ff.sdc \
-		--out build/signoff/port_slack_bad/work || status=1; \
+	$(call OWN_CHECKS,fde,$(FLOW_RESULTS),$(FLOW_REPORTS),$(FLOW_RESULTS)/1_synth.odb,$(VIEWS_BASE),1.1) \
+	$(SIGNOFF) run signoff/fde_eco1.toml -j 8 --out build/signoff/fde_eco1 $(SIGNOFF_ARGS) || status=1; \
+	$(call OWN_CHECKS,fde_eco1,$(ECO_RESULTS),$(ECO_REPORTS),$(ECO_RESULTS)/1_2_yosys.v,$(VIEWS),$(FDE_RELEASE)) \
+	FDE_CHECK_ODB=$(ECO_RESULTS)/6_final.odb scripts/run_check.sh fde_eco1_columns openroad -exit -no_init \
+		scripts/check_eco_columns.tcl || status=1; \
+	FDE_CHECK_ODB=$(ECO_RESULTS)/6_final.odb FDE_CHECK_DAMAGE=1 scripts/expect_fail.sh fde_eco1_columns \
+		"FAIL: 1 ECO cells overlap a supply stack column" openroad -exit -no_init scripts/check_eco_columns.tcl \
+		|| status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: own checks and signoff passed or are pending"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status

@@ -29,7 +29,7 @@ spef=$(realpath "$spef")
 [ -z "$sdc" ] || sdc=$(realpath "$sdc")
 variant=main
 [ -z "$sdc" ] || variant=$(basename "$sdc" .sdc)
-work=$root/build/signoff/$name
+work=${FDE_CHECK_WORK:-$root/build/signoff/$name}
 echo "$name: $odb with $spef${sdc:+ and $sdc}, logs in $work/logs/asap7/fde/$variant"
 
 # Run each corner and mode in its own session

@@ -194,3 +194,84 @@ These cases were raised against release 1.0 and its records, and are fixed in re
      - Each record of a run that reaches the final layout gives the worst setup path at SS and
        the worst hold path at FF (``scripts/path_summary.py``).
      - Records ``signoff-6``, ``release-1.1`` and ``release-1.0``
+
+Change 1 review
+---------------
+
+The plan of release 1.2, two saturation status bits added by a functional ECO on release 1.1's
+routed database, was reviewed in the same way, by reviewers who had only the requirements, the
+plan and release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's route, started on the routed database in a new session, lays new wires for
+       every net. The first attempt of the timing ECO did so for all 79,368 nets and crashed after
+       reaching 27.5 GB (run ``eco-session-1``). A full reroute would also move slack by up to 7 ps,
+       against 5.7 ps of hold margin at FF.
+     - high
+     - Only the new and changed nets are routed, with every other wire marked FIXED for the
+       router. The order is place, repair the new nets, route, refill, then extract in a
+       separate session.
+     - The ECO's goal on rerouted nets, the stray-net check in ``flow/eco1.tcl``, and hold at
+       FF in the fde_eco1 sign-off run
+   * - E2
+     - The output stage shares its band with the error transform behind ``error_gate``, and
+       the tap multiply with the gradient unit behind ``gradient_gate``. With ``CTRL.ADAPT_EN``
+       at 0, ``SHIFT`` at 15 and full-scale input every output saturates, yet a flop on a gated
+       leaf gets no edge and ``OUT_SAT`` never sets. The scan flush passes, because
+       ``test_mode`` opens the gates.
+     - high
+     - Each new ``clk`` flop takes the ungated leaf of the registers that launch its event, and
+       ``flow/eco1.tcl`` stops if a leaf traces back through a clock gate.
+     - Equivalence against the resynthesized patched RTL in the fde_eco1 sign-off run, the
+       clock-gate stop in ``flow/eco1.tcl``, and the ``fullscale`` run of the release 1.2 testbench
+       (case ``eco/shift15``, run ``eco1-bench``), which saturates with adaptation off
+   * - E3
+     - The 64 supply stack columns (0.27 um wide, one every 5.4 um) hold plain fill in the final
+       database. A BUFx2 fits in one and an SDFHx1 meets one in about 30% of positions, so one
+       of the new flops is almost sure to land on a column, and a pin under a stack gives the M3
+       pad spacing markers that the router could not clear in run ``signoff-3``.
+     - high
+     - The columns are blocked again with the flow's column query before any cell is placed
+       and stay blocked through the refill. New cells take only fill sites outside them.
+     - ``scripts/check_eco_columns.tcl`` on the ECO database, and DRC on the windows that hold
+       ECO cells in the fde_eco1 sign-off run
+   * - E4
+     - The ``logic`` check of ``[frozen]`` reports changed registers, macros and outputs, not
+       gates, and an except entry that matches no change fails. The registers that change are
+       ``apb_rdata[3]``, ``apb_rdata[4]``, ``irq`` and each flop whose scan input moved. The
+       command takes one reason for the whole list.
+     - medium
+     - The except list names what the check reports, with every reason in the one reason text.
+     - The ``frozen`` check of the fde_eco1 sign-off run
+   * - E5
+     - The floorplan check holds the seven ``clk`` chains within 2 flops of each other. The tap
+       multiply and the output stage both sit near the north edge, so all their new flops could
+       join one chain and put it more than 2 flops above the others.
+     - medium
+     - Each new ``clk`` flop joins one of the shortest of chains 0 to 6 at its nearest point,
+       the APB flops join chain 7, and the chain file is written again.
+     - The floorplan check and the scan flush on the ECO database, in the fde_eco1 sign-off run
+   * - E6
+     - ``IRQ_STATUS.READY`` is set after initialization until cleared. A driver that probes the
+       release by writing 0x1F to ``IRQ_ENABLE`` enables it, and on release 1.2 any saturation
+       bit already set, so ``irq`` rises, possibly before its handler is installed.
+     - medium
+     - The probe reads ``IRQ_ENABLE``, writes it back with bits 4 and 3 set, reads it again and
+       restores it, with ``irq`` masked at the interrupt controller (:doc:`interface`, section
+       Saturation status).
+     - The probes in the ``workload``, ``edges`` and ``converge`` runs of the release 1.2
+       testbench (run ``eco1-bench``)
+
+The ECO's route has not yet reached zero markers (``runs/eco1-route.rst``), so no sign-off run of
+``fde_eco1`` has been made. Until it is, E1, E3, E4 and E5 are covered only by the checks that
+``flow/eco1.tcl`` makes itself: the stop on a clock gate, the columns blocked before placing, the
+chain balance, and the comparison of every net's wires with the start.

@@ -1,9 +1,10 @@
 Bossage-FDE interface
 =====================
 
-This is what you see at the ports and registers of ``fde``. It is complete enough to verify the
-block from, and it states the outcome wherever two requests can meet on one address or resource.
-Numerics, schedule and adaptation rules are in :doc:`specification`.
+This is what you see at the ports and registers of ``fde``, release 1.2. It is complete enough to
+verify the block from, and it states the outcome wherever two requests can meet on one address or
+resource. Release 1.1 differs only in bits 3 and 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which it
+does not have. Numerics, schedule and adaptation rules are in :doc:`specification`.
 
 Ports
 -----
@@ -194,12 +195,14 @@ Registers
      - RW1C
      - 0
      - [0] ``UPDATE``: a trained tap set became active, [1] ``PHASE``: input phase error,
-       [2] ``READY``: ``RUNNING`` rose
+       [2] ``READY``: ``RUNNING`` rose, [3] ``OUT_SAT``: a sent output part at full scale,
+       [4] ``TAP_SAT``: a tap product part at full scale (bits 3 and 4 from release 1.2)
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [2:0] enables for ``IRQ_STATUS``; ``irq`` is high while any enabled bit is set
+     - [4:0] enables for ``IRQ_STATUS`` ([2:0] in release 1.1). ``irq`` is high while any enabled
+       bit is set
    * - 0x028
      - ``COMMIT``
      - WO
@@ -244,6 +247,55 @@ To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, w
 held before. The committed set is the ``SOURCE`` of the next update, so adaptation continues from
 it.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+From release 1.2, ``IRQ_STATUS.OUT_SAT`` and ``IRQ_STATUS.TAP_SAT`` tell you that the block has
+reached full scale, so that you can lower the capture gain or ``SHIFT``.
+
+* ``OUT_SAT`` is set when the I or Q part of a sample sent with ``out_valid`` is 0x7FFF or
+  0x8000. Empty slots send nothing and never set it.
+* ``TAP_SAT`` is set when the I or Q part of a tap product is +16,383 or −16,383, the saturation
+  value of the tap multiply, in a block that started after the compute reset.
+
+The bits compare each part with the clip value, so a part that lands exactly on it without
+clipping sets them too. Read them as "at full scale" rather than "clipped". They are sticky and
+count nothing, so a bit set by one saturated part reads the same as one set by many. Clear a bit
+by writing 1 to it.
+
+The compute side collects the events of each 64-cycle block and reports a block that had any
+once, at its end. From the ``clk`` cycle of a block's last saturated part, the bit is set, and a
+read returns it, within 65 ``clk`` cycles plus 4 ``pclk`` cycles, 101.2 ns at the nominal clocks
+(the specification derives this). ``irq`` is a register and follows an enabled bit one ``pclk``
+cycle later.
+
+Each reset acts on the bits as follows:
+
+* ``presetn`` alone clears both bits and their enables, and clears the events that the compute
+  side has collected. Saturation before ``presetn`` rises is not reported. Saturation in the
+  first 4 ``clk`` cycles after it rises, or in a block that ends within 4 ``pclk`` cycles after
+  it rises, may go unreported. The reset leaves no bit set.
+* ``rst_n`` alone keeps the bits, the enables and the collected events. A saturated part in a
+  block that the reset cut short is reported at the first block boundary after ``fde`` locks to
+  the input again, and tap products count again from the first block after lock. The reset sets
+  no bit.
+* Both resets together act as each does alone. The bits, the enables and the events are
+  cleared, and the bits report the blocks that follow lock.
+
+``ID`` is the same in both releases. To tell release 1.2 from 1.1, probe ``IRQ_ENABLE`` with
+``irq`` masked, because enabling a bit that is already set raises ``irq`` at once, and ``READY``
+is set after every initialization until you clear it:
+
+1. Mask ``irq`` at your interrupt controller.
+2. Read ``IRQ_ENABLE``.
+3. Write the value back with bits 4 and 3 set.
+4. Read ``IRQ_ENABLE`` again. Bits 4 and 3 read 1 on release 1.2 and 0 on release 1.1.
+5. Write back the value read in step 2.
+6. Unmask ``irq``.
+
+If your interrupt controller latches edges, clear its pending bit for ``irq`` before step 6, since
+``irq`` may have risen during the probe.
+
 Ordering and collisions
 -----------------------
 
@@ -285,5 +337,16 @@ Ordering and collisions
        acknowledge of any earlier job is low, after the reset configuration
    * - A configuration write while an earlier configuration transfer is in flight
      - The writes merge into one following transfer that carries the values at the time it is sent
-   * - An event in the same cycle as a write of 1 that clears its ``IRQ_STATUS`` bit
+   * - An event in the same ``pclk`` cycle as a write of 1 that clears its ``IRQ_STATUS`` bit
+       (any of bits 0 to 4)
      - The bit stays set
+   * - A write of 1 to ``OUT_SAT`` or ``TAP_SAT`` while a saturated block is still on its way to
+       the APB side
+     - The bit is set again when that block is reported, within the bound given in Saturation
+       status
+   * - A write to ``SHIFT`` followed by a write of 1 to ``OUT_SAT``
+     - Samples shifted with the old value can still set the bit. The new shift applies from the
+       output stage's next block start after the configuration transfer
+   * - A write to ``IRQ_ENABLE`` that enables an ``IRQ_STATUS`` bit that is already set
+     - ``irq`` rises one ``pclk`` cycle after ``IRQ_ENABLE`` takes the new value, by the end of
+       the write transfer

@@ -141,6 +141,12 @@ line for ``$readmemh``.
      - APB operations after the last output, same format
    * - ``NAME.info.hex``
      - Scalars, each under a comment line that names it
+   * - ``eco/NAME.sat.hex``
+     - Release 1.2: one word a block from lock on, [0] a sent output part at
+       0x7FFF or 0x8000, [1] a tap product part at +16,383 or -16,383. The
+       last word is the block after the stream, which the tap multiply still
+       forms. ``tests/cases/eco`` also holds the vectors of the cases that only
+       the release 1.2 testbench runs
 
 An APB operation word holds the op in [63:60], the address in [43:32] and the
 data in [31:0].

@@ -727,3 +727,156 @@ derives each net's activity from signal probabilities without data. It gives 325
 VDD and 23.29% on VSS. A solve at the same corner and activity put 270 mW in the cells, four times
 the busiest traffic's, and 17 and 21 times its power around the two worst nodes, so the figure
 does not describe any traffic of this block (``runs/traffic-1.rst``).
+
+Release 1.2: saturation status
+------------------------------
+
+Release 1.2 adds two sticky status bits that tell software when the input level or ``SHIFT``
+drives the block to full scale: ``IRQ_STATUS.OUT_SAT`` (bit 3) for the output and
+``IRQ_STATUS.TAP_SAT`` (bit 4) for the tap product, with their enables in ``IRQ_ENABLE``. What
+software sees of them is in :doc:`interface`, section Saturation status. The bits are added to
+release 1.1's routed database by a functional ECO, and every other rule of this specification
+holds as stated.
+
+Block events
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event in a ``clk`` cycle
+     - Block boundary
+   * - ``OUT_SAT``
+     - ``out_valid`` high, and ``out_i`` or ``out_q`` at 0x7FFF or 0x8000
+     - The rate buffer's block load strobe (``mask_load``) in ``fde_output``
+   * - ``TAP_SAT``
+     - ``product_re`` or ``product_im`` at +16,383 or −16,383, with the tap window open
+     - ``inverse_start`` in ``fde_tapmul``, the cycle of a block's first product
+
+Each event compares a registered part with the clip value, so a part that lands on it without
+clipping counts as well. The tap window opens at the first ``inverse_start`` after the compute
+reset and closes with that reset, because the multiply pipeline holds stale spectra until then.
+
+Each bit has a block flag and a toggle flop in ``clk``. The flag ORs the events of a block. At
+each boundary the toggle flips if the flag was set, and the flag restarts with the event of the
+boundary cycle, which belongs to the new block. A toggle therefore flips at most once per 64
+``clk`` cycles (60.2 ns, about six ``pclk`` periods). On the APB side each toggle passes through a
+two-flop synchronizer and an edge detector, exactly as for ``UPDATE``, and the edge sets the
+status bit. The edge detector needs each toggle level to last at least two ``pclk`` cycles, which
+the block rate exceeds three times over.
+
+The time from the ``clk`` cycle of a block's last saturated part to the status bit being readable
+is the sum of these worst cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - The part falls in a boundary cycle and waits for the next boundary
+     - 64 ``clk`` cycles
+   * - Toggle flop
+     - 1 ``clk`` cycle
+   * - First synchronizer stage takes the new level, one edge later when it resolves to the old one
+     - 2 ``pclk`` cycles
+   * - Second synchronizer stage
+     - 1 ``pclk`` cycle
+   * - Edge detector into the status bit
+     - 1 ``pclk`` cycle
+   * - Total at 941 ps and 10 ns
+     - 65 ``clk`` + 4 ``pclk`` cycles, 61.2 + 40 = 101.2 ns
+
+Resets
+~~~~~~
+
+The flags and toggles are cleared by the compute-domain cancel (``presetn`` synchronized into
+``clk``), as the ``UPDATE`` and ``PHASE`` toggles are, and the compute reset leaves them alone.
+One cycle of the cancel clears them, so the minimum reset lengths do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the saturation status
+   * - ``presetn`` alone
+     - The status and enable bits return to 0, and the cancel clears the flags and toggles. The
+       APB side ignores the toggle edges that reach it while it is in reset, those of the cancel
+       included, so no bit is left set when the reset ends. Parts seen while the cancel is high
+       are lost, and so is a block whose toggle edge arrives before the APB side leaves reset,
+       within 4 ``pclk`` cycles after ``presetn`` rises
+   * - ``rst_n`` alone
+     - The flags, toggles and APB bits keep their values, and the tap window closes. No sample is
+       sent and no product counts until after lock, so the reset sets no bit. A saturated part in
+       a block that the reset cut short is reported at the first block boundary after lock
+   * - Both
+     - The effects of both apply. Nothing from before the resets is reported, and the bits report
+       blocks from the first boundary after lock
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.1's RTL and flow scripts stay as they are, and make rebuilds its final database before
+the ECO starts, then checks it against release 1.1's SHA-256. Changes to the RTL and the testbench
+are patches in ``eco/``, which make applies to a copy in ``build/eco/src``. The patched copy is
+synthesized again with release 1.1's synthesis settings, and the ECO's netlist must be equivalent
+to it.
+
+The ECO adds 15 scan flops: two in the output stage (flag and toggle), three in the tap multiply
+(window, flag and toggle) and ten on the APB side (four synchronizer stages, two edge flops, two
+status and two enable bits). With their 111 gates the plan is 126 logic cells, and the repair of
+the toggle nets, which run up to about 280 um to the APB side, adds about 20 buffers. Fill cells
+close the gaps beside them.
+
+The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - Logic
+     - The cells are added by query on release 1.1's register names, and the data inputs of
+       ``apb_rdata[3]``, ``apb_rdata[4]`` and ``irq`` are rewired
+   * - Clocks
+     - Each new ``clk`` flop takes the leaf of the registers that launch its event
+       (``output_stage.out_valid``, ``tap_multiply.product_re[0]``), and the APB flops the leaf of
+       ``regs.apb.irq``. The script traces each leaf to its port and stops on a clock gate,
+       because the output stage and the tap multiply share their bands with the error transform
+       and the gradient unit, whose gated leaves get no edge outside training
+   * - Placement
+     - The stack columns are blocked again with the flow's own column query
+       (``flow/stack_keepout.tcl``) before any cell is placed. Each new cell takes the nearest
+       fill sites outside the columns, a site away from every other cell, where the held wires
+       leave two clear M2 tracks over each of its pins, no M1 shape under it, and at most 60% of
+       the row's M2 tracks used. No start cell moves
+   * - Scan
+     - Each new ``clk`` flop joins one of the shortest of chains 0 to 6 at the point nearest to
+       it, and the APB flops join chain 7, each synchronizer's two stages together. The script
+       stops if the ``clk`` chains then differ by more than 2 flops, and writes the chain file
+       again. A buffer of the ECO's own at the ``scan_en`` port drives the new flops' scan
+       enable, so that no enable net with many pins is routed again
+   * - Repair
+     - Only the new and changed nets are buffered, to at most 80 um of wire, with every other net
+       and cell marked don't-touch
+   * - Route
+     - Only the new and changed nets are routed. Every other wire is copied with the FIXED type,
+       so that the router cannot rip it up, and copied back afterwards. A router started on a
+       routed database in a new session would otherwise route every net again (run
+       ``eco-session-1``), or reroute the neighbours of its markers (``runs/eco1-route.rst``).
+       The fill cells are out while it runs, and the routing grid is moved off the flow's, which
+       moves the router's worker boxes off the pins that they cut there. The script stops on any
+       routing marker and on any other net with new wires
+   * - Refill
+     - Fill cells close the gaps with the columns still blocked, and the blockages are then
+       removed
+   * - Extraction
+     - The script writes its own database. Extraction, the final reports and the GDS run in a
+       separate session
+
+The ECO has its own sign-off configuration, ``fde_eco1``, with the same limits as ``fde``. Its
+``[frozen]`` table keeps ports, pins, pin order, outline, placement, logic and the clock tree as
+in release 1.1's final database, except what the check reports as changed: the new registers and
+clock sinks, the APB registers ``apb_rdata[3]``, ``apb_rdata[4]`` and ``irq``, and each scan
+successor whose scan input moved. Its goals are that no start cell moves, that at most twice the
+planned cells are added, and that no nets beyond the new and changed ones are rerouted.

@@ -346,3 +346,227 @@ What is not covered
 * A configuration change during a stream is tested only for ``SHIFT``.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in
   continuous integration.
+
+Saturation status, release 1.2
+------------------------------
+
+Release 1.2 adds ``IRQ_STATUS.OUT_SAT`` (bit 3) and ``IRQ_STATUS.TAP_SAT`` (bit 4), with their
+enables in ``IRQ_ENABLE`` (:doc:`interface`, section Saturation status). Its testbench is
+``tb/fde_tb.sv`` with ``eco/tb.patch`` applied. ``make eco-src`` writes it, with the patched RTL,
+to ``build/eco/src``, and you run its twelve runs with::
+
+    signoff run signoff/fde_eco1.toml --only design,bench
+
+The runs are those of release 1.1, and the new cases are folded into them. Every check of release
+1.1 stays, with two changes that the new bits force: ``IRQ_ENABLE`` reads back 0x1F after a write
+of all ones, and a read that compares the whole of ``IRQ_STATUS`` leaves bits 3 and 4 to the
+saturation checks below.
+
+Events
+~~~~~~
+
+For each block of a case the model records whether a sent output part is 0x7FFF or 0x8000, and
+whether a tap product part is +16,383 or −16,383, clipped or not. It also records the block after
+the stream, which holds the stream's last samples and zeros and is still multiplied.
+``model/gen_cases.py`` writes these flags, one word a block, to ``tests/cases/eco/NAME.sat.hex``
+for every case, and writes the vectors of the new cases to ``tests/cases/eco``. The files of
+release 1.1 in ``tests/cases`` come out of the generator byte-identical.
+
+The testbench takes ``OUT_SAT`` events at the ports. An ``out_valid`` cycle with a part at a clip
+level belongs to the block of its input sample, and at the end of each case these blocks must
+equal the model's. ``TAP_SAT`` events cannot be seen at the ports, so the testbench takes them
+from the model's flags and times them from the case's first sample, which locks the block.
+
+Bounds
+~~~~~~
+
+The specification bounds a set at 65 ``clk`` plus 4 ``pclk`` cycles (101.2 ns) after the ``clk``
+cycle of a block's last saturated part. The testbench applies it to each block of input samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - A set can be read after
+     - A set must be readable by
+   * - ``OUT_SAT``
+     - 1 ``pclk`` cycle after the block's last output at a clip level
+     - 65 ``clk`` + 4 ``pclk`` cycles after the block's last output at a clip level
+   * - ``TAP_SAT``
+     - 126 ``clk`` + 1 ``pclk`` cycles after position 0 of the block arrives
+     - 231 ``clk`` + 4 ``pclk`` cycles (257.4 ns) after position 0 of the block arrives
+
+The ``TAP_SAT`` bound comes from the block timing and the latency, because the testbench cannot
+see when a product is formed. The forward transform needs all 64 samples of its window before the
+first bin, and position 31 arrives 62 cycles after position 0, so the first product of a block
+comes at least 63 cycles after position 0, and the last, one a cycle, at least 126. Every output
+of the inverse transform depends on all 64 products of its block, so the last product is formed
+before the block's first output leaves, 166 cycles (the constant latency) after position 0. The
+specification's 65 ``clk`` and 4 ``pclk`` cycles from there give 231 ``clk`` and 4 ``pclk``
+cycles. The design forms its products about 20 cycles before the first output, so this bound is
+that much looser than the design's own.
+
+Checks
+~~~~~~
+
+For each bit the testbench keeps the time of the last clear and the events since. A clear is a
+write of 1, taken in the ``pclk`` cycle in which the register file decodes it, or the end of
+``presetn``. Every read of ``IRQ_STATUS`` in every run is checked:
+
+* The bit must read 1 once an event that surely came after the clear has passed its bound.
+* The bit must read 0 when no event can have set it since the clear. A set in the cycle of the
+  clear counts, since it wins.
+* Between the two, either value passes.
+
+``irq`` is checked at every falling edge of ``pclk`` against ``IRQ_ENABLE`` as last written. It
+must be low while no bit is enabled, high one cycle after an enabled saturation bit must be set,
+and low when no enabled saturation bit can be set and bits 0 to 2 are not enabled.
+
+Resets and traffic that no model follows change what the events require, as the specification's
+section Release 1.2: saturation status states for the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Effect on the events
+   * - ``presetn``
+     - Events up to 2 ``clk`` cycles after it rises are dropped. Events in the 4 ``pclk`` cycles
+       after it rises may or may not set the bit
+   * - ``rst_n``
+     - Events of blocks that the reset stops are dropped, and a block that it cut may or may not
+       have saturated. A set that was not yet readable must be readable 230 ``clk`` cycles plus
+       the bound after the next lock, when the kept flag reports
+   * - Unchecked traffic (the random samples of release 1.1's runs)
+     - The model's flags of the blocks that it joins may or may not hold. Where the I and Q
+       magnitudes of the last 64 slots add up to 46,000 or more, a ``TAP_SAT`` may be set within
+       the next 230 cycles and the bound. Below that sum no tap can bring a product part to
+       ±16,383, because the forward transform scales by 8/64 and no tap exceeds 2.83 in magnitude
+
+The release probe reads ``IRQ_ENABLE``, writes it back with bits 4 and 3 set, requires both to
+read back as 1, and restores the old value. ``irq`` must follow each write one ``pclk`` cycle
+later, as the status read before the probe and the enables give it.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New case
+     - What it shows
+   * - ``workload``
+     - workload
+     - The busiest traffic sets both bits. Both are cleared four times while the stream
+       saturates, and each time both read set again within their bounds. The release probe runs
+       with both bits set, with ``IRQ_ENABLE`` at 0 and with ``UPDATE`` enabled
+   * - ``converge``
+     - converge
+     - The model finds no saturation in the run. Bits 3 and 4 read 00 every 8 blocks of the
+       stream (27 reads) and after it, and a release probe with neither bit set leaves ``irq`` low
+   * - ``edges``
+     - ``eco/single``
+     - Clean traffic with one output at a clip level in block 8 and one tap product at +16,383 in
+       block 24. ``OUT_SAT`` sets while only ``TAP_SAT`` is enabled and ``irq`` stays low, then
+       ``irq`` follows the ``OUT_SAT`` enable both ways. Once cleared, ``OUT_SAT`` stays clear.
+       ``TAP_SAT`` sets and raises ``irq``. Release probes run with each bit set alone
+   * - ``fullscale``
+     - ``eco/shift15``
+     - ``CTRL.ADAPT_EN`` at 0 and ``SHIFT`` at 15 with full-scale random input, then a full-scale
+       tone, so that every block saturates the output and every block of the tone the tap
+       product. ``OUT_SAT`` sets with adaptation off (E2). About 60 clears of each bit slide over
+       the ``pclk`` cycles between its sets, and after the 9 and 8 clears that met a set ``irq``
+       stays high, so the set won. After the stream the last output stays on the port at a clip
+       level and sets nothing
+   * - ``gaps``
+     - ``eco/positions``, ``eco/first_block``
+     - Loud constant input cut by both resets, of which nothing is reported. One output at a
+       clip level in each of the 32 positions of a block, three blocks apart, each of which sets
+       ``OUT_SAT`` before it is cleared. A constant window whose only saturated product is the
+       first of its block, and, with a tap of −2.0 at bin 0, a saturated first product of the
+       first block after lock
+   * - ``reset_apb``
+     - ``eco/apb_reset``
+     - ``presetn`` alone in block 27 of clean traffic, with both toggles at 1 after one saturated
+       block each. Both bits read 0 at the first access after the reset and 8 times more, then
+       the saturated blocks 44 and 50 set both again
+   * - ``reset_compute``
+     - ``eco/compute_reset_pre``, ``eco/compute_reset_post``
+     - ``rst_n`` alone in quiet traffic, with both toggles at 1 after one saturated block each.
+       Both bits read 0 at the first access after the reset and through 12 reads of clean blocks
+       after the next lock, then saturation sets both again. ``rst_n`` about 2 cycles after an
+       output at 0x8000 in position 0 of a block cuts that block, and ``OUT_SAT`` reads set after the
+       next lock while ``TAP_SAT`` stays clear
+   * - Every run
+     - Every case
+     - The blocks with an output at a clip level are the model's, and every read of
+       ``IRQ_STATUS`` and every ``pclk`` cycle of ``irq`` are checked as above
+
+The saturated blocks of the new cases each reach one clip level alone: I or Q at 0x7FFF or
+0x8000, or the real or imaginary tap product at +16,383 or −16,383. A square wave at bin 8, turned
+by quarter turns, gives the tap product levels, because over a whole window one part of its bin 8
+passes 16,383 while its samples stay below the output clip levels.
+
+Results
+~~~~~~~
+
+In run ``eco1-bench`` (``runs/eco1-bench.rst``),
+``signoff run signoff/fde_eco1.toml --only design,bench,coverage,mutants`` passed with the
+patched RTL, and all twelve runs ended with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Goal
+   * - Simulator wall time of the twelve runs
+     - 4.0 s
+     - Under 40 s
+   * - ``latency_cycles``
+     - 166 in every run
+     - At most 240, constant
+   * - ``OUT_SAT`` set after a clear, least time left to its bound
+     - 15.3 ns
+     - At least 0
+   * - ``TAP_SAT`` set after a clear, least time left to its bound
+     - 77.2 ns
+     - At least 0
+   * - Line and branch coverage
+     - 99.3% and 98.6%
+     - At least 90%
+   * - Mutants caught
+     - 28 of 30 general, 17 of 20 control
+     - At least 26 and 14
+
+The least margins are measured with reads every 2 ``pclk`` cycles, so a set may have come up to
+20 ns earlier. The ``OUT_SAT`` margin is smallest in ``eco/positions``, where one position falls in
+the boundary cycle of the output stage and waits a whole block, the worst case of the
+specification.
+
+The draw holds no mutant of the new logic, and the same five mutants as in release 1.1 survive.
+Thirty changes to the new logic were therefore made by hand, one at a time, and each was run
+through the twelve runs. They cover each comparison constant, the ``out_valid`` and window terms,
+the flag restart and the toggle condition of both units, both cancels, and the APB side's edge
+detectors, clear, enables, read data and ``irq``. The runs catch 28 of them. The two that survive
+both open the tap window before the first block after ``rst_n``, one by removing the window from
+the event and one by inverting the window's reset value.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* Within its bounds the time of a set is not checked. A set that came at the saturated part
+  instead of at the block boundary would pass, unless it came before the earliest set in the
+  table above.
+* The ``TAP_SAT`` bounds are looser than the design's by about 20 cycles at each end, since no
+  product can be seen at the ports.
+* The tap window before the first block after ``rst_n`` is not tested. After a compute reset the
+  multiply pipeline still holds stale spectra, but no input that the testbench found leaves a
+  product at ±16,383 there by the time of lock, so a window that opened early would go unnoticed.
+* A ``TAP_SAT`` of a block cut by ``rst_n`` is allowed but not required to report after the next
+  lock, because the testbench cannot tell whether the product was formed before the reset.
+  ``OUT_SAT`` is required to.
+* The cancel of a block's collected events is tested with both resets, in the ``gaps`` run.
+  ``presetn`` alone is applied in clean blocks only.
+* Gate-level runs (``gatesim``) of the patched design have not been run.

@@ -52,6 +52,28 @@ To rebuild a release, clone the repository, run `git checkout COMMIT`, make `bui
 as the release run did). The views name the release that `FDE_RELEASE` gives, 1.1 by default from
 release 1.1 on.
 
+## Release 1.2, in progress
+
+Release 1.2 adds two sticky status bits, `IRQ_STATUS.OUT_SAT` and `IRQ_STATUS.TAP_SAT`, with their
+enables in `IRQ_ENABLE[4:3]`, so that software can see when the output or the tap product reaches
+full scale and lower the capture gain or `SHIFT` (`doc/interface.rst`, section Saturation status).
+It is made as a functional ECO on release 1.1's routed database. The frozen RTL, testbench and
+flow scripts stay as they are, and `make` rebuilds release 1.1's database from them first.
+
+| Part | Where | State |
+|---|---|---|
+| RTL change | `eco/rtl.patch`, applied to a copy in `build/eco/src` | Done; resynthesized with release 1.1's settings for equivalence (`make eco-synth`) |
+| Testbench and model | `eco/tb.patch`, `model/`, `tests/cases/eco` | Done; the twelve runs of the patched bench pass, coverage 99.3% lines and 98.6% branches, the same five drawn mutants survive, 28 of 30 hand mutants of the new logic caught |
+| ECO script | `flow/eco1.tcl` (`make eco1`) | Adds 126 cells by query on release 1.1's register names, places them outside the supply stack columns, stitches the 15 new flops into the chains, buffers the new nets, and routes only the new and changed nets with every other wire held |
+| Sign-off | `signoff/fde_eco1.toml`, `make signoff` | Not run yet: the ECO route has not reached zero markers |
+
+The ECO route is the open item. The detailed router, started on the routed database in a session
+of its own with the other wires held, stopped in two attempts with a fault of its own (DRT-1231 on
+a held scan enable pin that a worker box cut off from its access points), and the attempts that
+got past it ended with 4 to 10 shorts where new nets meet held wires in crowded spots. Each
+attempt and what it changed is in `runs/eco1-route.rst`. Release 1.1 stays the signed-off release
+until the ECO routes clean and `fde_eco1` signs off.
+
 ## Release 1.1
 
 Release 1.1 is commit `6d333e7`. Its release run `release-1.1` was one
@@ -166,13 +188,15 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement, the placement check and the goals (frozen outline included) on the placed database, `signoff --early` on it, the floorplan, fanout and SLVT checks, and `make check-bad` |
+| `make ci` | The test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the release 1.2 bench and coverage on the patched copies, the flow through placement, the placement check and the goals (frozen outline included) on the placed database, `signoff --early` on it, the floorplan, fanout and SLVT checks, and `make check-bad` |
 | `make check-bad` | Each of the project's own checks on its bad input from `tests/cases`, each required to fail |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.1 by default) |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks, the views check and the hand-off port slack check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release runs did) |
+| `make views` | Hand-off views of release 1.2 in `build/views`, from the ECO's database: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.2 by default) |
+| `make views-1.1` | The same views of release 1.1, from the frozen flow's database, in `build/views-1.1` |
+| `make eco-src`, `make eco-synth`, `make eco1`, `make eco1-final` | Release 1.2: the patched RTL and testbench in `build/eco/src`, their synthesis, the ECO on release 1.1's final database, and its final report and GDS, in `build/eco` |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both releases, then `signoff run` and the project's own checks for `fde` (release 1.1) and for `fde_eco1` (release 1.2, with the check that no ECO cell stands on a supply stack column), the views check and the hand-off port slack check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release runs did) |
 | `make ir-picture` | After `make signoff`: the static drop of both nets at the workload's power, solved again on the final layout, drawn into `doc/ir_drop.png` with the worst nodes listed |
 
 `build/` is the only output folder. Every result is rebuilt from committed files.
@@ -184,7 +208,8 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | Simulation models of the SRAM macros |
 | `model/` | Bit-exact reference model and vector generator |
-| `tb/`, `tests/cases/` | Top-level testbench and its vectors |
+| `tb/`, `tests/cases/` | Top-level testbench and its vectors (`tests/cases/eco`: those of release 1.2) |
+| `eco/` | Release 1.2: the RTL and testbench patches, the flow settings on the patched copy, its make rules |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own |
 | `flow/` | Tcl flow on OpenROAD-flow-scripts, by stage |
 | `scripts/` | The project's own checks, the layout picture and drop map, the sizing, unit power and port table generators, the worst-path summary, the DRC window count |

@@ -403,14 +403,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {y spans} $kept {
+  dict set kept $y [lsort -integer -index 0 $spans]
+}
 
+# Spans of a row are kept sorted by their left edge, and never overlap each other
 proc overlaps { lo hi spans } {
-  foreach span $spans {
-    if { [lindex $span 0] < $hi && [lindex $span 1] > $lo } {
+  set index [lsearch -sorted -integer -index 0 -bisect $spans [expr { $hi - 1 }]]
+  for {set i $index} {$i >= 0 && $i >= $index - 1} {incr i -1} {
+    if { [lindex $spans $i 1] > $lo } {
       return 1
     }
   }
   return 0
+}
+
+proc add_span { y lo hi } {
+  set spans [expr { [dict exists $::kept $y] ? [dict get $::kept $y] : {} }]
+  set index [lsearch -sorted -integer -index 0 -bisect $spans $lo]
+  dict set ::kept $y [linsert $spans [expr { $index + 1 }] [list $lo $hi]]
 }
 
 proc blocked { x0 y0 x1 y1 } {
@@ -727,7 +738,7 @@ proc place_cell { inst target } {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  dict lappend ::kept $y [list $x [expr { $x + $width }]]
+  add_span $y $x [expr { $x + $width }]
 }
 
 proc place_group { group insts } {
@@ -996,6 +1007,14 @@ foreach inst $::added {
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 flush $::eco_report
+
+# Stop here when only the netlist and placement are wanted, for the logic checks
+if { [info exists ::env(FDE_ECO_PLACE_ONLY)] && $::env(FDE_ECO_PLACE_ONLY) } {
+  write_db $::env(RESULTS_DIR)/5_5_eco1_placed.odb
+  note "placed database written, not routed"
+  close $::eco_report
+  exit
+}
 
 # Nets to route: new ones and those whose pins changed
 set changed {}

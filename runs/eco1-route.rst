@@ -1,0 +1,90 @@
+Routing the saturation status ECO in a new session
+==================================================
+
+These runs worked out how ``flow/eco1.tcl`` routes the new and changed nets of the saturation
+status ECO on release 1.1's final database (SHA-256 ``54963f1d…``), in an OpenROAD session of its
+own, while every other wire stays as it is. Each run read the same start database. None of them
+wrote a final database; the run that did is recorded in ``runs/eco1-1.rst``.
+
+Probe on the rebuilt database
+-----------------------------
+
+Before any ECO cell was added, a probe session destroyed the wires of 39 routed signal nets (every
+2,000th), ran the global router over all nets and then the detailed router with the flow's
+settings, and compared the wires of every net before and after (count and length of each wire's
+encoding, and the DEF text of the nets that differed)::
+
+    probe: 39 wires destroyed
+    [INFO DRT-0199]   Number of violations = 89.      (iteration 0)
+    [INFO DRT-0199]   Number of violations = 60.      (iteration 2)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 3)
+    probe: 40 nets changed, 23 of them not destroyed
+
+The router takes a net that still has its wires as routed, so iterations 0 to 2 laid wires only on
+the 39 nets. Their 60 remaining markers were then cleared in iteration 3, which rips up whatever
+net a marker names: 23 nets that the probe had not touched got new wires, clock nets among them
+(``clknet_0_clk``, ``clknet_leaf_91_clk_regs``). Routing the ECO this way would reroute nets
+outside the ECO. The script therefore copies every other routed net's wire with the FIXED type
+before routing (the same shapes, checked op by op on all 79,172 wires), which the router never rips
+up, and copies them back as ROUTED afterwards. It then compares every net's wire with the start and
+stops if any net outside the new and changed ones differs.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Outcome
+   * - 1
+     - Route the 256 new and changed nets, others held FIXED
+     - Iteration 0: 817 markers, iteration 1: 44, then ``[ERROR DRT-1231] Pin
+       adapt.gradient_unit.stage_position\[20\]$_DFF_P_/SE does not have access point`` in
+       iteration 2
+   * - 2
+     - Fill cells taken out while routing and put back afterwards
+     - The same error on the same pin
+   * - 3
+     - New flops' scan enable from a buffer of their own at ``scan_en``, so that no enable net
+       with many pins is rerouted; more access points a pin
+     - The same error on the same pin, whose net the ECO no longer touched
+   * - 4
+     - Routing grid moved by half a gcell (285 database units)
+     - Iteration 2 passed. Four shorts on M2 remained at 4 markers from iteration 6 on, each
+       between a new net and a held wire that runs over a new cell's pin
+   * - 5
+     - New cells only where their pins keep a clear M2 track beside the held wires
+     - ``DRT-1231`` again in iteration 2, on ``inverse_transform.sdf\[4\].line_re\[219\]$_DFF_P_/SE``
+   * - 6, 7
+     - Grid origins 142 and 427, side by side
+     - Both passed iteration 2, and stayed at 10 and 6 markers: shorts where new nets meet held
+       wires at two AND3 cells in the crowded APB read logic, and an M1 spacing marker beside a
+       held net's pin stub
+   * - 8, 9
+     - Two clear M2 tracks a pin, no held M1 shape under a new cell, and at most 60% of a row's
+       M2 tracks taken by held wires beside a new cell; grid origins 142 and 427
+     - Stopped by hand after 35 minutes, without a route: placement took about 4 minutes a group
+       of cells, and the scan stitching, which had taken seconds in the earlier attempts, had
+       inserted one flop after 20 minutes. The cause was not found before the stop
+
+The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
+access points inside its box, and stops when there are none. The access points themselves were
+the same as the routing stage's (checked on both pins with ``pin_access``, with and without the
+held wires). The scan flops' ``SE`` pins run most of the cell's width with their preferred access
+point at one end, so a box edge across one leaves it without any. In the routing stage iterations
+1 and 2 ran on fewer boxes; here the held nets make the router run its first three iterations over
+every box that holds a net to route, which is where the error struck. Moving the grid moves every
+box edge, and which pins the edges cut then depends on where the ECO's nets run.
+
+Where it stands
+---------------
+
+No attempt has routed the ECO clean, so none wrote the ECO's database and the sign-off of
+``fde_eco1`` has not run. Attempts 6 and 7 show that the held wires themselves are the limit in
+the crowded APB read logic and the tap multiply: the router may not move a held wire, and the new
+nets there found no legal way past two of them. The next attempts should find out what slowed the
+stitching in attempts 8 and 9, and then try whether the placement rules of attempts 8 and 9 leave
+the router room there, with attempt 7's grid origin as the first choice since its iteration 2 had
+passed.

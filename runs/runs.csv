@@ -46,3 +46,5 @@ release-1.0,2026-12-25,release sign-off of e299f58 (GDS; --release; SIGNOFF PASS
 traffic-1,2026-12-26,power and static drop of the release 1.0 layout at the earlier workload and at the busiest traffic (121.54 mW; VDD 1.27% VSS 1.12%),,,,,,12018.8
 signoff-6,2026-12-26,sign-off at the busiest traffic (GDS; SIGNOFF PASS; own checks pass; renews runs/signoff.csv),50.9,0.0,5.7,0,0,12018.8
 release-1.1,2026-12-26,release sign-off of 6d333e7 (GDS; --release; SIGNOFF PASS; record check against signoff-6; own checks pass; DRC seeds 1 to 6 pass),50.9,0.0,5.7,0,0,12018.8
+eco1-bench,2026-12-26,release 1.2 testbench on the patched RTL (design bench coverage and mutants pass; 28 of 30 hand mutants of the new logic caught),,,,,,
+eco1-route,2026-12-26,ECO route attempts on release 1.1's final database (none clean: DRT-1231 in iteration 2 or 4 to 10 shorts against held wires),,,,,,

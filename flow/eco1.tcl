@@ -152,8 +152,13 @@ proc escape { name } {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# A net of the ECO's own takes the suffix _net, since the netlist may not give a net and a cell
+# one name
 proc eco_net { name } {
   set name [escape $name]
+  if { [string match eco1_* $name] } {
+    append name _net
+  }
   set net [$::block findNet $name]
   if { $net eq "NULL" } {
     set net [odb::dbNet_create $::block $name]
@@ -854,7 +859,7 @@ lassign [$enable_port getFirstPinLocation] placed port_x port_y
 place_cell [$block findInst eco1_scan_enable] [list $port_x $port_y]
 
 proc scan_enable_net { inst } {
-  return [$::block findNet eco1_scan_enable]
+  return [$::block findNet eco1_scan_enable_net]
 }
 
 # The point of a chain nearest to a unit: the smallest detour through it

@@ -43,6 +43,8 @@ check-bad: place
 		--settings tests/cases/check_floorplan_bad.mk
 	FOUR_STATE_DIR=build/four_state/bad scripts/expect_fail.sh fde_four_state \
 		"FAIL: a control output is unknown after reset" scripts/four_state_sim.sh rtl tests/cases/four_state_bad.sv
+	scripts/expect_fail.sh drc_windows "FAIL: tests/cases/drc_windows_bad.txt:2: not a box" \
+		$(PYTHON) scripts/drc_windows.py --die 346.896 69.12 --required tests/cases/drc_windows_bad.txt build/signoff/fde
 
 CI_THREADS ?= 8
 

@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the
-plan, and a second set of cases was raised later against the plan and the requirements. Each
-finding below has the case that fails, its severity, the fix that the specification now carries
+The findings below were raised against the plan and the requirements before design work, and a
+second set of cases later. Each finding below has the case that fails, its severity, the fix that the specification now carries
 and the testbench run, assertion or flow run that covers it. Testbench runs are named by their
 ``+test`` argument.
 
@@ -198,9 +197,9 @@ These cases were raised against release 1.0 and its records, and are fixed in re
 Change 1 review
 ---------------
 
-The plan of release 1.2, two saturation status bits added by a functional ECO on release 1.1's
-routed database, was reviewed in the same way, by reviewers who had only the requirements, the
-plan and release 1.1.
+The findings below on the plan of release 1.2, two saturation status bits added by a functional
+ECO on release 1.1's routed database, were raised against the requirements, the plan and release
+1.1.
 
 .. list-table::
    :header-rows: 1

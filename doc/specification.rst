@@ -852,7 +852,8 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
        the row's M2 tracks used. No start cell moves
    * - Scan
      - Each new ``clk`` flop joins one of the shortest of chains 0 to 6 at the point nearest to
-       it, and the APB flops join chain 7, each synchronizer's two stages together. The script
+       it, and the APB flops join chain 7, each synchronizer's two stages together and no flop
+       between the first and second stage of any synchronizer. The script
        stops if the ``clk`` chains then differ by more than 2 flops, and writes the chain file
        again. A buffer of the ECO's own at the ``scan_en`` port drives the new flops' scan
        enable, so that no enable net with many pins is routed again
@@ -866,7 +867,11 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
        ``eco-session-1``), or reroute the neighbours of its markers (``runs/eco1-route.rst``).
        The fill cells are out while it runs, and the routing grid is moved off the flow's, which
        moves the router's worker boxes off the pins that they cut there. The script stops on any
-       routing marker and on any other net with new wires
+       routing marker and on any other net with new wires. A run that the held wires stop (a
+       marker against a held signal net, or a held pin without access point) names those held
+       nets, and make routes once more with them released: their wires are destroyed and routed
+       again like the ECO's, at most three runs in all. Clock nets are never released, and each
+       released net is listed in the route stage's report and counts as rerouted
    * - Refill
      - Fill cells close the gaps with the columns still blocked, and the blockages are then
        removed

@@ -54,18 +54,38 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_SRC)/rtl/.patched $(ECO_STAMPS)/synth
 
 # The ECO starts from release 1.1's final database, which the frozen flow rebuilds
 ECO_START_SHA256 := 54963f1d693a0b32993e9132c1e664454ec30da9d732775ca6855a3793fb53a1
-$(eval $(call eco_stamp,eco1,flow/eco1.tcl flow/stack_keepout.tcl flow/route_layers.tcl eco/config.mk))
+$(eval $(call eco_stamp,eco1,flow/eco1.tcl flow/eco1_procs.tcl flow/stack_keepout.tcl eco/config.mk))
+$(eval $(call eco_stamp,eco1_route,flow/eco1_route.tcl flow/eco1_procs.tcl flow/route_layers.tcl eco/config.mk))
 
-.PHONY: eco1 eco1-final
+.PHONY: eco1-place eco1 eco1-final
+eco1-place: $(ECO_RESULTS)/5_5_eco1_placed.odb
 eco1: $(ECO_RESULTS)/5_route.odb
 eco1-final: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v $(ECO_STAMPS)/eco1
+# First stage: cells, placement, scan stitching and repair of the new nets
+$(ECO_RESULTS)/5_5_eco1_placed.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v $(ECO_STAMPS)/eco1
 	@echo "$(ECO_START_SHA256)  $(FLOW_RESULTS)/6_final.odb" | sha256sum --check --quiet \
 		|| { echo "eco1: $(FLOW_RESULTS)/6_final.odb is not release 1.1's final database"; false; }
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb $(ORFS_ECO) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1 \
 		|| { rm -f $@; false; }
+
+# Second stage: the route among the held wires. The routing grid is moved by half a gcell from the
+# flow's (ECO_GRID_ORIGIN, database units). A run that the held wires stop writes the held nets
+# that stopped it, and the next run, of at most three, routes them again too.
+ECO_GRID_ORIGIN ?= 285
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_eco1_placed.odb $(ECO_STAMPS)/eco1_route
+	@echo "$(ECO_START_SHA256)  $(FLOW_RESULTS)/6_final.odb" | sha256sum --check --quiet \
+		|| { echo "eco1: $(FLOW_RESULTS)/6_final.odb is not release 1.1's final database"; false; }
+	rm -f $@ $(ECO_REPORTS)/eco1_release*.txt
+	release=; for round in 1 2 3; do \
+		FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb FDE_ECO_GRID_ORIGIN=$(ECO_GRID_ORIGIN) FDE_ECO_RELEASE=$$release \
+			$(ORFS_ECO) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_6_eco1_route_$$round && break; \
+		[ -f $(ECO_REPORTS)/eco1_release.txt ] || break; \
+		if [ -n "$$release" ] && cmp -s $(ECO_REPORTS)/eco1_release.txt $$release; then break; fi; \
+		cp $(ECO_REPORTS)/eco1_release.txt $(ECO_REPORTS)/eco1_release_$$round.txt; \
+		release=$(ECO_REPORTS)/eco1_release_$$round.txt; \
+	done; [ -f $@ ] || { echo "eco1: the ECO route did not finish clean"; false; }
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # Final report and GDS of the ECO database, extracted in a session of its own, then the figures of

@@ -1,4 +1,6 @@
-# Saturation status ECO on release 1.1's routed database
+# Saturation status ECO on release 1.1's routed database, first stage: add the cells, place them,
+# stitch the new flops into the scan chains and repair the new nets, then write the placed database.
+# flow/eco1_route.tcl routes it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -7,43 +9,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set ::eco_report [open $::env(REPORTS_DIR)/eco1.rpt w]
-
-proc note { text } {
-  puts "eco1: $text"
-  puts $::eco_report $text
-  flush $::eco_report
-}
-
-proc fail { text } {
-  puts $::eco_report "FAIL: $text"
-  close $::eco_report
-  utl::error FLW 870 "eco1: $text"
-}
+source flow/eco1_procs.tcl
 
 if { [$block findInst "output_stage.saturation_flag\$eco1"] ne "NULL" } {
   fail "the start database already holds the ECO"
 }
 
 # Note each net's pins and wires before the ECO
-proc pin_list { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc wire_signature { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return none
-  }
-  return "[$wire count]/[$wire length]"
-}
-
 set pins_before [dict create]
 set wires_before [dict create]
 foreach net [$block getNets] {
@@ -238,7 +210,9 @@ foreach part {i q} {
   cell out ${prefix}_sign $inverter [list A [lindex $n 15] Y ${prefix}_sign]
   cell out ${prefix}_clip AO22x1_ASAP7_75t_R [list A1 [lindex $n 15] A2 ${prefix}_ones B1 ${prefix}_sign B2 ${prefix}_zeros Y ${prefix}_clip]
 }
-set mask_load_n [inverted output_stage.mask_load_replica.q\[0\]]
+# The netlist numbers a replica's copies from the other end: the RTL's mask_load[0] is copy q[3].
+# All copies hold the same value, but equivalence pairs each copy with its own register.
+set mask_load_n [inverted output_stage.mask_load_replica.q\[3\]]
 cell out eco1_out_none NOR2x1_ASAP7_75t_R [list A eco1_out_i_clip B eco1_out_q_clip Y eco1_out_none]
 cell out eco1_out_event NOR2x1_ASAP7_75t_R [list A [inverted output_stage.out_valid] B eco1_out_none Y eco1_out_event]
 cell out eco1_out_block_end $inverter [list A $mask_load_n Y eco1_out_block_end]
@@ -354,7 +328,8 @@ cell apb eco1_irq_next AO21x1_ASAP7_75t_R [list A1 $reset2_n A2 eco1_irq_new B $
 reconnect $irq_data [eco_net eco1_irq_next]
 
 # Read data bits 3 and 4: the old words 8 and 9 read 0 there, so the new term is ORed in
-set reset3_n [inverted regs.apb.reset_copy.q\[3\]]
+# The RTL's apb_reset[3], which clears apb_rdata[15:0], is copy q[1] of five (apb_reset[2] is q[2])
+set reset3_n [inverted regs.apb.reset_copy.q\[1\]]
 foreach bit {3 4} {
   set read_data [[register regs.apb.apb_rdata\[$bit\]] findITerm D]
   set read_old [$read_data getNet]
@@ -366,15 +341,6 @@ foreach bit {3 4} {
   reconnect $read_data [eco_net eco1_read${bit}_next]
 }
 note "[llength $::added] cells added to the netlist"
-
-# Fill cells of the flow
-set fill_masters [dict create]
-foreach name $::env(FILL_CELLS) {
-  dict set fill_masters $name 1
-}
-proc is_fill { inst } {
-  return [dict exists $::fill_masters [[$inst getMaster] getName]]
-}
 
 # Block the supply stack columns again with the flow's own query, before any cell is placed
 source flow/stack_keepout.tcl
@@ -462,31 +428,6 @@ proc pin_centre { inst } {
     return {}
   }
   return [list [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
-}
-
-# Read a wire back op by op
-proc wire_ops { wire } {
-  set ops {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while { 1 } {
-    set op [$decoder next]
-    switch $op {
-      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
-      4 { lappend ops [list point {*}[$decoder getPoint]] }
-      5 { lappend ops [list point_ext {*}[$decoder getPoint_ext]] }
-      6 { lappend ops [list via [$decoder getVia]] }
-      7 { lappend ops [list tech_via [$decoder getTechVia]] }
-      8 {
-        set index [$decoder getJunctionId]
-        lappend ops [list rect {*}[lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]]
-      }
-      11 { lappend ops [list rule [$decoder getRule]] }
-      12 { break }
-      default { fail "wire of [[$wire getNet] getName] has opcode $op, which the ECO cannot copy" }
-    }
-  }
-  return $ops
 }
 
 # Index the M1 and M2 wires of the routed nets by 2 um bin, the M2 ones by track too: a new cell's
@@ -779,12 +720,6 @@ dict for {group insts} $::groups {
   place_group $group [concat $flops $gates]
 }
 
-# Trace the scan chains of the start database from their scan_in buffers
-proc location { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
 proc distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
@@ -862,6 +797,11 @@ proc scan_enable_net { inst } {
   return [$::block findNet eco1_scan_enable_net]
 }
 
+# A synchronizer's first stage: a new one, or a stage 0 of the synchronizer wrapper
+proc first_stage { inst } {
+  return [expr { [dict exists $::second_stage $inst] || [string first ".stage\[0\]" [$inst getName]] >= 0 }]
+}
+
 # The point of a chain nearest to a unit: the smallest detour through it
 proc nearest_point { chain unit } {
   set order [dict get $::chains $chain]
@@ -871,6 +811,10 @@ proc nearest_point { chain unit } {
   for {set position 0} {$position <= [llength $order]} {incr position} {
     set before [expr { $position == 0 ? [location [$::block findInst scan_in_buffer_$chain]] : [location [lindex $order [expr { $position - 1 }]]] }]
     set after [expr { $position == [llength $order] ? [location [$::block findInst scan_out_gate_$chain]] : [location [lindex $order $position]] }]
+    # Never between a synchronizer's first stage and its second
+    if { $position > 0 && [first_stage [lindex $order [expr { $position - 1 }]]] } {
+      continue
+    }
     set cost [expr { [distance $before $here] + [distance $here $after] - [distance $before $after] }]
     if { $best_cost < 0 || $cost < $best_cost } {
       set best_cost $cost
@@ -1013,169 +957,7 @@ foreach inst $::added {
 }
 flush $::eco_report
 
-# Stop here when only the netlist and placement are wanted, for the logic checks
-if { [info exists ::env(FDE_ECO_PLACE_ONLY)] && $::env(FDE_ECO_PLACE_ONLY) } {
-  write_db $::env(RESULTS_DIR)/5_5_eco1_placed.odb
-  note "placed database written, not routed"
-  close $::eco_report
-  exit
-}
-
-# Nets to route: new ones and those whose pins changed
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net] } {
-    lappend changed $name
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-note "[llength $changed] new and changed nets to route"
-foreach name $changed {
-  if { [dict exists $pins_before $name] } {
-    puts $::eco_report "  changed $name: [llength [dict get $pins_before $name]] pins before,\
-      [llength [pin_list [$block findNet $name]]] after"
-  }
-}
-flush $::eco_report
-
-# Hold every other wire: mark it FIXED for the router, which then never rips it up. A router in
-# a new session otherwise repairs its markers by rerouting neighbours of the new wires.
-proc set_wire_type { net type } {
-  set wire [$net getWire]
-  set ops [wire_ops $wire]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set count [llength $ops]
-  for {set index 0} {$index < $count} {incr index} {
-    set op [lindex $ops $index]
-    switch [lindex $op 0] {
-      path {
-        if { [lindex $ops [expr { $index + 1 }] 0] eq "rule" } {
-          incr index
-          $encoder newPath [lindex $op 1] $type [lindex $ops $index 1]
-        } else {
-          $encoder newPath [lindex $op 1] $type
-        }
-      }
-      point { $encoder addPoint [lindex $op 1] [lindex $op 2] }
-      point_ext { $encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3] }
-      via { $encoder addVia [lindex $op 1] }
-      tech_via { $encoder addTechVia [lindex $op 1] }
-      rect { $encoder addRect {*}[lrange $op 1 4] }
-    }
-  }
-  $encoder end
-  if { [wire_signature $net] ne [dict get $::wires_before [$net getName]] } {
-    fail "copying the wire of [$net getName] as $type changed it"
-  }
-}
-
-set held {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $changed [$net getName]] >= 0 } {
-    continue
-  }
-  set_wire_type $net FIXED
-  lappend held $net
-}
-note "[llength $held] routed nets held as FIXED for the router"
-
-# Take the fill cells out while routing, and put each back where it was afterwards, so that the
-# router sees the cells as the flow's routing stage saw them.
-set fill_cells {}
-foreach inst [$block getInsts] {
-  if { [is_fill $inst] } {
-    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus] [$inst getSourceType]]
-    odb::dbInst_destroy $inst
-  }
-}
-note "[llength $fill_cells] fill cells taken out for routing"
-
-# Route the new and changed nets among the held wires
-source flow/route_layers.tcl
-# Move the routing grid by half a gcell from the flow's. Worker boxes follow it, and on the flow's
-# grid a box of iteration 2 cut a kept scan enable pin off from all its access points (DRT-1231).
-set grid_origin [expr { [info exists ::env(FDE_ECO_GRID_ORIGIN)] ? $::env(FDE_ECO_GRID_ORIGIN) : 285 }]
-global_route -congestion_iterations 30 -grid_origin [list $grid_origin $grid_origin] -verbose
-# Ask for more access points a pin: a worker whose box cuts a pin takes only the access points
-# inside it, and stops with DRT-1231 when there are none.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -output_maze $::env(RESULTS_DIR)/eco1_maze.log \
-  -droute_end_iter 64 -min_access_points 6 -drc_report_iter_step 1 -verbose 1
-set stream [open $::env(REPORTS_DIR)/eco1_drc.rpt]
-set markers [regexp -all {violation type} [read $stream]]
-close $stream
-note "$markers routing markers after the ECO route"
-if { $markers > 0 } {
-  fail "$markers routing markers after the ECO route"
-}
-
-# Give the held wires back their type, then show that the router laid wires only on the new and
-# changed nets
-foreach net $held {
-  set_wire_type $net ROUTED
-}
-set rerouted {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [dict exists $wires_before $name] && [dict get $wires_before $name] eq [wire_signature $net] } {
-    continue
-  }
-  lappend rerouted $name
-}
-set strays {}
-foreach name $rerouted {
-  if { [lsearch -exact $changed $name] < 0 } {
-    lappend strays $name
-  }
-}
-note "[llength $rerouted] nets have new wires, [llength $strays] of them outside the new and changed nets"
-if { [llength $strays] > 0 } {
-  fail "the router changed nets that the ECO did not touch: [lrange $strays 0 19]"
-}
-
-# Put the fill cells back, then fill the gaps left beside the new cells with the columns still
-# blocked, and open the columns
-foreach fill $fill_cells {
-  lassign $fill name master x y orient status source
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setSourceType $source
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
-note "[llength $fill_cells] fill cells put back"
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-global_connect
-check_placement -verbose
-
-# List what the ECO added and removed
-set new_fill 0
-foreach inst [$block getInsts] {
-  if { ![dict exists $insts_before [$inst getName]] && [is_fill $inst] } {
-    incr new_fill
-  }
-}
-note "[llength $::added] cells added ([llength $repair] of them repair buffers), $new_fill fill cells added,\
-  [llength $::removed_fill] fill cells removed"
-foreach inst $::added {
-  lassign [location $inst] x y
-  puts $::eco_report [format "  %-28s %-48s (%.2f, %.2f)" [[$inst getMaster] getName] [$inst getName] \
-    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-}
-puts $::eco_report "Rerouted nets"
-foreach name [lsort $rerouted] {
-  puts $::eco_report "  $name"
-}
+# The placed database, which the route stage reads
+write_db $::env(RESULTS_DIR)/5_5_eco1_placed.odb
+note "placed database written"
 close $::eco_report
-
-write_db $::env(RESULTS_DIR)/5_route.odb

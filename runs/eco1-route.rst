@@ -65,10 +65,21 @@ Attempts
    * - 8, 9
      - Two clear M2 tracks a pin, no held M1 shape under a new cell, and at most 60% of a row's
        M2 tracks taken by held wires beside a new cell; grid origins 142 and 427
-     - Stopped by hand after 35 minutes, without a route: placement took about 4 minutes a group
-       of cells, and the scan stitching, which had taken seconds in the earlier attempts, had
-       inserted one flop after 20 minutes. The cause was not found before the stop
-
+     - Stopped without a route. Their logs end with ``invalid command name "findITerm"``:
+       ``flow/eco1.tcl`` had been edited while they ran, and OpenROAD reads its script as it goes,
+       so both met a half-changed line. The placement rules themselves were fine (attempts 10 and
+       11)
+   * - 10, 11
+     - The ECO split into two stages, placement (``flow/eco1.tcl``, writing
+       ``5_5_eco1_placed.odb``) and route (``flow/eco1_route.tcl``), so that a route starts from
+       the saved placement; the rules of attempts 8 and 9; no flop between a synchronizer's first
+       and second stage; grid origins 285 and 142 on the same placement
+     - Both passed iteration 2 without ``DRT-1231`` (markers 683, 42, 11, 4 and 745, 24, 14, 4,
+       4 in iterations 0 to 3 and 0 to 4), and both ended at the same 4 shorts, all on M2 within 2 um of (88, 29.5) in the APB logic, where 31 new
+       cells stand in about 6 by 5 um: two where a new net's pin meets a held wire
+       (``eco1_status3_keep_net``, ``eco1_apb_word8_n_net``) and two where a changed net with 25
+       and 10 pins (``net444``, ``net447``, buffered address and control nets that gained the new
+       decode's inputs) crosses a held wire. Stopped by hand with the markers unchanged
 The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
 access points inside its box, and stops when there are none. The access points themselves were
 the same as the routing stage's (checked on both pins with ``pin_access``, with and without the

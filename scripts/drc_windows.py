@@ -12,6 +12,10 @@ the window edges grown by that halo; a clip whose edges match no window fails th
 folder without clips. Needs the klayout Python module ($PYTHON_EXE).
 
     scripts/drc_windows.py --die 346.896 69.12 build/signoff/fde build/signoff/drc-seed2 ...
+
+With --required FILE (lines "KIND NAME X0 Y0 X1 Y1" in um, '#' for comments, as the ECO's route
+stage writes them), the windows that any such box touches are required, and the run fails unless
+every one of them was drawn; an unparsed line fails it too.
 """
 
 import argparse
@@ -66,16 +70,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0, help="nominal window size in um")
+    parser.add_argument("--required", help="boxes whose windows must all be drawn")
     parser.add_argument("folders", nargs="+", help="--out folders of drc runs")
     args = parser.parse_args()
+    columns = math.ceil(args.die[0] / args.window)
+    rows = math.ceil(args.die[1] / args.window)
+    width, height = args.die[0] / columns, args.die[1] / rows
+    required = required_windows(args.required, width, height, columns, rows) if args.required else None
     try:
         import klayout.db as db
     except ImportError:
         fail("the klayout Python module is missing; run with $PYTHON_EXE")
 
-    columns = math.ceil(args.die[0] / args.window)
-    rows = math.ceil(args.die[1] / args.window)
-    width, height = args.die[0] / columns, args.die[1] / rows
     print(f"drc_windows: die {args.die[0]} x {args.die[1]} um, {columns} x {rows} = {columns * rows} windows "
           f"of {width:.3f} x {height:.3f} um")
     covered = set()
@@ -103,6 +109,39 @@ def main():
         print("drc_windows: " + "".join("#" if (c, row) in covered else "." for c in range(columns)))
     print(f"drc_windows: {len(covered)} of {columns * rows} windows drawn; undrawn (column, row): "
           + (", ".join(f"({c}, {r})" for c, r in missing) or "none"))
+    if required is not None:
+        undrawn = sorted(required - covered)
+        print(f"drc_windows: {len(required)} windows hold a required box, {len(required) - len(undrawn)} drawn; "
+              "required and undrawn (column, row): " + (", ".join(f"({c}, {r})" for c, r in undrawn) or "none"))
+        if undrawn:
+            fail(f"{len(undrawn)} required windows not drawn")
+
+
+def required_windows(path, width, height, columns, rows):
+    """Windows (column, row) that any box of the file touches."""
+    windows = set()
+    boxes = 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                if len(fields) != 6:
+                    raise ValueError
+                x0, y0, x1, y1 = (float(v) for v in fields[2:])
+            except ValueError:
+                fail(f"{path}:{number}: not a box: {line}")
+            if x0 > x1 or y0 > y1 or x0 < 0 or y0 < 0 or x1 > columns * width or y1 > rows * height:
+                fail(f"{path}:{number}: box outside the die: {line}")
+            for c in range(int(x0 // width), min(columns - 1, int(x1 // width)) + 1):
+                for r in range(int(y0 // height), min(rows - 1, int(y1 // height)) + 1):
+                    windows.add((c, r))
+            boxes += 1
+    if boxes == 0:
+        fail(f"{path} holds no box")
+    return windows
 
 
 if __name__ == "__main__":

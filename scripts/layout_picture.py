@@ -27,6 +27,8 @@ def main():
     parser.add_argument("layout", nargs="?", help="GDS or DEF (default: 6_final.gds, else 5_1_grt.def or 3_place.def)")
     parser.add_argument("--out", default=str(ROOT / "doc" / "layout.png"))
     parser.add_argument("--width", type=int, default=2400)
+    parser.add_argument("--highlight", help="boxes to draw on top in white (lines 'cell|wire NAME X0 Y0 X1 Y1' in um, "
+                        "as the ECO's route stage writes them): cells solid and grown by 0.4 um, wires as frames")
     args = parser.parse_args()
 
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -78,9 +80,11 @@ def main():
         for name, number in GDS_METALS:
             layer = lay.LayerPropertiesNode()
             layer.source = f"{number}/0@1"
-            layer.fill_color = layer.frame_color = COLOURS[name]
+            layer.fill_color = layer.frame_color = dim(COLOURS[name]) if args.highlight else COLOURS[name]
             layer.dither_pattern = 0 if name not in ("M8", "M9") else 5
             view.insert_layer(view.end_layers(), layer)
+    if args.highlight:
+        highlight(view, args.highlight)
     view.max_hier()
     view.zoom_fit()
     box = view.active_cellview().layout().top_cell().dbbox()
@@ -92,6 +96,47 @@ def main():
     view.save_image(str(out), args.width, height)
     print(f"layout_picture: wrote {out} ({args.width} x {height} px) from {layout_path.name}, "
           f"{box.width():.1f} by {box.height():.1f} um")
+
+
+def dim(colour):
+    """The colour at 40% brightness, under highlighted boxes."""
+    return sum(int(((colour >> shift) & 0xff) * 0.4) << shift for shift in (16, 8, 0))
+
+
+def highlight(view, path):
+    """Add the boxes of a shapes file to the top cell on layers of their own, drawn last in white."""
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+    layers = {"cell": layout.layer(1000, 0), "wire": layout.layer(1001, 0)}
+    counts = {"cell": 0, "wire": 0}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                if len(fields) != 6 or fields[0] not in layers:
+                    raise ValueError
+                x0, y0, x1, y1 = (float(value) for value in fields[2:])
+            except ValueError:
+                fail(f"{path}:{number}: not a box: {line}")
+            box = db.DBox(x0, y0, x1, y1)
+            if fields[0] == "cell":
+                box = box.enlarged(0.4, 0.4)
+            else:
+                box = box.enlarged(0.05, 0.05)
+            top.shapes(layers[fields[0]]).insert(box)
+            counts[fields[0]] += 1
+    if counts["cell"] == 0:
+        fail(f"{path} holds no cell box")
+    for kind, number in (("wire", 1001), ("cell", 1000)):
+        layer = lay.LayerPropertiesNode()
+        layer.source = f"{number}/0@1"
+        layer.fill_color = layer.frame_color = 0xffffff
+        layer.dither_pattern = 0 if kind == "cell" else 1
+        view.insert_layer(view.end_layers(), layer)
+    print(f"layout_picture: {counts['cell']} cell boxes and {counts['wire']} wire boxes from {path} drawn in white")
 
 
 if __name__ == "__main__":

@@ -54,7 +54,7 @@ reason = "asynchronous reset pins, each synchronized in its own clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.apb.request", "regs.host.acknowledge", "regs.host.phase_toggle", "regs.host.status", "regs.host.update_toggle", "output_stage.saturation_toggle", "tap_multiply.saturation_toggle"]
+from = ["regs.apb.request", "regs.host.acknowledge", "regs.host.phase_toggle", "regs.host.status", "regs.host.update_toggle", "output_stage.saturation_toggle$eco1", "tap_multiply.saturation_toggle$eco1"]
 reason = "request and acknowledge of the four-phase handshake, the status levels and the event toggles, the saturation toggles among them"
 
 [[crossing]]
@@ -122,3 +122,28 @@ load_ff = 10.0
 [frozen]
 start = "build/flow/results/asap7/fde/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["*$eco1", "regs.apb.apb_rdata[3]", "regs.apb.apb_rdata[4]", "regs.apb.irq",
+  "output_stage.buffer[325]", "output_stage.buffer[419]",
+  "tap_multiply.multiply.tree[0].booth[1].digit_row[4].source[6]", "adapt.error_gate_timer.armed",
+  "adapt.spectrum_bank[1]", "regs.apb.irq_status[0]", "regs.apb.reset_copy.q[2]", "regs.apb.send_count[5]",
+  "regs.presetn_apb_sync.stage[0]"]
+reason = "the ECO's registers (named with $eco1) and clock sinks are new; apb_rdata[3], apb_rdata[4] and irq take the new status bits; each scan successor named here has its scan input moved to a new flop"
+
+# The ECO's own targets: no start cell moved or removed but fill (the check does not count fill),
+# at most twice the 127 planned cells (126 of logic and the scan enable buffer), and no more rerouted
+# nets than the 254 new and changed nets that the route stage names (flow/eco1_route.tcl)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 254
+
+[[goal]]
+figure = "nets_rerouted"
+max = 254

@@ -846,8 +846,10 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
        and the gradient unit, whose gated leaves get no edge outside training
    * - Placement
      - The stack columns are blocked again with the flow's own column query
-       (``flow/stack_keepout.tcl``) before any cell is placed. Each new cell takes the nearest
-       fill sites outside the columns, a site away from every other cell, where the held wires
+       (``flow/stack_keepout.tcl``) before any cell is placed. Each new cell aims at the mean of
+       its nets' centres, over the pins of start cells and of ECO cells already placed, leaving
+       out nets with more than 8 other pins (a cancel, a reset copy, an address bit), and takes
+       the nearest fill sites outside the columns, a site away from every other cell, where the held wires
        leave two clear M2 tracks over each of its pins, no M1 shape under it, and at most 60% of
        the row's M2 tracks used. No start cell moves
    * - Scan
@@ -858,8 +860,10 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
        again. A buffer of the ECO's own at the ``scan_en`` port drives the new flops' scan
        enable, so that no enable net with many pins is routed again
    * - Repair
-     - Only the new and changed nets are buffered, to at most 80 um of wire, with every other net
-       and cell marked don't-touch
+     - Only the new and changed nets are buffered, to at most 80 um of wire, and then repaired for
+       setup (20 ps margin) and hold (10 ps margin) at both corners on placement estimates, with
+       every other net and cell marked don't-touch, so that only ECO cells are resized and only
+       new nets buffered
    * - Route
      - Only the new and changed nets are routed. Every other wire is copied with the FIXED type,
        so that the router cannot rip it up, and copied back afterwards. A router started on a

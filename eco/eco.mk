@@ -73,14 +73,17 @@ $(ECO_RESULTS)/5_5_eco1_placed.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/1
 # Second stage: the route among the held wires. The routing grid is moved by half a gcell from the
 # flow's (ECO_GRID_ORIGIN, database units). A run that the held wires stop writes the held nets
 # that stopped it, and the next run, of at most three, routes them again too.
-ECO_GRID_ORIGIN ?= 285
+ECO_GRID_ORIGIN ?= 142
+# The route's outcome depends on the number of threads, so it is pinned
+ECO_ROUTE_THREADS := 7
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_eco1_placed.odb $(ECO_STAMPS)/eco1_route
 	@echo "$(ECO_START_SHA256)  $(FLOW_RESULTS)/6_final.odb" | sha256sum --check --quiet \
 		|| { echo "eco1: $(FLOW_RESULTS)/6_final.odb is not release 1.1's final database"; false; }
 	rm -f $@ $(ECO_REPORTS)/eco1_release*.txt
 	release=; for round in 1 2 3; do \
 		FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb FDE_ECO_GRID_ORIGIN=$(ECO_GRID_ORIGIN) FDE_ECO_RELEASE=$$release \
-			$(ORFS_ECO) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=5_6_eco1_route_$$round && break; \
+			$(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=flow/eco1_route.tcl \
+			RUN_LOG_NAME_STEM=5_6_eco1_route_$$round && break; \
 		[ -f $(ECO_REPORTS)/eco1_release.txt ] || break; \
 		if [ -n "$$release" ] && cmp -s $(ECO_REPORTS)/eco1_release.txt $$release; then break; fi; \
 		cp $(ECO_REPORTS)/eco1_release.txt $(ECO_REPORTS)/eco1_release_$$round.txt; \

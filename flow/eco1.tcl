@@ -405,7 +405,11 @@ proc blocked { x0 y0 x1 y1 } {
   return 0
 }
 
-# Where a new cell wants to be: the centre of the pins of existing cells on its nets
+# Where a new cell wants to be: the mean over its nets of each net's centre, taken over the pins of
+# existing cells and of ECO cells already placed. A net with more than 8 other pins (a cancel, a
+# reset copy, an address bit) is left out: its pins spread over the die and would pull the cell
+# away from the logic it belongs to, as the output stage's flag logic was pulled 170 um toward
+# the host side, 151 ps over the clock period
 proc pin_centre { inst } {
   set xs {}
   set ys {}
@@ -414,14 +418,23 @@ proc pin_centre { inst } {
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if { $owner eq $inst || [lsearch -exact $::added $owner] >= 0 } {
+    set others [lsearch -all -inline -not -exact [lmap other [$net getITerms] { $other getInst }] $inst]
+    if { [llength $others] > 8 } {
+      continue
+    }
+    set px {}
+    set py {}
+    foreach owner $others {
+      if { [lsearch -exact $::added $owner] >= 0 && ![$owner isPlaced] } {
         continue
       }
       set box [$owner getBBox]
-      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      lappend px [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend py [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { [llength $px] } {
+      lappend xs [expr { [tcl::mathop::+ {*}$px] / [llength $px] }]
+      lappend ys [expr { [tcl::mathop::+ {*}$py] / [llength $py] }]
     }
   }
   if { [llength $xs] == 0 } {
@@ -874,7 +887,8 @@ dict for {chain order} $chains {
 }
 close $stream
 
-# Repair the new and changed nets only, by buffering: every other net and every cell is left alone
+# Repair the new and changed nets only, by buffering and sizing: every other net and every cell is
+# left alone
 set ::clock_tree_built 1
 source $::env(FDE_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -901,6 +915,11 @@ foreach inst $::added {
 }
 estimate_parasitics -placement
 repair_design -max_wire_length 80
+# Then setup and hold of the paths through the new nets, at both corners: with every other net and
+# cell don't-touch, only ECO cells are resized and only new nets buffered. The margins cover the
+# difference between these placement estimates and the extracted wires.
+repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+repair_timing -hold -hold_margin 10
 foreach net $frozen_nets {
   $net setDoNotTouch 0
 }

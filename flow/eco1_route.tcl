@@ -188,10 +188,14 @@ proc write_release { names } {
   note "[llength $names] held nets written to eco1_release.txt for the next run"
 }
 file delete $::env(REPORTS_DIR)/eco1_release.txt
-if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco1_maze.log -droute_end_iter 64 -min_access_points 6 \
-      -drc_report_iter_step 1 -verbose 1 } message] } {
-  if { [regexp {Pin (\S+)/(\S+) does not have access point} $message _ inst_name pin_name] } {
+# The router's messages are also kept in a string, since its error names only its number
+utl::teeStringBegin
+set status [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco1_maze.log -droute_end_iter 64 -min_access_points 6 \
+  -drc_report_iter_step 1 -verbose 1 } message]
+set route_log [utl::teeStringEnd]
+if { $status } {
+  if { [regexp {Pin (\S+)/(\S+) does not have access point} $route_log _ inst_name pin_name] } {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
     if { $inst eq "NULL" } {
       fail "the router stopped on pin $inst_name/$pin_name, of no cell of the database: $message"

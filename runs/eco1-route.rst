@@ -80,6 +80,31 @@ Attempts
        (``eco1_status3_keep_net``, ``eco1_apb_word8_n_net``) and two where a changed net with 25
        and 10 pins (``net444``, ``net447``, buffered address and control nets that gained the new
        decode's inputs) crosses a held wire. Stopped by hand with the markers unchanged
+   * - 12
+     - Attempt 10's scripts with the replica copies that the RTL names (see below); grid origin
+       285, 7 threads
+     - Clean: markers 764, 48, 15, then 4 through iteration 9, 15, 11, 10, 10, 4, 4 and 0 in
+       iteration 16. 254 nets had new wires, all of them new or changed, and no other net was
+       touched. The four shorts of attempts 10 and 11 were cleared by the router's later
+       iterations, which those attempts did not reach. Its final report missed setup by 151.4 ps
+       at SS on one path (``output_stage.out_q[11]`` to ``output_stage.saturation_flag$eco1``) and
+       hold by 0.8 ps in func and 1.6 ps in shift: the placement had put the output stage's
+       ``eco1_out_flag_next`` and ``eco1_out_toggle_next`` at (114.7, 37.9), 170 um from the rest
+       of their logic, because their target was the centre of all pins of their nets, and the
+       cancel net's pins spread over the die; five repair buffers then drove the event net there
+       and back
+   * - 13
+     - New cells kept 0.5 um apart in a row and 0.2 um across rows
+     - Stopped: attempt 12 had routed clean without it
+   * - 14
+     - Placement targets leave out nets with more than 8 other pins and count ECO cells already
+       placed; ``repair_timing`` for setup (20 ps margin) and hold (10 ps margin) after
+       ``repair_design``, other nets and cells don't-touch (34 buffers in all); 8 threads
+     - ``DRT-1231`` in iteration 2 (markers 677, 33) on
+       ``inverse_transform.sdf\[4\].line_re\[219\]$_DFF_P_/SE``, the pin of attempt 5, a held net
+       (``net2305``, 54 scan enable pins). The script's error handler found no pin name in the
+       error's text, which holds only the message number; it now keeps the router's messages
+
 The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
 access points inside its box, and stops when there are none. The access points themselves were
 the same as the routing stage's (checked on both pins with ``pin_access``, with and without the

@@ -91,7 +91,12 @@ figures as the command. The picture ``doc/ir_drop.png`` shows the worst drop in 
 of VDD (above) and VSS (below) at the busiest traffic, with red at the 14 mV limit, the macros
 outlined and the worst node of each net crossed (``make ir-picture``).
 
-.. image:: ../doc/ir_drop.png
+.. figure:: ../doc/ir_drop.png
+
+   Static drop of run ``traffic-1``, VDD above VSS. Colour scale, blended linearly between the
+   stops: dark blue 0 mV, light blue 4.9 mV, green 8.4 mV, yellow 11.2 mV, red 14.0 mV (the 2%
+   limit at 0.7 V); magenta above 14.0 mV (no bin reaches it); grey where a 2.16 um bin holds no
+   node of the net. Black outlines are the macros, white crosses the worst node of each net.
 
 ``scripts/ir_map.py`` on the busiest traffic::
 

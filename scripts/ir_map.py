@@ -203,6 +203,9 @@ def main():
     if args.picture:
         draw(pathlib.Path(args.picture), maps, macros, worst_nodes, limit, args.scale, args.bin)
         print(f"ir_map: wrote {args.picture}, VDD above VSS, {args.bin} um bins, red at {limit:.1f} mV")
+        print("ir_map: colour scale: " + ", ".join(f"{name} {limit * t:.1f} mV" for t, name in
+              ((0.0, "dark blue"), (0.35, "light blue"), (0.6, "green"), (0.8, "yellow"), (1.0, "red")))
+              + f", magenta above {limit:.1f} mV, grey for bins without a node")
 
 
 if __name__ == "__main__":

@@ -219,8 +219,8 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
      - Only the new and changed nets are routed, with every other wire marked FIXED for the
        router. The order is place, repair the new nets, route, refill, then extract in a
        separate session.
-     - The ECO's goal on rerouted nets, the stray-net check in ``flow/eco1.tcl``, and hold at
-       FF in the fde_eco1 sign-off run
+     - The ECO's goal on rerouted nets, the stray-net check in ``flow/eco1_route.tcl``, and hold
+       at FF in the fde_eco1 sign-off run
    * - E2
      - The output stage shares its band with the error transform behind ``error_gate``, and
        the tap multiply with the gradient unit behind ``gradient_gate``. With ``CTRL.ADAPT_EN``
@@ -270,7 +270,13 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
      - The probes in the ``workload``, ``edges`` and ``converge`` runs of the release 1.2
        testbench (run ``eco1-bench``)
 
-The ECO's route has not yet reached zero markers (``runs/eco1-route.rst``), so no sign-off run of
-``fde_eco1`` has been made. Until it is, E1, E3, E4 and E5 are covered only by the checks that
-``flow/eco1.tcl`` makes itself: the stop on a clock gate, the columns blocked before placing, the
-chain balance, and the comparison of every net's wires with the start.
+The ECO's route is clean since attempt 12 (``runs/eco1-route.rst``): in attempt 15 the route
+stage laid wires on the 265 new and changed nets and on no other, and the first full sign-off
+run of ``fde_eco1`` on that database passed equivalence (E2), the goals on moved, added and
+rerouted cells and nets (E1: ``nets_rerouted`` 265, at most 265) and the gate-level bench, but
+failed frozen (E4: the except list named the scan successors of an earlier placement), routing
+and lvs (M2 shorts inside new scan flops), hold by 0.9 ps at FF and a clock slew of 159.6 ps.
+E3 and E5 were not yet judged by that run's own checks. No sign-off run has passed yet, so E1,
+E3, E4 and E5 rest so far on the checks that ``flow/eco1.tcl`` and ``flow/eco1_route.tcl`` make
+themselves: the stop on a clock gate, the columns blocked before placing, the chain balance,
+and the comparison of every net's wires with the start.

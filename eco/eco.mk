@@ -70,25 +70,42 @@ $(ECO_RESULTS)/5_5_eco1_placed.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/1
 	FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb $(ORFS_ECO) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1 \
 		|| { rm -f $@; false; }
 
-# Second stage: the route among the held wires. The routing grid is moved by half a gcell from the
-# flow's (ECO_GRID_ORIGIN, database units). A run that the held wires stop writes the held nets
-# that stopped it, and the next run, of at most three, routes them again too.
+# Second stage: the route among the held wires. The routing grid is moved from the flow's
+# (ECO_GRID_ORIGIN, database units). A run that the held wires stop writes the held nets that
+# stopped it, and the next run, of at most three, routes them again too.
 ECO_GRID_ORIGIN ?= 142
 # The route's outcome depends on the number of threads, so it is pinned
 ECO_ROUTE_THREADS := 7
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_eco1_placed.odb $(ECO_STAMPS)/eco1_route
+ECO_ROUTE = FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb FDE_ECO_GRID_ORIGIN=$(ECO_GRID_ORIGIN) \
+	$(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=flow/eco1_route.tcl
+
+$(ECO_RESULTS)/5_6_eco1_routed.odb: $(ECO_RESULTS)/5_5_eco1_placed.odb $(ECO_STAMPS)/eco1_route
 	@echo "$(ECO_START_SHA256)  $(FLOW_RESULTS)/6_final.odb" | sha256sum --check --quiet \
 		|| { echo "eco1: $(FLOW_RESULTS)/6_final.odb is not release 1.1's final database"; false; }
-	rm -f $@ $(ECO_REPORTS)/eco1_release*.txt
+	rm -f $@ $(ECO_REPORTS)/eco1_route_release*.txt
 	release=; for round in 1 2 3; do \
-		FDE_ECO_START=$(FLOW_RESULTS)/6_final.odb FDE_ECO_GRID_ORIGIN=$(ECO_GRID_ORIGIN) FDE_ECO_RELEASE=$$release \
-			$(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=flow/eco1_route.tcl \
-			RUN_LOG_NAME_STEM=5_6_eco1_route_$$round && break; \
-		[ -f $(ECO_REPORTS)/eco1_release.txt ] || break; \
-		if [ -n "$$release" ] && cmp -s $(ECO_REPORTS)/eco1_release.txt $$release; then break; fi; \
-		cp $(ECO_REPORTS)/eco1_release.txt $(ECO_REPORTS)/eco1_release_$$round.txt; \
-		release=$(ECO_REPORTS)/eco1_release_$$round.txt; \
+		FDE_ECO_RELEASE=$$release FDE_ECO_ROUTE_OUTPUT=5_6_eco1_routed.odb \
+			$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_6_eco1_route_$$round && break; \
+		[ -f $(ECO_REPORTS)/eco1_route_release.txt ] || break; \
+		if [ -n "$$release" ] && cmp -s $(ECO_REPORTS)/eco1_route_release.txt $$release; then break; fi; \
+		cp $(ECO_REPORTS)/eco1_route_release.txt $(ECO_REPORTS)/eco1_route_release_$$round.txt; \
+		release=$(ECO_REPORTS)/eco1_route_release_$$round.txt; \
 	done; [ -f $@ ] || { echo "eco1: the ECO route did not finish clean"; false; }
+
+# Third stage: hold at FF on the extracted routed database. Each endpoint under the target gets a
+# buffer, and only the nets that the buffers split are routed, with every other wire held
+ECO_HOLD_TARGET := 3
+$(eval $(call eco_stamp,eco1_hold,flow/eco1_hold.tcl flow/eco1_procs.tcl flow/parasitics.tcl flow/stack_keepout.tcl \
+	constraints/flow.sdc eco/config.mk))
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_6_eco1_routed.odb $(ECO_STAMPS)/eco1_hold
+	rm -f $@
+	FDE_ECO_HOLD_STEP=analyse FDE_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) $(ORFS_ECO) run RUN_SCRIPT=flow/eco1_hold.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco1_hold_analyse
+	if grep -q "^0 endpoints under" $(ECO_REPORTS)/eco1_hold_analyse.rpt; then cp $< $@; else \
+		FDE_ECO_HOLD_STEP=edit $(ORFS_ECO) run RUN_SCRIPT=flow/eco1_hold.tcl RUN_LOG_NAME_STEM=5_7_eco1_hold_edit && \
+		FDE_ECO_ROUTE_INPUT=5_7_eco1_hold.odb FDE_ECO_ROUTE_BASE=5_6_eco1_routed.odb FDE_ECO_ROUTE_OUTPUT=5_route.odb \
+		FDE_ECO_ROUTE_REPORT=eco1_hold_route $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_8_eco1_hold_route; fi
+	[ -f $@ ] || { echo "eco1: the hold stage did not finish"; false; }
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 
 # Final report and GDS of the ECO database, extracted in a session of its own, then the figures of

@@ -411,6 +411,25 @@ proc blocked { x0 y0 x1 y1 } {
 # away from the logic it belongs to, as the output stage's flag logic was pulled 170 um toward
 # the host side, 151 ps over the clock period
 proc pin_centre { inst } {
+  # A flop goes among the registers of its clock leaf, which keeps the leaf's wire and slew as
+  # they were, and a synchronizer in its own clock domain
+  if { [[$inst getMaster] getName] eq $::flop } {
+    set xs {}
+    set ys {}
+    foreach other [[[$inst findITerm CLK] getNet] getITerms] {
+      set owner [$other getInst]
+      if { [lsearch -exact $::added $owner] >= 0 || [[$owner getMaster] getType] ne "CORE" } {
+        continue
+      }
+      set box [$owner getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { [llength $xs] == 0 } {
+      fail "no register shares the clock leaf of [$inst getName]"
+    }
+    return [list [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
+  }
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
@@ -487,7 +506,22 @@ foreach net [$block getNets] {
         }
         set previous [list $x $y]
       }
-      tech_via {
+      rect {
+        # A patch on the current layer, relative to the last point
+        if { [llength $previous] && $layer in {M1 M2} } {
+          lassign $previous x y
+          lassign [lrange $op 1 4] dx0 dy0 dx1 dy1
+          if { $layer eq "M1" } {
+            index_m1 [expr { $x + $dx0 - $pad }] [expr { $y + $dy0 - $pad }] [expr { $x + $dx1 + $pad }] \
+              [expr { $y + $dy1 + $pad }]
+          } else {
+            index_m2 $y [expr { $x + $dx0 - $pad }] [expr { $x + $dx1 + $pad }]
+          }
+        }
+      }
+      tech_via - via {
+        # Tech vias and the router's generated vias alike: their M1 enclosure can meet a cell's
+        # own M1, a short that the router does not report between two fixed shapes
         set via [lindex $op 1]
         if { [llength $previous] && ([[$via getBottomLayer] getName] eq "M2" || [[$via getTopLayer] getName] eq "M2") } {
           lassign $previous x y
@@ -562,9 +596,43 @@ proc track_clear { track x0 x1 } {
 
 # A new cell must not meet a kept M1 shape, its M2 pin shapes must be clear of kept wires, and each
 # signal pin needs two clear M2 tracks over its M1 shapes, for its access via and a way out
+# M2 obstructions of a master in each row orientation (the scan flops have some)
+set obs_boxes [dict create]
+proc obs_boxes { master orient } {
+  set key "[$master getName] $orient"
+  if { ![dict exists $::obs_boxes $key] } {
+    set boxes {}
+    foreach box [$master getObstructions] {
+      if { [[$box getTechLayer] getName] ne "M2" } {
+        continue
+      }
+      if { $orient eq "MX" } {
+        lappend boxes [list [$box xMin] [expr { [$master getHeight] - [$box yMax] }] [$box xMax] \
+          [expr { [$master getHeight] - [$box yMin] }]]
+      } else {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set ::obs_boxes $key $boxes
+  }
+  return [dict get $::obs_boxes $key]
+}
 proc pins_reachable { master x y orient } {
   set x1 [expr { $x + [$master getWidth] }]
   set y1 [expr { $y + [$master getHeight] }]
+  # No kept M2 wire may cross the cell's own M2: a short between two fixed shapes, which the router
+  # does not report
+  foreach box [obs_boxes $master $orient] {
+    lassign $box bx0 by0 bx1 by1
+    foreach track [dict get $::row_tracks $y] {
+      if { $track < $y + $by0 - $::pad || $track > $y + $by1 + $::pad } {
+        continue
+      }
+      if { ![track_clear $track [expr { $x + $bx0 - $::pad }] [expr { $x + $bx1 + $::pad }]] } {
+        return 0
+      }
+    }
+  }
   for {set b [expr { $x / $::bin }]} {$b <= $x1 / $::bin} {incr b} {
     if { ![dict exists $::m1 $b] } {
       continue
@@ -896,6 +964,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set frozen_nets {}
 set frozen_insts {}
+set changed_frozen {}
 foreach net [$block getNets] {
   if { ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [pin_list $net] } {
     continue
@@ -914,7 +983,18 @@ foreach inst $::added {
   dict set sizes [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
+# Slew, capacitance and wire length on the new nets only: buffering a changed net of release 1.1
+# would split it among its held loads (RSZ-3006 on an address net whose new load stood far away)
+foreach net [$block getNets] {
+  if { [dict exists $pins_before [$net getName]] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend changed_frozen $net
+  }
+}
 repair_design -max_wire_length 80
+foreach net $changed_frozen {
+  $net setDoNotTouch 0
+}
 # Then setup and hold of the paths through the new nets, at both corners: with every other net and
 # cell don't-touch, only ECO cells are resized and only new nets buffered. The margins cover the
 # difference between these placement estimates and the extracted wires.

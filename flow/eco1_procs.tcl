@@ -51,6 +51,7 @@ proc wire_ops { wire } {
     set op [$decoder next]
     switch $op {
       0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue]] }
       4 { lappend ops [list point {*}[$decoder getPoint]] }
       5 { lappend ops [list point_ext {*}[$decoder getPoint_ext]] }
       6 { lappend ops [list via [$decoder getVia]] }
@@ -59,6 +60,8 @@ proc wire_ops { wire } {
         set index [$decoder getJunctionId]
         lappend ops [list rect {*}[lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]]
       }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
       11 { lappend ops [list rule [$decoder getRule]] }
       12 { break }
       default { fail "wire of [[$wire getNet] getName] has opcode $op, which the ECO cannot copy" }

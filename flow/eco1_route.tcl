@@ -5,14 +5,23 @@
 # FDE_ECO_GRID_ORIGIN moves the routing grid (database units); FDE_ECO_RELEASE names a file of held
 # nets whose wires are routed again too, for the router's faults and markers that the held wires
 # cause (empty or absent: none). Each released net is listed in the report.
+#
+# The same script routes the hold stage's buffers (flow/eco1_hold.tcl): FDE_ECO_ROUTE_INPUT and
+# FDE_ECO_ROUTE_OUTPUT name the databases read and written, FDE_ECO_ROUTE_REPORT the report, and
+# FDE_ECO_ROUTE_BASE a routed database of the ECO whose wires are held too: only the nets whose
+# pins differ from it are routed. The comparison with release 1.1 is made in either case.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_5_eco1_placed.odb
+proc setting { name default } {
+  return [expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default }]
+}
+read_db $::env(RESULTS_DIR)/[setting FDE_ECO_ROUTE_INPUT 5_5_eco1_placed.odb]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set ::eco_report [open $::env(REPORTS_DIR)/eco1_route.rpt w]
+set report_name [setting FDE_ECO_ROUTE_REPORT eco1_route]
+set ::eco_report [open $::env(REPORTS_DIR)/$report_name.rpt w]
 source flow/eco1_procs.tcl
 
 # Pins, wires and cells of release 1.1, read from its final database into a database of their own
@@ -35,11 +44,25 @@ foreach inst [$start_block getInsts] {
 }
 odb::dbDatabase_destroy $start_db
 
+# Pins and wires of the routed ECO database that the hold stage started from, where there is one
+set base [setting FDE_ECO_ROUTE_BASE ""]
+set pins_base [dict create]
+set wires_base [dict create]
+if { $base ne "" } {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(RESULTS_DIR)/$base
+  foreach net [[[$base_db getChip] getBlock] getNets] {
+    dict set pins_base [$net getName] [pin_list $net]
+    dict set wires_base [$net getName] [wire_signature $net]
+  }
+  odb::dbDatabase_destroy $base_db
+}
+
 # The ECO's cells, and the fill cells that the placement took out
 set ::added {}
 set repair {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $insts_before [$inst getName]] } {
+  if { ![dict exists $insts_before [$inst getName]] && ![is_fill $inst] } {
     lappend ::added $inst
     if { [string match eco1_repair_* [$inst getName]] } {
       lappend repair $inst
@@ -78,8 +101,10 @@ if { [info exists ::env(FDE_ECO_RELEASE)] && $::env(FDE_ECO_RELEASE) ne "" } {
   close $stream
 }
 
-# Nets to route: new ones and those whose pins changed
+# Nets to route: new ones and those whose pins changed, against release 1.1, or against the routed
+# ECO database where one is given
 set changed {}
+set to_route {}
 foreach net [$block getNets] {
   set name [$net getName]
   if { [$net getSigType] in {POWER GROUND} } {
@@ -87,16 +112,20 @@ foreach net [$block getNets] {
   }
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net] } {
     lappend changed $name
+  }
+  if { $base eq "" ? [lsearch -exact $changed $name] >= 0 :
+       ![dict exists $pins_base $name] || [dict get $pins_base $name] ne [pin_list $net] } {
+    lappend to_route $name
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
-note "[llength $changed] new and changed nets to route"
+note "[llength $changed] new and changed nets, [llength $to_route] of them to route"
 foreach name $released {
   set net [$block findNet $name]
-  if { [lsearch -exact $changed $name] >= 0 } {
-    fail "released net $name is a new or changed net already"
+  if { [lsearch -exact $to_route $name] >= 0 } {
+    fail "released net $name is routed already"
   }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -116,7 +145,12 @@ flush $::eco_report
 # a new session otherwise repairs its markers by rerouting neighbours of the new wires.
 proc set_wire_type { net type } {
   set wire [$net getWire]
+  set signature [wire_signature $net]
   set ops [wire_ops $wire]
+  # A wire that branches from a junction, as the router writes them, cannot be copied op by op
+  if { [lsearch -index 0 $ops junction] >= 0 } {
+    return 0
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set count [llength $ops]
@@ -136,23 +170,33 @@ proc set_wire_type { net type } {
       via { $encoder addVia [lindex $op 1] }
       tech_via { $encoder addTechVia [lindex $op 1] }
       rect { $encoder addRect {*}[lrange $op 1 4] }
+      iterm { $encoder addITerm [lindex $op 1] }
+      bterm { $encoder addBTerm [lindex $op 1] }
     }
   }
   $encoder end
-  if { [wire_signature $net] ne [dict get $::wires_before [$net getName]] } {
+  if { [wire_signature $net] ne $signature } {
     fail "copying the wire of [$net getName] as $type changed it"
   }
+  return 1
 }
 
 set held {}
+set left {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $changed [$net getName]] >= 0 } {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $to_route [$net getName]] >= 0 } {
     continue
   }
-  set_wire_type $net FIXED
-  lappend held $net
+  if { [set_wire_type $net FIXED] } {
+    lappend held $net
+  } elseif { [lsearch -exact $changed [$net getName]] < 0 } {
+    fail "the wire of [$net getName], a net of release 1.1, branches from a junction and cannot be held"
+  } else {
+    lappend left [$net getName]
+  }
 }
-note "[llength $held] routed nets held as FIXED for the router"
+note "[llength $held] routed nets held as FIXED for the router, [llength $left] of the ECO's routed nets left\
+  as routed (their wires branch from junctions)"
 
 # Take the fill cells out while routing, and put each back where it was afterwards, so that the
 # router sees the cells as the flow's routing stage saw them.
@@ -175,23 +219,23 @@ global_route -congestion_iterations 30 -grid_origin [list $grid_origin $grid_ori
 # Ask for more access points a pin: a worker whose box cuts a pin takes only the access points
 # inside it, and stops with DRT-1231 when there are none.
 #
-# The held nets that stop the route are written to eco1_release.txt, for a further run with
+# The held nets that stop the route are written to REPORT_release.txt, for a further run with
 # FDE_ECO_RELEASE: the net of a pin that the router found no access point for, and each held
 # signal net that a marker names. Clock nets are never released.
 proc write_release { names } {
   set names [lsort -unique [concat $::released $names]]
-  set stream [open $::env(REPORTS_DIR)/eco1_release.txt w]
+  set stream [open $::env(REPORTS_DIR)/${::report_name}_release.txt w]
   foreach name $names {
     puts $stream $name
   }
   close $stream
-  note "[llength $names] held nets written to eco1_release.txt for the next run"
+  note "[llength $names] held nets written to ${::report_name}_release.txt for the next run"
 }
-file delete $::env(REPORTS_DIR)/eco1_release.txt
+file delete $::env(REPORTS_DIR)/${report_name}_release.txt
 # The router's messages are also kept in a string, since its error names only its number
 utl::teeStringBegin
-set status [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco1_maze.log -droute_end_iter 64 -min_access_points 6 \
+set status [catch { detailed_route -output_drc $::env(REPORTS_DIR)/${report_name}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/${report_name}_maze.log -droute_end_iter 64 -min_access_points 6 \
   -drc_report_iter_step 1 -verbose 1 } message]
 set route_log [utl::teeStringEnd]
 if { $status } {
@@ -208,7 +252,7 @@ if { $status } {
   }
   fail "the router stopped: $message"
 }
-set stream [open $::env(REPORTS_DIR)/eco1_drc.rpt]
+set stream [open $::env(REPORTS_DIR)/${report_name}_drc.rpt]
 set text [read $stream]
 close $stream
 set markers [regexp -all {violation type} $text]
@@ -254,6 +298,26 @@ note "[llength $rerouted] nets have new wires: [llength $changed] new and change
 if { [llength $strays] > 0 } {
   fail "the router changed nets that the ECO did not touch: [lrange $strays 0 19]"
 }
+if { $base ne "" } {
+  set moved {}
+  set moved_left {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [dict exists $wires_base $name] && [lsearch -exact $to_route $name] < 0 && [lsearch -exact $released $name] < 0 &&
+         [dict get $wires_base $name] ne [wire_signature $net] } {
+      if { [lsearch -exact $left $name] >= 0 } {
+        lappend moved_left $name
+      } else {
+        lappend moved $name
+      }
+    }
+  }
+  note "[llength $moved_left] of the ECO's nets left as routed were routed again here"
+  note "[llength $moved] nets outside those routed here differ from $base"
+  if { [llength $moved] > 0 } {
+    fail "the router changed nets of $base that this run did not route: [lrange $moved 0 19]"
+  }
+}
 
 # Put the fill cells back, then fill the gaps left beside the new cells with the columns still
 # blocked, and open the columns
@@ -266,7 +330,7 @@ foreach fill $fill_cells {
   $inst setPlacementStatus $status
 }
 note "[llength $fill_cells] fill cells put back"
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+filler_placement -prefix [string toupper $report_name]_FILL_ $::env(FILL_CELLS)
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
@@ -295,7 +359,7 @@ close $::eco_report
 
 # Where the ECO drew: each ECO cell's box and each segment and via of the rerouted nets, in um, for
 # the count of DRC windows that hold them (scripts/drc_windows.py --required)
-set stream [open $::env(REPORTS_DIR)/eco1_shapes.txt w]
+set stream [open $::env(REPORTS_DIR)/${report_name}_shapes.txt w]
 puts $stream "# boxes of the ECO's cells and rerouted wires, in um, written by flow/eco1_route.tcl"
 proc um { value } {
   return [format %.3f [expr { double($value) / $::dbu }]]
@@ -336,4 +400,4 @@ foreach name $rerouted {
 }
 close $stream
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/[setting FDE_ECO_ROUTE_OUTPUT 5_route.odb]

@@ -104,6 +104,32 @@ Attempts
        ``inverse_transform.sdf\[4\].line_re\[219\]$_DFF_P_/SE``, the pin of attempt 5, a held net
        (``net2305``, 54 scan enable pins). The script's error handler found no pin name in the
        error's text, which holds only the message number; it now keeps the router's messages
+   * - 15, 16
+     - Attempt 14's placement; grid origin 142 (15), and origin 285 with ``net2305`` released
+       (16); 7 threads
+     - Both clean: 15 in iteration 19 (markers 649, 20, 9, 6, 6, 3, 3, 2 ... 3, 2, 0), 265 nets
+       with new wires and no other net touched; 16 in iteration 17, 266 nets, the released one
+       among them. Attempt 15's database went through the final report (setup +50.9 ps at SS,
+       hold -0.9 ps at FF) and a full ``fde_eco1`` sign-off run, which passed 23 checks (equiv,
+       gatesim, bench, coverage, mutants, power 121.58 mW, IR 1.27%, goals among them) and failed
+       7: ``frozen`` (the scan successors had moved with the placement), ``routing`` and ``lvs``
+       (16 M2 shorts between held wires and the M2 obstructions inside eight new scan flops,
+       which the router does not report because both shapes are fixed, two M2 shorts between
+       held and changed nets at (88.74, 28.31) and (88.84, 28.27) that the router's last
+       iteration did not report either, and two M2 corner spacings), ``drc`` (one of those
+       corner spacings, M2.S.6), ``slack`` (hold -0.9 ps at FF on the scan hop
+       ``regs.apb.apb_rdata[27]`` to ``regs.apb.job_write_data[20]``, whose capture clock
+       arrives 16 ps later since its leaf, ``clknet_4_14_0_pclk``, was routed again with ten
+       more sinks), ``clocks`` (159.6 ps of slew at TT on that leaf: placed by its data nets,
+       ``regs.out_saturation_sync.stage[0]`` stood at (300.6, 67.7), 200 um from the rest of its
+       leaf) and ``record`` (no row yet)
+   * - 17
+     - Flops placed at the centre of their clock leaf's registers; no held M2 wire across a new
+       cell's M2 obstructions, and the router's generated vias and patches counted among the
+       held M1 and M2 shapes; a hold stage after the route (``flow/eco1_hold.tcl``): extraction,
+       a buffer before each endpoint under 3 ps of hold slack at FF, legalized alone, and a
+       route of only the nets that the buffers split
+     - See below
 
 The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
 access points inside its box, and stops when there are none. The access points themselves were

@@ -118,20 +118,20 @@ output_ns = [0.0, 5.0]
 load_ff = 10.0
 
 # Release 1.1's routed database is the start: the ECO keeps its ports, pins, outline, placement,
-# logic and clock tree, but for what the change needs
+# logic and clock tree, but for what the change needs. The scan successors are those that
+# flow/eco1.tcl names in its report (lines "scan: ... before ..."), and follow its placement.
 [frozen]
 start = "build/flow/results/asap7/fde/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 except = ["*$eco1", "regs.apb.apb_rdata[3]", "regs.apb.apb_rdata[4]", "regs.apb.irq",
-  "output_stage.buffer[325]", "output_stage.buffer[419]",
-  "tap_multiply.multiply.tree[0].booth[1].digit_row[4].source[6]", "adapt.error_gate_timer.armed",
-  "adapt.spectrum_bank[1]", "regs.apb.irq_status[0]", "regs.apb.reset_copy.q[2]", "regs.apb.send_count[5]",
-  "regs.presetn_apb_sync.stage[0]"]
+  "output_stage.buffer[370]", "output_stage.buffer[20]", "tap_multiply.timer.copies[1].extra[1]",
+  "adapt.gradient_unit.gradient_read_address[1]", "adapt.gradient_unit.spectra_write_address[2]",
+  "regs.apb.apb_rdata[24]"]
 reason = "the ECO's registers (named with $eco1) and clock sinks are new; apb_rdata[3], apb_rdata[4] and irq take the new status bits; each scan successor named here has its scan input moved to a new flop"
 
 # The ECO's own targets: no start cell moved or removed but fill (the check does not count fill),
 # at most twice the 127 planned cells (126 of logic and the scan enable buffer), and no more rerouted
-# nets than the 254 new and changed nets that the route stage names (flow/eco1_route.tcl)
+# nets than the 265 new and changed nets that the route stage names (flow/eco1_route.tcl)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -146,4 +146,4 @@ max = 254
 
 [[goal]]
 figure = "nets_rerouted"
-max = 254
+max = 265

@@ -860,10 +860,9 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
        again. A buffer of the ECO's own at the ``scan_en`` port drives the new flops' scan
        enable, so that no enable net with many pins is routed again
    * - Repair
-     - Only the new and changed nets are buffered, to at most 80 um of wire, and then repaired for
-       setup (20 ps margin) and hold (10 ps margin) at both corners on placement estimates, with
-       every other net and cell marked don't-touch, so that only ECO cells are resized and only
-       new nets buffered
+     - Only the new nets are buffered, to at most 80 um of wire, and the paths through the new
+       and changed nets are then repaired for setup at SS (20 ps margin) on placement estimates,
+       with every other net and cell marked don't-touch, so that only ECO cells are resized
    * - Route
      - Only the new and changed nets are routed. Every other wire is copied with the FIXED type,
        so that the router cannot rip it up, and copied back afterwards. A router started on a
@@ -879,6 +878,13 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
    * - Refill
      - Fill cells close the gaps with the columns still blocked, and the blockages are then
        removed
+   * - Hold
+     - A session of its own extracts the routed database and lists each endpoint with less than
+       3 ps of hold slack at FF, scan shifts included: a clock leaf routed again with new sinks
+       moves the arrival at its other sinks, which shows only once it is routed. Another puts a
+       BUFx2 before each listed pin, legalized alone outside the columns with every other cell
+       locked, and the route stage then routes only the nets that these buffers split, holding
+       every other wire, the ECO's own included
    * - Extraction
      - The script writes its own database. Extraction, the final reports and the GDS run in a
        separate session

@@ -995,11 +995,12 @@ repair_design -max_wire_length 80
 foreach net $changed_frozen {
   $net setDoNotTouch 0
 }
-# Then setup and hold of the paths through the new nets, at both corners: with every other net and
-# cell don't-touch, only ECO cells are resized and only new nets buffered. The margins cover the
-# difference between these placement estimates and the extracted wires.
+# Then setup of the paths through the new nets at the slow corner: with every other net and cell
+# don't-touch, only ECO cells are resized and only new and changed nets buffered. The margin covers
+# the difference between these placement estimates and the extracted wires. Hold is repaired after
+# the route (flow/eco1_hold.tcl): here repair_timing -hold stopped (RSZ-3009) on a net whose loads
+# are all don't-touch, and a rerouted clock leaf moves hold only once it is routed.
 repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin 10
 foreach net $frozen_nets {
   $net setDoNotTouch 0
 }

@@ -126,10 +126,26 @@ Attempts
    * - 17
      - Flops placed at the centre of their clock leaf's registers; no held M2 wire across a new
        cell's M2 obstructions, and the router's generated vias and patches counted among the
-       held M1 and M2 shapes; a hold stage after the route (``flow/eco1_hold.tcl``): extraction,
-       a buffer before each endpoint under 3 ps of hold slack at FF, legalized alone, and a
-       route of only the nets that the buffers split
-     - See below
+       held M1 and M2 shapes
+     - Placement stopped in ``repair_design`` with ``RSZ-3006`` (no buffer could be put before
+       the loads of ``_013064_``, a changed net of release 1.1 whose new load stood far away)
+   * - 18
+     - ``repair_design`` on new nets only
+     - Placement stopped in ``repair_timing -hold`` with ``RSZ-3009`` on the net of
+       ``tap_multiply.saturation_window$eco1/QN``, whose loads outside the ECO are don't-touch
+   * - Hold stage
+     - On attempt 15's routed database: ``flow/eco1_hold.tcl`` in two sessions, since
+       extraction encodes every wire anew (with junctions and pin references that the held-wire
+       copy cannot repeat): the first extracts and lists the endpoints under 3 ps of hold at FF,
+       the second reads the routed database again and puts a BUFx2 before each; then the route
+       stage routes only the nets that they split (4), holding the other 79,331 wires
+     - Two endpoints listed (``regs.apb.job_write_data[20]/SI`` at -0.9 ps and
+       ``regs.apb.job_write_data[16]/SI`` at 2.3 ps), two buffers placed. The route of the four
+       nets took 12 minutes for iteration 0 (4 markers), since the router sets up every held
+       wire
+   * - 19
+     - Attempt 18 without hold repair in the placement stage; hold is left to the hold stage
+     - Running when this was written
 
 The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
 access points inside its box, and stops when there are none. The access points themselves were
@@ -143,10 +159,10 @@ box edge, and which pins the edges cut then depends on where the ECO's nets run.
 Where it stands
 ---------------
 
-No attempt has routed the ECO clean, so none wrote the ECO's database and the sign-off of
-``fde_eco1`` has not run. Attempts 6 and 7 show that the held wires themselves are the limit in
-the crowded APB read logic and the tap multiply: the router may not move a held wire, and the new
-nets there found no legal way past two of them. The next attempts should find out what slowed the
-stitching in attempts 8 and 9, and then try whether the placement rules of attempts 8 and 9 leave
-the router room there, with attempt 7's grid origin as the first choice since its iteration 2 had
-passed.
+The route itself works: attempts 12, 15 and 16 routed clean with no net outside the new and
+changed ones touched, at two grid origins. The first full sign-off run (attempt 15's database)
+showed what the router cannot see: shorts between held wires and fixed cell shapes, and the
+hold and slew that a rerouted clock leaf moves. Attempts 17 to 19 and the hold stage answer
+those; their end-to-end run had not finished when this record was written. Two M2 shorts between
+held and changed nets at (88.74, 28.31) and (88.84, 28.27), which the router's last iteration of
+attempt 15 did not report, have no cause found yet.

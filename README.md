@@ -66,7 +66,7 @@ flow scripts stay as they are, and `make` rebuilds release 1.1's database from t
 | Testbench and model | `eco/tb.patch`, `model/`, `tests/cases/eco` | Done; the twelve runs of the patched bench pass, coverage 99.3% lines and 98.6% branches, the same five drawn mutants survive, 28 of 30 hand mutants of the new logic caught |
 | ECO placement | `flow/eco1.tcl` (`make eco1-place`) | Adds 126 cells by query on release 1.1's register names, places them on fill sites outside the supply stack columns and clear of the held wires, stitches the 15 new flops into the chains, and repairs the new nets (setup, hold, slew) with every other net and cell don't-touch |
 | ECO route | `flow/eco1_route.tcl` (`make eco1`) | Routes only the new and changed nets, every other wire held FIXED, then compares every net's wires with release 1.1's; clean in attempts 12, 15 and 16, no other net touched |
-| Hold stage | `flow/eco1_hold.tcl` | A buffer before each endpoint under 3 ps of hold at FF on the extracted routed database, then a route of only the nets it splits |
+| Hold stage | `flow/eco1_hold.tcl`, then `flow/eco1_route.tcl` again | A buffer before each endpoint under 3 ps of hold at FF on the extracted routed database, then a route of only the nets it splits, every other wire held |
 | Sign-off | `signoff/fde_eco1.toml`, `make signoff` | Not passed yet (see below) |
 
 Where it stands: the first full `fde_eco1` run (on the database of route attempt 15, not
@@ -77,10 +77,12 @@ scan flops, which the router does not report since both shapes are fixed (routin
 M2 corner spacing in drc); hold -0.9 ps at FF on a scan hop whose capture clock leaf was routed
 again with the new sinks (slack); 159.6 ps of clock slew where a synchronizer flop stood 200 um
 from the rest of its leaf (clocks); the frozen except list, which names the scan successors of
-an earlier placement (frozen); and the record check, which has no row yet. The placement rules and
-the hold stage that answer them are committed, and their run was not finished when this was
-written. Every attempt is in `runs/eco1-route.rst`. Release 1.1 stays the signed-off release
-until `fde_eco1` signs off.
+an earlier placement (frozen); and the record check, which has no row yet. The placement rules
+(flops at their clock leaf, held M2 kept off the new cells' own M2) and the hold stage that answer
+them are committed. The hold stage ran on that database (two buffers); the whole chain, placement
+to sign-off, has not yet run end to end, so `make signoff` on a clean checkout runs ECO stages
+whose result is not known. Every attempt is in `runs/eco1-route.rst`. Release 1.1 stays the
+signed-off release until `fde_eco1` signs off.
 
 ## Release 1.1
 

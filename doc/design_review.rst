@@ -276,7 +276,9 @@ run of ``fde_eco1`` on that database passed equivalence (E2), the goals on moved
 rerouted cells and nets (E1: ``nets_rerouted`` 265, at most 265) and the gate-level bench, but
 failed frozen (E4: the except list named the scan successors of an earlier placement), routing
 and lvs (M2 shorts inside new scan flops), hold by 0.9 ps at FF and a clock slew of 159.6 ps.
-E3 and E5 were not yet judged by that run's own checks. No sign-off run has passed yet, so E1,
+The hold stage added after the route then buffered the two endpoints under 3 ps at FF on that
+database and routed only the four nets that it split. E3 and E5 were not yet judged by the
+project's own checks on an ECO database. No sign-off run has passed yet, so E1,
 E3, E4 and E5 rest so far on the checks that ``flow/eco1.tcl`` and ``flow/eco1_route.tcl`` make
 themselves: the stop on a clock gate, the columns blocked before placing, the chain balance,
 and the comparison of every net's wires with the start.

@@ -142,7 +142,9 @@ Attempts
      - Two endpoints listed (``regs.apb.job_write_data[20]/SI`` at -0.9 ps and
        ``regs.apb.job_write_data[16]/SI`` at 2.3 ps), two buffers placed. The route of the four
        nets took 12 minutes for iteration 0 (4 markers), since the router sets up every held
-       wire
+       wire, and was clean in iteration 1: 269 nets with new wires against release 1.1, all new
+       or changed, and none outside the four differing from attempt 15's routed database. A new
+       analysis of the result found no endpoint under 3 ps of hold slack at FF
    * - 19
      - Attempt 18 without hold repair in the placement stage; hold is left to the hold stage
      - Running when this was written

@@ -79,7 +79,8 @@ again with the new sinks (slack); 159.6 ps of clock slew where a synchronizer fl
 from the rest of its leaf (clocks); the frozen except list, which names the scan successors of
 an earlier placement (frozen); and the record check, which has no row yet. The placement rules
 (flops at their clock leaf, held M2 kept off the new cells' own M2) and the hold stage that answer
-them are committed. The hold stage ran on that database (two buffers); the whole chain, placement
+them are committed. The hold stage ran on that database: two buffers, their four nets routed clean with every other
+wire held, and no endpoint left under 3 ps of hold slack at FF. The whole chain, placement
 to sign-off, has not yet run end to end, so `make signoff` on a clean checkout runs ECO stages
 whose result is not known. Every attempt is in `runs/eco1-route.rst`. Release 1.1 stays the
 signed-off release until `fde_eco1` signs off.

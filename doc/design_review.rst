@@ -270,15 +270,14 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
      - The probes in the ``workload``, ``edges`` and ``converge`` runs of the release 1.2
        testbench (run ``eco1-bench``)
 
-The ECO's route is clean since attempt 12 (``runs/eco1-route.rst``): in attempt 15 the route
-stage laid wires on the 265 new and changed nets and on no other, and the first full sign-off
-run of ``fde_eco1`` on that database passed equivalence (E2), the goals on moved, added and
-rerouted cells and nets (E1: ``nets_rerouted`` 265, at most 265) and the gate-level bench, but
-failed frozen (E4: the except list named the scan successors of an earlier placement), routing
-and lvs (M2 shorts inside new scan flops), hold by 0.9 ps at FF and a clock slew of 159.6 ps.
-The hold stage added after the route then buffered the two endpoints under 3 ps at FF on that
-database and routed only the four nets that it split. E3 and E5 were not yet judged by the
-project's own checks on an ECO database. No sign-off run has passed yet, so E1,
-E3, E4 and E5 rest so far on the checks that ``flow/eco1.tcl`` and ``flow/eco1_route.tcl`` make
-themselves: the stop on a clock gate, the columns blocked before placing, the chain balance,
-and the comparison of every net's wires with the start.
+The ECO's route is clean since attempt 12 (``runs/eco1-route.rst``). On the database of the
+committed chain (attempt 19: placement, route, hold stage) the route stage laid wires on the
+237 new and changed nets and on no other (E1), and a full sign-off run of ``fde_eco1`` passed
+equivalence against the resynthesized patched RTL (E2), frozen with the except list that the
+check reports (E4), hold at FF in both modes with extracted wires (E1), the goals (no start
+cell moved, 135 cells added, 237 nets rerouted) and the gate-level bench. It failed on slew
+along release 1.1's cancel net to the output stage and on three M2 shorts in the APB logic, so
+no sign-off run has passed yet. On the same database, run by hand outside ``make signoff``,
+``scripts/check_eco_columns.tcl`` passed (no ECO cell over a stack column, E3), and the
+floorplan check (seven ``clk`` chains of 1,906 flops, chain 7 of 205, every scan flop on a
+chain) and the scan flush through all eight chains passed (E5).

@@ -146,8 +146,24 @@ Attempts
        or changed, and none outside the four differing from attempt 15's routed database. A new
        analysis of the result found no endpoint under 3 ps of hold slack at FF
    * - 19
-     - Attempt 18 without hold repair in the placement stage; hold is left to the hold stage
-     - Running when this was written
+     - Attempt 18 without hold repair in the placement stage; hold is left to the hold stage.
+       Run as ``make eco1-final`` from the placed database, the committed chain: route, hold
+       stage, final report and GDS
+     - Placement: 126 cells, the scan enable buffer and 8 repair buffers (135); frozen (24 logic
+       and 15 clock-tree changes, each listed) and equiv passed on the placed database. Route
+       clean in iteration 14 (markers 571, 6, 2 ... 7, 2, 2, 2, 2, 0), 237 nets with new wires,
+       all new or changed. The hold stage found no endpoint under 3 ps at FF and passed the
+       database on unchanged. Final report: setup +50.9 ps at SS, hold +5.7 ps (func) and
+       +6.8 ps (shift) at FF, 79,728 cells. The full ``fde_eco1`` run on it passed 28 checks
+       (slack, clocks, frozen, equiv, gatesim, bench, coverage, mutants, power 121.57 mW, IR
+       1.27%, drc on its draw, goals: 135 cells added, 237 nets rerouted, none moved) and failed
+       three: ``electrical`` (slew up to 540 ps at SS on the inputs of
+       ``eco1_out_flag_next`` and ``eco1_out_toggle_next``: the cancel net of release 1.1, which
+       the placement stage may not buffer, now runs 200 um to the output stage), ``routing`` and
+       ``lvs`` (three M2 shorts at (88.61 to 88.75, 28.23 to 28.31) between held nets
+       ``_002137_``, ``_036600_``, ``_036607_`` and the address nets ``net445``, ``net446``,
+       ``net448`` that gained the new decode's inputs, which the router's last iterations did not
+       report), beside ``record``, which has no row yet
 
 The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
 access points inside its box, and stops when there are none. The access points themselves were
@@ -161,10 +177,16 @@ box edge, and which pins the edges cut then depends on where the ECO's nets run.
 Where it stands
 ---------------
 
-The route itself works: attempts 12, 15 and 16 routed clean with no net outside the new and
-changed ones touched, at two grid origins. The first full sign-off run (attempt 15's database)
-showed what the router cannot see: shorts between held wires and fixed cell shapes, and the
-hold and slew that a rerouted clock leaf moves. Attempts 17 to 19 and the hold stage answer
-those; their end-to-end run had not finished when this record was written. Two M2 shorts between
-held and changed nets at (88.74, 28.31) and (88.84, 28.27), which the router's last iteration of
-attempt 15 did not report, have no cause found yet.
+The committed chain (attempt 19) gives a database that meets timing as release 1.1 did, with no
+net outside the new and changed ones touched, and that fails sign-off on two things only:
+
+- The cancel net feeds the output stage's new flag logic 200 um from its driver, and the
+  placement stage buffers only new nets. The next attempt should take the cancel for each group
+  through a buffer of the ECO's own placed at the net's driver, so that the long wire is a new
+  net that ``repair_design`` may buffer.
+- Three M2 shorts at the same spot in every placement that routed there (attempts 10, 11, 15 and
+  19), between held wires and the address nets that gained the decode's inputs. The router
+  reports them in its middle iterations and not at the end, and sign-off's checker finds them.
+  Their cause is not found. The next attempt should check the routed database with the
+  router's own checker (``drt::check_drc``) around the ECO's cells in the route stage, feed the
+  held nets of each short to the release mechanism, or tap the address bits elsewhere.

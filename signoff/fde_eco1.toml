@@ -131,7 +131,7 @@ reason = "the ECO's registers (named with $eco1) and clock sinks are new; apb_rd
 
 # The ECO's own targets: no start cell moved or removed but fill (the check does not count fill),
 # at most twice the 127 planned cells (126 of logic and the scan enable buffer), and no more rerouted
-# nets than the 265 new and changed nets that the route stage names (flow/eco1_route.tcl)
+# nets than the 237 new and changed nets that the route stage names (flow/eco1_route.tcl)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -146,4 +146,4 @@ max = 254
 
 [[goal]]
 figure = "nets_rerouted"
-max = 265
+max = 237

@@ -65,25 +65,29 @@ flow scripts stay as they are, and `make` rebuilds release 1.1's database from t
 | RTL change | `eco/rtl.patch`, applied to a copy in `build/eco/src` | Done; resynthesized with release 1.1's settings for equivalence (`make eco-synth`) |
 | Testbench and model | `eco/tb.patch`, `model/`, `tests/cases/eco` | Done; the twelve runs of the patched bench pass, coverage 99.3% lines and 98.6% branches, the same five drawn mutants survive, 28 of 30 hand mutants of the new logic caught |
 | ECO placement | `flow/eco1.tcl` (`make eco1-place`) | Adds 126 cells by query on release 1.1's register names, places them on fill sites outside the supply stack columns and clear of the held wires, stitches the 15 new flops into the chains, and repairs the new nets (setup, hold, slew) with every other net and cell don't-touch |
-| ECO route | `flow/eco1_route.tcl` (`make eco1`) | Routes only the new and changed nets, every other wire held FIXED, then compares every net's wires with release 1.1's; clean in attempts 12, 15 and 16, no other net touched |
+| ECO route | `flow/eco1_route.tcl` (`make eco1`) | Routes only the new and changed nets, every other wire held FIXED, then compares every net's wires with release 1.1's; clean in attempts 12, 15, 16 and 19, no other net touched |
 | Hold stage | `flow/eco1_hold.tcl`, then `flow/eco1_route.tcl` again | A buffer before each endpoint under 3 ps of hold at FF on the extracted routed database, then a route of only the nets it splits, every other wire held |
-| Sign-off | `signoff/fde_eco1.toml`, `make signoff` | Not passed yet (see below) |
+| Sign-off | `signoff/fde_eco1.toml`, `make signoff` | 28 checks pass, three fail (see below) |
 
-Where it stands: the first full `fde_eco1` run (on the database of route attempt 15, not
-recorded in `runs/signoff.csv`) passed 23 checks, equivalence against the resynthesized
-patched RTL, the gate-level bench, coverage, mutants, power (121.58 mW) and IR drop (1.27%)
-among them, and failed seven: M2 shorts between held wires and the obstructions inside eight new
-scan flops, which the router does not report since both shapes are fixed (routing, lvs, and one
-M2 corner spacing in drc); hold -0.9 ps at FF on a scan hop whose capture clock leaf was routed
-again with the new sinks (slack); 159.6 ps of clock slew where a synchronizer flop stood 200 um
-from the rest of its leaf (clocks); the frozen except list, which names the scan successors of
-an earlier placement (frozen); and the record check, which has no row yet. The placement rules
-(flops at their clock leaf, held M2 kept off the new cells' own M2) and the hold stage that answer
-them are committed. The hold stage ran on that database: two buffers, their four nets routed clean with every other
-wire held, and no endpoint left under 3 ps of hold slack at FF. The whole chain, placement
-to sign-off, has not yet run end to end, so `make signoff` on a clean checkout runs ECO stages
-whose result is not known. Every attempt is in `runs/eco1-route.rst`. Release 1.1 stays the
-signed-off release until `fde_eco1` signs off.
+Where it stands: `make eco1-final` with the committed scripts (placement, route, hold stage,
+final report) gives a database with setup +50.9 ps at SS and hold +5.7 ps at FF, as release
+1.1, 135 added cells and 237 rerouted nets, all of them new or changed. The full `fde_eco1` run
+on it (not recorded in `runs/signoff.csv`) ended `SIGNOFF FAIL` with 28 checks passed, among them
+equivalence against the resynthesized patched RTL, the gate-level bench, coverage, mutants,
+frozen, slack, clocks, power (121.57 mW), IR drop (1.27%), DRC on its draw and the goals, and
+three failed:
+
+- `electrical`: up to 540 ps of slew at SS on two new gates of the output stage, fed by release
+  1.1's cancel net over 200 um; the placement stage buffers only new nets.
+- `routing` and `lvs`: three M2 shorts at (88.6 to 88.8, 28.2 to 28.3) between held wires and the
+  address nets that gained the new decode's inputs, which the router did not report at its end.
+
+The record check has no row for `fde_eco1` yet, so `make signoff` ends with `signoff: FAIL` until
+those are closed. Of the project's own checks, the stack column check, the floorplan check and
+the scan flush through all eight chains passed on that database, run by hand; the others, the
+views of 1.2, the record run and the release run have not run. Every attempt and the next steps
+are in `runs/eco1-route.rst`. Release 1.1 stays the signed-off release until `fde_eco1` signs
+off.
 
 ## Release 1.1
 

@@ -276,8 +276,9 @@ committed chain (attempt 19: placement, route, hold stage) the route stage laid 
 equivalence against the resynthesized patched RTL (E2), frozen with the except list that the
 check reports (E4), hold at FF in both modes with extracted wires (E1), the goals (no start
 cell moved, 135 cells added, 237 nets rerouted) and the gate-level bench. It failed on slew
-along release 1.1's cancel net to the output stage and on three M2 shorts in the APB logic, so
-no sign-off run has passed yet. On the same database, run by hand outside ``make signoff``,
+along release 1.1's cancel net to the output stage and on three M2 shorts in the APB logic. The
+committed scripts (attempt 20) cure the slew; two of the shorts remain, so no sign-off run has
+passed yet. On the same database, run by hand outside ``make signoff``,
 ``scripts/check_eco_columns.tcl`` passed (no ECO cell over a stack column, E3), and the
 floorplan check (seven ``clk`` chains of 1,906 flops, chain 7 of 205, every scan flop on a
 chain) and the scan flush through all eight chains passed (E5).

@@ -848,8 +848,11 @@ The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final datab
      - The stack columns are blocked again with the flow's own column query
        (``flow/stack_keepout.tcl``) before any cell is placed. Each new cell aims at the mean of
        its nets' centres, over the pins of start cells and of ECO cells already placed, leaving
-       out nets with more than 8 other pins (a cancel, a reset copy, an address bit), and takes
-       the nearest fill sites outside the columns, a site away from every other cell, where the held wires
+       out nets with more than 8 other pins (a cancel, a reset copy, an address bit); a flop aims
+       at the centre of its clock leaf's registers, and the buffer through which each group takes
+       the cancel aims at the cancel register. Each cell takes the nearest fill sites outside the
+       columns, where no held M2 wire crosses its own M2 and a gate has as many clear M2 tracks
+       over its width as it has signal pins, a site away from every other cell, where the held wires
        leave two clear M2 tracks over each of its pins, no M1 shape under it, and at most 60% of
        the row's M2 tracks used. No start cell moves
    * - Scan

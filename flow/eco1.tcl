@@ -183,6 +183,10 @@ set out_clock [leaf output_stage.out_valid clk]
 set tap_clock [leaf tap_multiply.product_re\[0\] clk]
 set apb_clock [leaf regs.apb.irq pclk]
 set cancel_n [inverted regs.host.host_cancel]
+# Each group takes the cancel through a buffer of its own, placed at the cancel register: the
+# long wire to the group is then a new net, which repair may buffer, and release 1.1's net gains
+# only a short branch
+set ::at_driver {}
 
 # Flops get their scan enable and scan input when they are stitched
 proc register_cell { group name clock data output } {
@@ -217,10 +221,11 @@ cell out eco1_out_none NOR2x1_ASAP7_75t_R [list A eco1_out_i_clip B eco1_out_q_c
 cell out eco1_out_event NOR2x1_ASAP7_75t_R [list A [inverted output_stage.out_valid] B eco1_out_none Y eco1_out_event]
 cell out eco1_out_block_end $inverter [list A $mask_load_n Y eco1_out_block_end]
 cell out eco1_out_keep NOR2x1_ASAP7_75t_R [list A eco1_out_block_end B eco1_out_flag_n Y eco1_out_keep]
-cell out eco1_out_flag_next OA21x2_ASAP7_75t_R [list A1 eco1_out_event A2 eco1_out_keep B $cancel_n Y eco1_out_flag_next]
+lappend ::at_driver [cell out eco1_out_cancel BUFx2_ASAP7_75t_R [list A $cancel_n Y eco1_out_cancel_n]]
+cell out eco1_out_flag_next OA21x2_ASAP7_75t_R [list A1 eco1_out_event A2 eco1_out_keep B eco1_out_cancel_n Y eco1_out_flag_next]
 cell out eco1_out_report NOR2x1_ASAP7_75t_R [list A $mask_load_n B eco1_out_flag_n Y eco1_out_report]
 cell out eco1_out_flip XNOR2x2_ASAP7_75t_R [list A eco1_out_toggle_n B eco1_out_report Y eco1_out_flip]
-cell out eco1_out_toggle_next AND2x2_ASAP7_75t_R [list A $cancel_n B eco1_out_flip Y eco1_out_toggle_next]
+cell out eco1_out_toggle_next AND2x2_ASAP7_75t_R [list A eco1_out_cancel_n B eco1_out_flip Y eco1_out_toggle_next]
 cell out eco1_out_toggle $inverter [list A eco1_out_toggle_n Y output_stage.saturation_toggle]
 register_cell out output_stage.saturation_flag $out_clock eco1_out_flag_next eco1_out_flag_n
 register_cell out output_stage.saturation_toggle $out_clock eco1_out_toggle_next eco1_out_toggle_n
@@ -252,10 +257,11 @@ cell tap eco1_tap_event OA21x2_ASAP7_75t_R [list A1 eco1_tap_re_clip A2 eco1_tap
 cell tap eco1_tap_window_next AND2x2_ASAP7_75t_R [list A [inverted tap_multiply.reset_replica.q\[1\]] B eco1_tap_open Y eco1_tap_window_next]
 cell tap eco1_tap_block_start $inverter [list A $start_n Y eco1_tap_block_start]
 cell tap eco1_tap_keep NOR2x1_ASAP7_75t_R [list A eco1_tap_flag_n B eco1_tap_block_start Y eco1_tap_keep]
-cell tap eco1_tap_flag_next OA21x2_ASAP7_75t_R [list A1 eco1_tap_event A2 eco1_tap_keep B $cancel_n Y eco1_tap_flag_next]
+lappend ::at_driver [cell tap eco1_tap_cancel BUFx2_ASAP7_75t_R [list A $cancel_n Y eco1_tap_cancel_n]]
+cell tap eco1_tap_flag_next OA21x2_ASAP7_75t_R [list A1 eco1_tap_event A2 eco1_tap_keep B eco1_tap_cancel_n Y eco1_tap_flag_next]
 cell tap eco1_tap_report NOR2x1_ASAP7_75t_R [list A $start_n B eco1_tap_flag_n Y eco1_tap_report]
 cell tap eco1_tap_flip XNOR2x2_ASAP7_75t_R [list A eco1_tap_toggle_n B eco1_tap_report Y eco1_tap_flip]
-cell tap eco1_tap_toggle_next AND2x2_ASAP7_75t_R [list A $cancel_n B eco1_tap_flip Y eco1_tap_toggle_next]
+cell tap eco1_tap_toggle_next AND2x2_ASAP7_75t_R [list A eco1_tap_cancel_n B eco1_tap_flip Y eco1_tap_toggle_next]
 cell tap eco1_tap_toggle $inverter [list A eco1_tap_toggle_n Y tap_multiply.saturation_toggle]
 register_cell tap tap_multiply.saturation_window $tap_clock eco1_tap_window_next eco1_tap_window_n
 register_cell tap tap_multiply.saturation_flag $tap_clock eco1_tap_flag_next eco1_tap_flag_n
@@ -411,6 +417,15 @@ proc blocked { x0 y0 x1 y1 } {
 # away from the logic it belongs to, as the output stage's flag logic was pulled 170 um toward
 # the host side, 151 ps over the clock period
 proc pin_centre { inst } {
+  # A buffer that takes a signal of release 1.1 to a group goes beside that signal's driver
+  if { $inst in $::at_driver } {
+    foreach other [[[$inst findITerm A] getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        return [location [$other getInst]]
+      }
+    }
+    fail "no driver on the input net of [$inst getName]"
+  }
   # A flop goes among the registers of its clock leaf, which keeps the leaf's wire and slew as
   # they were, and a synchronizer in its own clock domain
   if { [[$inst getMaster] getName] eq $::flop } {
@@ -642,6 +657,17 @@ proc pins_reachable { master x y orient } {
       if { $bx0 < $x1 && $bx1 > $x && $by0 < $y1 && $by1 > $y } {
         return 0
       }
+    }
+  }
+  # A gate needs as many M2 tracks clear over its whole width as it has signal pins: the router
+  # reached the four inputs of an OR4 under held wires only by shorting them, without a marker
+  if { [$master getName] ne $::flop } {
+    set clear_tracks 0
+    foreach track [dict get $::row_tracks $y] {
+      incr clear_tracks [track_clear $track [expr { $x - $::pad }] [expr { $x1 + $::pad }]]
+    }
+    if { $clear_tracks < [llength [pin_boxes $master $orient]] } {
+      return 0
     }
   }
   foreach pin [pin_boxes $master $orient] {

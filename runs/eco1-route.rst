@@ -164,6 +164,21 @@ Attempts
        ``_002137_``, ``_036600_``, ``_036607_`` and the address nets ``net445``, ``net446``,
        ``net448`` that gained the new decode's inputs, which the router's last iterations did not
        report), beside ``record``, which has no row yet
+   * - 20
+     - Attempt 19, with the cancel taken to each group through a BUFx2 of the ECO's own placed at
+       the cancel register (its long wire is then a new net, which ``repair_design`` buffered), and
+       gates placed only where they have as many clear M2 tracks over their width as signal pins.
+       The same chain, run stage by stage in a scratch folder
+     - Placement 139 cells (10 repair buffers); route clean, 241 nets with new wires, all new or
+       changed; no hold endpoint under 3 ps. Sign-off checks run on it: electrical, slack,
+       clocks, frozen and equiv passed; routing and lvs failed on two of the three shorts of
+       attempt 19, at the same places: ``_036600_`` to ``net445`` at (88.74, 28.31) and
+       ``_036607_`` to ``net448`` at (88.84, 28.27). ``eco1_apb_middle`` (OR4x1) stands at
+       (88.80, 28.21) in attempts 14, 19 and 20, and release 1.1's ``_036600_`` runs on M2 at
+       y = 28.305 from x = 88.425 to 89.181 across it: the clear-track rule found enough other
+       clear tracks and passed, and the router then reaches its inputs on the held wire's track. The
+       other checks (bench, gatesim, power, IR, DRC, mutants, goals) were not run on this
+       database
 
 The error comes from the router's worker set-up: a worker that holds part of a pin takes only the
 access points inside its box, and stops when there are none. The access points themselves were
@@ -177,16 +192,11 @@ box edge, and which pins the edges cut then depends on where the ECO's nets run.
 Where it stands
 ---------------
 
-The committed chain (attempt 19) gives a database that meets timing as release 1.1 did, with no
-net outside the new and changed ones touched, and that fails sign-off on two things only:
-
-- The cancel net feeds the output stage's new flag logic 200 um from its driver, and the
-  placement stage buffers only new nets. The next attempt should take the cancel for each group
-  through a buffer of the ECO's own placed at the net's driver, so that the long wire is a new
-  net that ``repair_design`` may buffer.
-- Three M2 shorts at the same spot in every placement that routed there (attempts 10, 11, 15 and
-  19), between held wires and the address nets that gained the decode's inputs. The router
-  reports them in its middle iterations and not at the end, and sign-off's checker finds them.
-  Their cause is not found. The next attempt should check the routed database with the
-  router's own checker (``drt::check_drc``) around the ECO's cells in the route stage, feed the
-  held nets of each short to the release mechanism, or tap the address bits elsewhere.
+The committed chain (attempt 20's scripts) gives a database that meets timing as release 1.1 did,
+with no net outside the new and changed ones touched, and that passed every sign-off check run on
+it but routing and lvs: two M2 shorts between held wires and the address nets at the inputs of
+``eco1_apb_middle``. The router reports them in its middle iterations and not at its end, and
+sign-off's checker finds them. The next attempt should keep every held M2 wire off each new
+gate's signal pins over their whole height (not only a count of clear tracks), and check the
+routed database with the router's own checker (``drt::check_drc``) around the ECO's cells in the
+route stage, so that a short it leaves unreported stops the stage.

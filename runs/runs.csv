@@ -47,4 +47,4 @@ traffic-1,2026-12-26,power and static drop of the release 1.0 layout at the earl
 signoff-6,2026-12-26,sign-off at the busiest traffic (GDS; SIGNOFF PASS; own checks pass; renews runs/signoff.csv),50.9,0.0,5.7,0,0,12018.8
 release-1.1,2026-12-26,release sign-off of 6d333e7 (GDS; --release; SIGNOFF PASS; record check against signoff-6; own checks pass; DRC seeds 1 to 6 pass),50.9,0.0,5.7,0,0,12018.8
 eco1-bench,2026-12-26,release 1.2 testbench on the patched RTL (design bench coverage and mutants pass; 28 of 30 hand mutants of the new logic caught),,,,,,
-eco1-route,2026-12-26,ECO route attempts on release 1.1's final database (committed chain attempt 19: 237 nets rerouted none outside; fde_eco1 28 checks pass; electrical slew on the cancel net and three M2 shorts fail),50.9,0.0,5.7,,,12036.7
+eco1-route,2026-12-26,ECO route attempts on release 1.1's final database (attempt 19: 237 nets rerouted none outside; fde_eco1 28 checks pass; cancel-net slew and three M2 shorts fail; attempt 20 cures the slew; two shorts remain),50.9,0.0,5.7,,,12036.7

@@ -130,8 +130,8 @@ except = ["*$eco1", "regs.apb.apb_rdata[3]", "regs.apb.apb_rdata[4]", "regs.apb.
 reason = "the ECO's registers (named with $eco1) and clock sinks are new; apb_rdata[3], apb_rdata[4] and irq take the new status bits; each scan successor named here has its scan input moved to a new flop"
 
 # The ECO's own targets: no start cell moved or removed but fill (the check does not count fill),
-# at most twice the 127 planned cells (126 of logic and the scan enable buffer), and no more rerouted
-# nets than the 237 new and changed nets that the route stage names (flow/eco1_route.tcl)
+# at most twice the 129 planned cells (128 of logic and the scan enable buffer), and no more rerouted
+# nets than the 241 new and changed nets that the route stage names (flow/eco1_route.tcl)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -142,8 +142,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 254
+max = 258
 
 [[goal]]
 figure = "nets_rerouted"
-max = 237
+max = 241

@@ -65,22 +65,27 @@ flow scripts stay as they are, and `make` rebuilds release 1.1's database from t
 | RTL change | `eco/rtl.patch`, applied to a copy in `build/eco/src` | Done; resynthesized with release 1.1's settings for equivalence (`make eco-synth`) |
 | Testbench and model | `eco/tb.patch`, `model/`, `tests/cases/eco` | Done; the twelve runs of the patched bench pass, coverage 99.3% lines and 98.6% branches, the same five drawn mutants survive, 28 of 30 hand mutants of the new logic caught |
 | ECO placement | `flow/eco1.tcl` (`make eco1-place`) | Adds 126 cells by query on release 1.1's register names, places them on fill sites outside the supply stack columns and clear of the held wires, stitches the 15 new flops into the chains, and repairs the new nets (setup, hold, slew) with every other net and cell don't-touch |
-| ECO route | `flow/eco1_route.tcl` (`make eco1`) | Routes only the new and changed nets, every other wire held FIXED, then compares every net's wires with release 1.1's; clean in attempts 12, 15, 16 and 19, no other net touched |
+| ECO route | `flow/eco1_route.tcl` (`make eco1`) | Routes only the new and changed nets, every other wire held FIXED, then compares every net's wires with release 1.1's; clean in attempts 12, 15, 16, 19 and 20, no other net touched |
 | Hold stage | `flow/eco1_hold.tcl`, then `flow/eco1_route.tcl` again | A buffer before each endpoint under 3 ps of hold at FF on the extracted routed database, then a route of only the nets it splits, every other wire held |
-| Sign-off | `signoff/fde_eco1.toml`, `make signoff` | 28 checks pass, three fail (see below) |
+| Sign-off | `signoff/fde_eco1.toml`, `make signoff` | Not passed: M2 shorts at one new gate remain (see below) |
 
-Where it stands: `make eco1-final` with the committed scripts (placement, route, hold stage,
-final report) gives a database with setup +50.9 ps at SS and hold +5.7 ps at FF, as release
-1.1, 135 added cells and 237 rerouted nets, all of them new or changed. The full `fde_eco1` run
-on it (not recorded in `runs/signoff.csv`) ended `SIGNOFF FAIL` with 28 checks passed, among them
-equivalence against the resynthesized patched RTL, the gate-level bench, coverage, mutants,
-frozen, slack, clocks, power (121.57 mW), IR drop (1.27%), DRC on its draw and the goals, and
-three failed:
+Where it stands: `make eco1-final` with the scripts of route attempt 19 gave a database with
+setup +50.9 ps at SS and hold +5.7 ps at FF, as release 1.1, 135 added cells and 237 rerouted
+nets, all of them new or changed. The full `fde_eco1` run on it (not recorded in
+`runs/signoff.csv`) ended `SIGNOFF FAIL` with 28 checks passed, among them equivalence against
+the resynthesized patched RTL, the gate-level bench, coverage, mutants, frozen, slack, clocks,
+power (121.57 mW), IR drop (1.27%), DRC on its draw and the goals, and three failed:
 
 - `electrical`: up to 540 ps of slew at SS on two new gates of the output stage, fed by release
   1.1's cancel net over 200 um; the placement stage buffers only new nets.
 - `routing` and `lvs`: three M2 shorts at (88.6 to 88.8, 28.2 to 28.3) between held wires and the
-  address nets that gained the new decode's inputs, which the router did not report at its end.
+  address nets at the inputs of the new OR4 `eco1_apb_middle`, which the router did not report at
+  its end.
+
+The committed scripts (attempt 20) take the cancel to each group through a buffer of the ECO's
+own placed at the cancel register. On their database, run stage by stage, electrical, slack,
+clocks, frozen and equiv passed, and routing and lvs still failed on two of the three shorts; the
+other checks were not run on it.
 
 The record check has no row for `fde_eco1` yet, so `make signoff` ends with `signoff: FAIL` until
 those are closed. Of the project's own checks, the stack column check, the floorplan check and

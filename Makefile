@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 PYTHON ?= $(firstword $(wildcard $(PYTHON_EXE)) python3)
 CONFIG := signoff/fde.toml
 
-.PHONY: all vectors model-check bench ci ci-bench ci-eco-bench ci-flow ci-checks signoff lock
+.PHONY: all vectors model-check bench ci ci-bench ci-flow ci-checks signoff lock
 
 all: signoff
 
@@ -23,10 +23,9 @@ lock:
 	$(SIGNOFF) lock
 
 include flow/flow.mk
-include eco/eco.mk
 
 # Continuous integration: function, then the flow through placement
-ci: model-check ci-bench ci-eco-bench ci-flow ci-checks check-bad
+ci: model-check ci-bench ci-flow ci-checks check-bad
 
 # Each own check once on its bad input from tests/cases: every one of them must fail, and for
 # the stated reason
@@ -53,10 +52,6 @@ ci-bench: place
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,goals,coverage,mutants,placement -D layout=3_place \
 		-j $(CI_THREADS) --out build/signoff/ci
 
-# The release 1.2 bench on the patched copies of the RTL and testbench
-ci-eco-bench: eco-src
-	$(SIGNOFF) run signoff/fde_eco1.toml --only lock,design,bench,coverage -j $(CI_THREADS) --out build/signoff/ci-eco1
-
 ci-flow: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(CI_THREADS) --out build/signoff/early
 
@@ -66,24 +61,15 @@ ci-checks: place
 	scripts/run_check.sh fde_fanout scripts/check_fanout.py $(FLOW_RESULTS)/1_synth.odb
 	scripts/run_check.sh fde_slvt $(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
 
-# Hand-off views for chip integration: GDS, LEF, SS and FF Liberty, netlist, SPEF, the SDC of
-# each mode at each corner, scan chains. Each corner gets a session of its own, and FDE_RELEASE
-# names the release in the views. make views builds release 1.2's from the ECO's database, and
-# make views-1.1 release 1.1's from the frozen flow's.
+# Hand-off views for chip integration: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF,
+# the SDC of each mode at each corner, scan chains. Each corner gets a session of its own, and
+# FDE_RELEASE names the release in the views.
 VIEWS := build/views
-VIEWS_BASE := build/views-1.1
 FDE_RELEASE ?= 1.2
-.PHONY: views views-1.1
-views: eco1-final
+.PHONY: views
+views: final
 	rm -rf $(VIEWS)
-	$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
 		RUN_LOG_NAME_STEM=views_slow
-	$(ORFS_ECO) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
-		RUN_LOG_NAME_STEM=views_fast
-
-views-1.1: final
-	rm -rf $(VIEWS_BASE)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS_BASE) FDE_RELEASE=1.1 \
-		RUN_LOG_NAME_STEM=views_slow
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS_BASE) FDE_RELEASE=1.1 \
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
 		RUN_LOG_NAME_STEM=views_fast

@@ -1,4 +1,5 @@
-# Release 1.2: saturation status by functional ECO on release 1.1's routed database
+# Release 1.2 as a functional ECO on release 1.1's routed database. Outside the build and CI: it runs at
+# commit a0a9136, where the Makefile includes it.
 
 ECO_WORK := $(CURDIR)/build/eco
 ECO_SRC := build/eco/src

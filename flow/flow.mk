@@ -130,9 +130,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 picture:
 	$(firstword $(wildcard $(PYTHON_EXE)) python3) scripts/layout_picture.py
 
-# Sign-off: the command, then the project's own checks on the final results, first of release
-# 1.1's database and then of the ECO's. Every check runs, and the target fails at the end if any
-# of them failed.
+# Sign-off: the command, then the project's own checks on the final results. Every check runs,
+# and the target fails at the end if any of them failed.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_PYTHON := $(firstword $(wildcard $(PYTHON_EXE)) python3)
@@ -181,17 +180,10 @@ define OWN_CHECKS
 		--out build/signoff/$(1)_port_slack_bad/work || status=1;
 endef
 
-signoff: final views-1.1 eco1-final views
+signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/fde.toml -j 8 --out build/signoff/fde $(SIGNOFF_ARGS) || status=1; \
-	$(call OWN_CHECKS,fde,$(FLOW_RESULTS),$(FLOW_REPORTS),$(FLOW_RESULTS)/1_synth.odb,$(VIEWS_BASE),1.1) \
-	$(SIGNOFF) run signoff/fde_eco1.toml -j 8 --out build/signoff/fde_eco1 $(SIGNOFF_ARGS) || status=1; \
-	$(call OWN_CHECKS,fde_eco1,$(ECO_RESULTS),$(ECO_REPORTS),$(ECO_RESULTS)/1_2_yosys.v,$(VIEWS),$(FDE_RELEASE)) \
-	FDE_CHECK_ODB=$(ECO_RESULTS)/6_final.odb scripts/run_check.sh fde_eco1_columns openroad -exit -no_init \
-		scripts/check_eco_columns.tcl || status=1; \
-	FDE_CHECK_ODB=$(ECO_RESULTS)/6_final.odb FDE_CHECK_DAMAGE=1 scripts/expect_fail.sh fde_eco1_columns \
-		"FAIL: 1 ECO cells overlap a supply stack column" openroad -exit -no_init scripts/check_eco_columns.tcl \
-		|| status=1; \
+	$(call OWN_CHECKS,fde,$(FLOW_RESULTS),$(FLOW_REPORTS),$(FLOW_RESULTS)/1_synth.odb,$(VIEWS),$(FDE_RELEASE)) \
 	if [ $$status -eq 0 ]; then echo "signoff: own checks and signoff passed or are pending"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status

@@ -523,7 +523,7 @@ def case_reset_pair():
     return [pre, post_case]
 
 
-# Saturation status cases of release 1.2
+# Saturation status cases
 
 QUIET = dict(adapt_enable=0, shift=7, step=4, count=7, delay=16, floor=64)
 
@@ -760,9 +760,9 @@ def compact(values):
 BUILDERS = [case_workload, case_fullscale, case_windows_c8, case_windows_c2, case_windows_long, case_converge,
             case_highgain, case_count1, case_count2, case_gaps, case_edges, case_tapload, case_reset_pair]
 
-# Release 1.2 cases, with the saturation events of every case, go to their own folder
-ECO_FOLDER = "eco"
-ECO_BUILDERS = [case_single, case_shift15, case_apb_reset, case_compute_reset, case_positions, case_first_block]
+# Saturation status cases, with the saturation events of every case, go to their own folder
+SAT_FOLDER = "sat"
+SAT_BUILDERS = [case_single, case_shift15, case_apb_reset, case_compute_reset, case_positions, case_first_block]
 
 
 def main():
@@ -771,18 +771,18 @@ def main():
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case builders to run (default: all)")
     options = parser.parse_args()
-    eco = os.path.join(options.out, ECO_FOLDER)
-    os.makedirs(eco, exist_ok=True)
+    sat = os.path.join(options.out, SAT_FOLDER)
+    os.makedirs(sat, exist_ok=True)
 
     total = 0
     problems = 0
-    for builder in BUILDERS + ECO_BUILDERS:
+    for builder in BUILDERS + SAT_BUILDERS:
         if options.only and builder.__name__[5:] not in options.only:
             continue
         made = builder()
         for case in made if isinstance(made, list) else [made]:
-            write_case(case, eco if builder in ECO_BUILDERS else options.out)
-            write_events(case, eco)
+            write_case(case, sat if builder in SAT_BUILDERS else options.out)
+            write_events(case, sat)
             summary(case)
             total += len(case.slots)
             problems += len(case.problems)

@@ -75,6 +75,8 @@ module fde (
   logic                       busy;
   logic                       event_update;
   logic                       event_phase;
+  logic                       out_saturation_toggle;
+  logic                       tap_saturation_toggle;
 
   logic                       host_request;
   logic [2:0]                 host_op;
@@ -171,6 +173,8 @@ module fde (
     .cfg_wanted       (cfg_wanted),
     .event_update     (event_update),
     .event_phase      (event_phase),
+    .out_saturation_toggle (out_saturation_toggle),
+    .tap_saturation_toggle (tap_saturation_toggle),
     .cfg_strobe       (cfg_strobe),
     .cfg_adapt_enable (cfg_adapt_enable),
     .cfg_shift        (cfg_shift),
@@ -295,7 +299,8 @@ module fde (
     .host_cancel       (host_cancel),
     .tap_done          (tap_done),
     .tap_read_data     (tap_read_data),
-    .event_update      (event_update)
+    .event_update      (event_update),
+    .saturation_toggle (tap_saturation_toggle)
   );
 
   fde_ifft inverse_transform (
@@ -315,6 +320,7 @@ module fde (
   ) output_stage (
     .clk               (clk),
     .rst               (reset_output),
+    .host_cancel       (host_cancel),
     .lock_start        (lock_start[1]),
     .cfg_shift         (cfg_shift),
     .inverse_out_start (inverse_out_start),
@@ -325,7 +331,8 @@ module fde (
     .equalized_im      (equalized_im),
     .out_i             (out_i),
     .out_q             (out_q),
-    .out_valid         (out_valid)
+    .out_valid         (out_valid),
+    .saturation_toggle (out_saturation_toggle)
   );
 
   // Adaptation

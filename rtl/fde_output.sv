@@ -6,6 +6,7 @@ module fde_output #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       host_cancel,
   input  logic                       lock_start,
   input  logic [3:0]                 cfg_shift,
   input  logic                       inverse_out_start,
@@ -16,7 +17,8 @@ module fde_output #(
   output logic [15:0]                equalized_im,
   output logic [15:0]                out_i,
   output logic [15:0]                out_q,
-  output logic                       out_valid
+  output logic                       out_valid,
+  output logic                       saturation_toggle
 );
 
   // The first sample of a block is written at phase 0 and leaves at phase 1
@@ -259,6 +261,29 @@ module fde_output #(
     end
     if (emit_copy[3]) begin
       out_q[15:8] <= buffered_q[15:8];
+    end
+  end
+
+  // Flag saturated parts of the samples sent in each block
+  // A part at 0x7FFF or 0x8000 counts, which also catches one that lands there without clipping.
+  logic out_i_clipped;
+  logic out_q_clipped;
+  logic saturation_event;
+  logic saturation_flag;
+
+  assign out_i_clipped = (out_i == 16'h7FFF) | (out_i == 16'h8000);
+  assign out_q_clipped = (out_q == 16'h7FFF) | (out_q == 16'h8000);
+  assign saturation_event = out_valid & (out_i_clipped | out_q_clipped);
+
+  // Toggle once at the end of a block that had any
+  // The compute reset leaves both, so a block cut short reports at the first block after it.
+  always_ff @(posedge clk) begin
+    if (host_cancel) begin
+      saturation_flag   <= 1'b0;
+      saturation_toggle <= 1'b0;
+    end else begin
+      saturation_flag   <= mask_load[0] ? saturation_event : (saturation_flag | saturation_event);
+      saturation_toggle <= saturation_toggle ^ (mask_load[0] & saturation_flag);
     end
   end
 

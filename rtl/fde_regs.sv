@@ -20,6 +20,8 @@ module fde_regs (
   input  logic        cfg_wanted,
   input  logic        event_update,
   input  logic        event_phase,
+  input  logic        out_saturation_toggle,
+  input  logic        tap_saturation_toggle,
   output logic        cfg_strobe,
   output logic        cfg_adapt_enable,
   output logic [3:0]  cfg_shift,
@@ -48,6 +50,8 @@ module fde_regs (
   logic        update_toggle_synced;
   logic        phase_toggle;
   logic        phase_toggle_synced;
+  logic        out_saturation_synced;
+  logic        tap_saturation_synced;
   logic        request;
   logic        request_synced;
   logic        acknowledge;
@@ -115,6 +119,18 @@ module fde_regs (
     .q   (phase_toggle_synced)
   );
 
+  fde_sync out_saturation_sync (
+    .clk (pclk),
+    .d   (out_saturation_toggle),
+    .q   (out_saturation_synced)
+  );
+
+  fde_sync tap_saturation_sync (
+    .clk (pclk),
+    .d   (tap_saturation_toggle),
+    .q   (tap_saturation_synced)
+  );
+
   // Cross the handshake both ways
   fde_sync request_sync (
     .clk (clk),
@@ -147,6 +163,8 @@ module fde_regs (
     .cfg_wanted_synced    (cfg_wanted_synced),
     .update_toggle_synced (update_toggle_synced),
     .phase_toggle_synced  (phase_toggle_synced),
+    .out_saturation_synced (out_saturation_synced),
+    .tap_saturation_synced (tap_saturation_synced),
     .acknowledge_synced   (acknowledge_synced),
     .request              (request),
     .job_config           (job_config),

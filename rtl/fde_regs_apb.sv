@@ -18,6 +18,8 @@ module fde_regs_apb (
   input  logic        cfg_wanted_synced,
   input  logic        update_toggle_synced,
   input  logic        phase_toggle_synced,
+  input  logic        out_saturation_synced,
+  input  logic        tap_saturation_synced,
   input  logic        acknowledge_synced,
   output logic        request,
   output logic        job_config,
@@ -68,8 +70,8 @@ module fde_regs_apb (
   logic [15:0] floor;
 
   // Interrupt and transfer state
-  logic [2:0] irq_status;
-  logic [2:0] irq_enable;
+  logic [4:0] irq_status;
+  logic [4:0] irq_enable;
   logic       transfer_active;
   logic       job_pending;
   logic       config_dirty;
@@ -149,8 +151,8 @@ module fde_regs_apb (
       6'd5:    local_data = {24'd0, delay};
       6'd6:    local_data = {16'd0, floor};
       6'd7:    local_data = {29'd0, busy_synced, locked_synced, running_synced};
-      6'd8:    local_data = {29'd0, irq_status};
-      6'd9:    local_data = {29'd0, irq_enable};
+      6'd8:    local_data = {27'd0, irq_status};
+      6'd9:    local_data = {27'd0, irq_enable};
       default: local_data = 32'd0;
     endcase
   end
@@ -195,30 +197,36 @@ module fde_regs_apb (
   logic       update_toggle_previous;
   logic       phase_toggle_previous;
   logic       running_previous;
-  logic [2:0] irq_set;
-  logic [2:0] irq_clear;
+  logic       out_saturation_previous;
+  logic       tap_saturation_previous;
+  logic [4:0] irq_set;
+  logic [4:0] irq_clear;
 
   always_ff @(posedge pclk) begin
     update_toggle_previous <= update_toggle_synced;
     phase_toggle_previous  <= phase_toggle_synced;
     running_previous       <= running_synced;
+    out_saturation_previous <= out_saturation_synced;
+    tap_saturation_previous <= tap_saturation_synced;
   end
 
   assign irq_set[0] = update_toggle_synced ^ update_toggle_previous;
   assign irq_set[1] = phase_toggle_synced ^ phase_toggle_previous;
   assign irq_set[2] = running_synced & ~running_previous;
-  assign irq_clear  = (start & apb_write & local_region & (word == 6'd8)) ? apb_wdata[2:0] : 3'd0;
+  assign irq_set[3] = out_saturation_synced ^ out_saturation_previous;
+  assign irq_set[4] = tap_saturation_synced ^ tap_saturation_previous;
+  assign irq_clear  = (start & apb_write & local_region & (word == 6'd8)) ? apb_wdata[4:0] : 5'd0;
 
   // Update interrupt registers
   always_ff @(posedge pclk) begin
     if (apb_reset[2]) begin
-      irq_status <= 3'd0;
-      irq_enable <= 3'd0;
+      irq_status <= 5'd0;
+      irq_enable <= 5'd0;
       irq        <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       if (start & apb_write & local_region & (word == 6'd9)) begin
-        irq_enable <= apb_wdata[2:0];
+        irq_enable <= apb_wdata[4:0];
       end
       irq <= |(irq_status & irq_enable);
     end

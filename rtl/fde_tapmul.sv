@@ -29,7 +29,8 @@ module fde_tapmul #(
   input  logic        host_cancel,
   output logic        tap_done,
   output logic [31:0] tap_read_data,
-  output logic        event_update
+  output logic        event_update,
+  output logic        saturation_toggle
 );
 
   localparam logic [2:0] OP_TAP_READ = 3'd0;
@@ -501,6 +502,37 @@ module fde_tapmul #(
       inverse_start <= 1'b0;
     end else begin
       inverse_start <= timer_active & (stream_phase == 6'd7);
+    end
+  end
+
+  // Flag saturated tap products in each block
+  // Products count from the first block start after reset, since the pipeline holds stale
+  // spectra until then. A part at +-16383 counts, clipped or not.
+  logic product_clipped;
+  logic saturation_event;
+  logic saturation_flag;
+  logic saturation_window;
+
+  assign product_clipped = (product_re == 16'h3FFF) | (product_re == 16'hC001)
+                         | (product_im == 16'h3FFF) | (product_im == 16'hC001);
+  assign saturation_event = product_clipped & (saturation_window | inverse_start);
+
+  always_ff @(posedge clk) begin
+    if (reset_ports) begin
+      saturation_window <= 1'b0;
+    end else if (inverse_start) begin
+      saturation_window <= 1'b1;
+    end
+  end
+
+  // Toggle once at the start of the block after one that had any
+  always_ff @(posedge clk) begin
+    if (host_cancel) begin
+      saturation_flag   <= 1'b0;
+      saturation_toggle <= 1'b0;
+    end else begin
+      saturation_flag   <= inverse_start ? saturation_event : (saturation_flag | saturation_event);
+      saturation_toggle <= saturation_toggle ^ (inverse_start & saturation_flag);
     end
   end
 

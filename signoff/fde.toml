@@ -54,8 +54,8 @@ reason = "asynchronous reset pins, each synchronized in its own clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.apb.request", "regs.host.acknowledge", "regs.host.phase_toggle", "regs.host.status", "regs.host.update_toggle"]
-reason = "request and acknowledge of the four-phase handshake, the status levels and the event toggles"
+from = ["regs.apb.request", "regs.host.acknowledge", "regs.host.phase_toggle", "regs.host.status", "regs.host.update_toggle", "output_stage.saturation_toggle", "tap_multiply.saturation_toggle"]
+reason = "request and acknowledge of the four-phase handshake, the status levels and the event toggles, the saturation toggles among them"
 
 [[crossing]]
 scheme = "qualified"

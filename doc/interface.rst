@@ -106,8 +106,10 @@ The first cycle with ``in_valid`` high after ``STATUS.RUNNING`` rises locks the 
 input, and a slot starts every second cycle from then on. Offer one sample per slot, in the slot's
 first cycle, with ``in_valid`` high for that cycle only. You can leave any number of whole slots
 empty. ``in_valid`` in the second cycle of a slot is a phase error: the sample is dropped and
-``IRQ_STATUS.PHASE`` is set. Hold ``in_train`` high on every sample of a training window. An empty
-slot ends the window.
+``IRQ_STATUS.PHASE`` is set. From the ``clk`` cycle of an error, the bit is set, and a read returns
+it, within 67 ``clk`` cycles plus 4 ``pclk`` cycles, 103.0 ns at the nominal clocks, however
+close together the errors come (the specification derives this). Hold ``in_train`` high on every
+sample of a training window. An empty slot ends the window.
 
 Channelizer interface
 ---------------------

@@ -66,7 +66,8 @@ stage samples ``in_valid``, ``in_i``, ``in_q`` and ``in_train`` only in the firs
 * A slot whose first cycle has ``in_valid`` low is empty. Its sample is written to the ring as
   zero, and its output is computed but not flagged.
 * ``in_valid`` high in the second cycle of a slot is a phase error. The sample is dropped and
-  ``IRQ_STATUS.PHASE`` is set.
+  ``IRQ_STATUS.PHASE`` is set within the bound that section Block events gives, however many
+  errors come and however close together they are.
 
 Block ``b`` consists of slots ``32b`` to ``32b + 31``. Position ``p`` of block ``b`` arrives
 ``64b + 2p`` cycles after lock. The capture block can pause for any number of whole slots, and
@@ -350,7 +351,11 @@ Configuration, software accesses to compute resources and status cross between `
 APB side holds the job (operation, address, write data) stable while the request is high, and the
 compute side holds the response while the acknowledge is high. The APB side raises a new request
 only while the synchronized acknowledge is low. Every compute-side service ends within 64 cycles.
-Status levels cross through two-flop synchronizers, and events as toggles.
+Status levels cross through two-flop synchronizers, and events as toggles. The edge detector on
+the APB side needs each toggle level to last at least two ``pclk`` cycles, so no toggle flips more
+than once per block of 64 ``clk`` cycles. The ``UPDATE`` toggle flips only at a tap-multiply block
+start that makes new taps active. ``PHASE``, ``OUT_SAT`` and ``TAP_SAT`` collect their events in a
+block flag (section Block events).
 
 Configuration registers are applied at a block boundary. Each unit takes the values at its own
 next block start. While the compute domain waits for its configuration after a reset, it takes
@@ -753,6 +758,10 @@ Block events
    * - ``TAP_SAT``
      - ``product_re`` or ``product_im`` at +16,383 or −16,383, with the tap window open
      - ``inverse_start`` in ``fde_tapmul``, the cycle of a block's first product
+   * - ``PHASE``
+     - ``phase_error`` in ``fde_input``: a registered ``in_valid`` high in the second cycle of a
+       slot after lock
+     - ``block_first`` in ``fde_input``, the second cycle of a block's first slot
 
 Each event compares a registered part with the clip value, so a part that lands on it without
 clipping counts as well. The tap window opens at the first ``inverse_start`` after the compute
@@ -764,7 +773,8 @@ boundary cycle, which belongs to the new block. A toggle therefore flips at most
 ``clk`` cycles (60.2 ns, about six ``pclk`` periods). On the APB side each toggle passes through a
 two-flop synchronizer and an edge detector, exactly as for ``UPDATE``, and the edge sets the
 status bit. The edge detector needs each toggle level to last at least two ``pclk`` cycles, which
-the block rate exceeds three times over.
+the block rate exceeds three times over. For ``PHASE`` the boundary sets a registered event
+(``event_phase``), and the toggle in the register file flips one cycle later.
 
 The time from the ``clk`` cycle of a block's last saturated part to the status bit being readable
 is the sum of these worst cases:
@@ -787,12 +797,19 @@ is the sum of these worst cases:
    * - Total at 941 ps and 10 ns
      - 65 ``clk`` + 4 ``pclk`` cycles, 61.2 + 40 = 101.2 ns
 
+For ``PHASE``, measured from the ``clk`` cycle in which ``in_valid`` is high at the pin, the
+input register and the event register add 2 ``clk`` cycles: 67 ``clk`` + 4 ``pclk`` cycles,
+63.0 + 40 = 103.0 ns. Two or more errors in one block set the flag once, and errors in
+consecutive blocks flip the toggle once per block, so every error is reported within this bound.
+
 Resets
 ~~~~~~
 
 The flags and toggles are cleared by the compute-domain cancel (``presetn`` synchronized into
-``clk``), as the ``UPDATE`` and ``PHASE`` toggles are, and the compute reset leaves them alone.
-One cycle of the cancel clears them, so the minimum reset lengths do not change.
+``clk``), as the ``UPDATE`` toggle is, and the compute reset leaves them alone. One cycle of the
+cancel clears them, so the minimum reset lengths do not change. The ``PHASE`` flag and event
+follow the same rules, so a phase error in a block that the compute reset cut short is reported
+at the first block start after lock.
 
 .. list-table::
    :header-rows: 1

@@ -237,6 +237,7 @@ module fde (
     .in_valid         (in_valid),
     .in_train         (in_train),
     .running          (running),
+    .host_cancel      (host_cancel),
     .cfg_adapt_enable (cfg_adapt_enable),
     .cfg_count        (cfg_count),
     .cfg_delay        (cfg_delay),

@@ -14,6 +14,7 @@ module fde_input #(
   input  logic                       in_valid,
   input  logic                       in_train,
   input  logic                       running,
+  input  logic                       host_cancel,
   input  logic                       cfg_adapt_enable,
   input  logic [7:0]                 cfg_count,
   input  logic [7:0]                 cfg_delay,
@@ -53,6 +54,8 @@ module fde_input #(
   logic        slot_second;
   logic        slot_arriving;
   logic [6:0]  slot_index;
+  logic        phase_error;
+  logic        phase_flag;
 
   logic [11:0] slot_i;
   logic [11:0] slot_q;
@@ -143,7 +146,6 @@ module fde_input #(
       locked <= 1'b0;
       slot_second <= 1'b0;
       slot_index <= '0;
-      event_phase <= 1'b0;
     end else begin
       if (lock_now) begin
         locked <= 1'b1;
@@ -152,7 +154,6 @@ module fde_input #(
       if (slot_arriving) begin
         slot_index <= slot_index + 1'b1;
       end
-      event_phase <= locked & slot_second & sample_valid;
     end
   end
 
@@ -206,6 +207,21 @@ module fde_input #(
   );
 
   assign block_first = block_first_copy[0];
+
+  // Report a block with phase errors once, at the next block start
+  // Errors can come every second cycle, faster than the APB side can see a toggle flip. The cancel
+  // clears the flag and the compute reset leaves it, as for the saturation flags.
+  assign phase_error = locked & slot_second & sample_valid;
+
+  always_ff @(posedge clk) begin
+    if (host_cancel) begin
+      phase_flag <= 1'b0;
+      event_phase <= 1'b0;
+    end else begin
+      phase_flag <= block_first ? phase_error : (phase_flag | phase_error);
+      event_phase <= block_first & phase_flag;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_block) begin

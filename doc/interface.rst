@@ -209,7 +209,8 @@ Registers
      - ``COMMIT``
      - WO
      -
-     - Any write makes the load bank the newest tap set, active from the next block
+     - Any write makes the load bank the newest tap set, active from the tap multiply's next
+       block start, or at once before the first block after lock
    * - 0x100 + 4k
      - ``TAP[k]``
      - RW
@@ -247,7 +248,8 @@ Loading taps
 To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, write all 64
 ``TAP`` registers and write ``COMMIT``. Bins that you do not write keep whatever the load bank
 held before. The committed set is the ``SOURCE`` of the next update, so adaptation continues from
-it.
+it. You can load the next set at once: every ``TAP`` write after a ``COMMIT`` goes to the bank
+that the next ``COMMIT`` makes active.
 
 Saturation status
 ~~~~~~~~~~~~~~~~~
@@ -316,6 +318,9 @@ Ordering and collisions
        word is one bin pair of one set
    * - A tap write or commit while an update is in flight
      - PSLVERR, no effect (``BUSY`` is set)
+   * - A tap write or commit while an earlier commit waits for the tap multiply's next block start
+     - Held until that block start and then served, within the wait states of any job. A write goes to
+       the bank that the next commit makes active
    * - A commit followed by enabling adaptation
      - The first update reads the committed set
    * - A training write while the error unit reads the training RAM
@@ -329,7 +334,8 @@ Ordering and collisions
        it may or may not have taken effect. Every other effect is undone by the initialization pass
    * - ``presetn`` during a transfer
      - The transfer is abandoned. The compute side cancels a service in progress when it sees the
-       synchronized reset, and a training write in it may or may not have taken effect
+       synchronized reset, and a training write, or a tap write or commit held behind a commit,
+       may or may not have taken effect
    * - An access in the first cycle after ``rst_n`` rises
      - Compute resources answer PSLVERR until ``STATUS.RUNNING`` is set. Local registers answer
        normally

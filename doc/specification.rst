@@ -284,8 +284,16 @@ inside the requirement of the fifth block. Updates in consecutive blocks are all
 
 Software can load a tap set while adaptation is disabled and idle. Writes go to the load bank,
 the lowest-numbered bank that is neither ``ACTIVE`` nor ``SOURCE``, and ``COMMIT`` makes it the
-``SOURCE`` and, at the next tap-multiply block start, the ``ACTIVE`` bank. The next update then
-starts from the loaded taps.
+``SOURCE`` and, at the next tap-multiply block start, the ``ACTIVE`` bank. Before the tap
+multiply's first block after lock it becomes ``ACTIVE`` at once. The next update then starts from
+the loaded taps.
+
+While a commit waits for its block start, the load bank is not yet the one that follows the
+commit, so a ``TAP`` write or ``COMMIT`` that reaches the compute domain then is held until that
+block start and served in the next cycle. Every ``TAP`` write after a ``COMMIT`` therefore lands
+in the bank that the next ``COMMIT`` makes active. The block start lies at most 64 ``clk`` cycles
+after the commit was served, and the next job cannot reach the compute domain before the commit's
+acknowledge has crossed to ``pclk``, so a held job still ends within the 64-cycle service.
 
 Disabling adaptation stops new training blocks only. Updates in flight finish, and
 ``STATUS.BUSY`` stays set until the last of them is active. Tap writes and commits are refused

@@ -323,7 +323,6 @@ class Fde:
         self.load = UNITY.copy()
         self.load_written = np.zeros(N, dtype=bool)
         self.load_clean = True
-        self.committed = None
         self.gradient = np.zeros((N, 2), dtype=np.int64)
         self.power = np.full(N, self.config["floor"], dtype=np.int64)
         self.locked = False
@@ -356,9 +355,13 @@ class Fde:
             # A bank that an update wrote keeps its stale words, so only a full load is modelled then
             if not self.load_written.all() and not self.load_clean:
                 raise ModelError("commit of a partly written load bank over stale contents")
+
+            # Before the first block the commit is active at once, and until an update runs the
+            # load bank that follows it is the one that was active
+            previous = self.active
             self.source = self.load.copy()
-            self.committed = self.load.copy()
-            self.load = UNITY.copy() if self.load_clean else None
+            self.active = self.load.copy()
+            self.load = previous.copy() if self.load_clean else None
             self.load_written[:] = False
             return 0, False
         if REG_TAP <= address < REG_TAP + 4 * N and address % 4 == 0:
@@ -463,9 +466,6 @@ class Fde:
             "train_addresses": set(), "events": [],
         }
         saturation = result["saturation"]
-        if self.committed is not None:
-            self.active = self.committed
-            self.committed = None
         result["tap_sets"].append(self.active.copy())
         active_set = 0
         pending = {}

@@ -119,6 +119,8 @@ module fde_tapmul #(
   logic [55:0] write_mask;
 
   logic        host_reading;
+  logic        host_waiting;
+  logic        host_issue;
   logic        host_direct_issued;
   logic [4:0]  host_read_bin;
   logic [4:0]  host_read_word;
@@ -210,9 +212,12 @@ module fde_tapmul #(
         chain_valid[0] <= 1'b1;
         source_bank <= dest_bank;
       end
-      if (host_commit) begin
+      if (host_commit && timer_active) begin
         source_bank <= load_bank;
         pending_commit <= 1'b1;
+      end else if (host_commit) begin
+        source_bank <= load_bank;
+        active_bank <= load_bank;
       end
     end
   end
@@ -391,9 +396,12 @@ module fde_tapmul #(
   end
 
   // Serve host jobs
+  // Hold a tap write or commit while a commit waits for its block start, because the load bank
+  // moves when the committed bank becomes active.
   assign host_word = reverse5(host_bin[4:0]);
-  assign host_write = tap_request & (host_op == OP_TAP_WRITE);
-  assign host_commit = tap_request & (host_op == OP_COMMIT);
+  assign host_issue = (tap_request | host_waiting) & !pending_commit;
+  assign host_write = host_issue & (host_op == OP_TAP_WRITE);
+  assign host_commit = host_issue & (host_op == OP_COMMIT);
   assign host_read_word = reverse5(host_read_bin[4:0]);
   assign host_read_start = tap_request & (host_op == OP_TAP_READ);
   assign host_capture = host_reading & ((tap_data_valid & (tap_word == host_read_word)) | host_read_returned);
@@ -401,17 +409,25 @@ module fde_tapmul #(
   always_ff @(posedge clk) begin
     if (reset_host) begin
       host_reading <= 1'b0;
+      host_waiting <= 1'b0;
       host_direct_issued <= 1'b0;
       tap_done <= 1'b0;
     end else begin
       tap_done <= 1'b0;
       if (host_cancel) begin
         host_reading <= 1'b0;
+        host_waiting <= 1'b0;
         host_direct_issued <= 1'b0;
       end else if (tap_request) begin
         host_reading <= host_read_start;
+        host_waiting <= !host_read_start & pending_commit;
         host_direct_issued <= 1'b0;
-        tap_done <= !host_read_start;
+        tap_done <= !host_read_start & !pending_commit;
+      end else if (host_waiting) begin
+        if (!pending_commit) begin
+          host_waiting <= 1'b0;
+          tap_done <= 1'b1;
+        end
       end else if (host_reading) begin
         if (host_direct && !update_read) begin
           host_direct_issued <= 1'b1;

@@ -232,12 +232,17 @@ training block of a count.
 Counts and updates
 ~~~~~~~~~~~~~~~~~~
 
-The training blocks of a window are numbered ``t = 0, 1, …``. With ``C`` blocks per update
-(``COUNT + 1``), block ``t`` starts a count when ``t mod C = 0`` and runs an update when
-``t mod C = C − 1`` or when it is the last training block of the window. The count therefore
-restarts with every window (and after any block that is not a training block, which can only
-happen when adaptation is disabled in mid-window), and a window that ends early still updates. Power smoothing and
-gradient accumulation run only in training blocks.
+The training blocks of a count are numbered by their position in it, ``0, 1, …``. A count starts
+with the first training block of a window and with the training block after an update. With
+``C = COUNT + 1``, a count ends with an update at its first block whose position is at least
+``C − 1``, or at the last training block of the window. Each block is judged with the ``C`` that
+the input stage applies at its start, so a ``COUNT`` lowered in mid-count ends the count at the
+first block that applies it if that block's position is already at least the new ``C − 1``. With
+a constant ``COUNT`` the training blocks ``t = 0, 1, …`` of a window update when
+``t mod C = C − 1``. The count restarts with every window (and after any block that is not a
+training block, which can only happen when adaptation is disabled in mid-window), and a window
+that ends early still updates. Power smoothing and gradient accumulation run only in training
+blocks.
 
 An update computes, for each bin, with ``m`` the position of the leading one of ``Pnew`` (0 when
 ``Pnew`` is 0 or 1):

@@ -447,15 +447,17 @@ class Fde:
             for b in range(blocks):
                 w = window[H * b:H * b + H]
                 training[b] = w[0] >= 0 and (w == w[0]).all() and index[H * b] >= delay
+        # A count ends with an update at its first block at position count - 1 or later, or at
+        # the window's last training block
         schedule = {}
         position = 0
         for b in range(blocks):
             if not training[b]:
                 position = 0
                 continue
-            last = not training[b + 1]
-            schedule[b] = (position % count == 0, position % count == count - 1 or last)
-            position += 1
+            update = position >= count - 1 or not training[b + 1]
+            schedule[b] = (position == 0, update)
+            position = 0 if update else position + 1
 
         # Run blocks
         result = {

@@ -276,8 +276,9 @@ module fde_input #(
   end
 
   // Classify the block once its last slot is in
+  // A count ends at or past COUNT, so that a lower COUNT applied in mid-count ends it at once.
   assign final_training = block_training & continuing;
-  assign count_end = count_phase == count_applied;
+  assign count_end = count_phase >= count_applied;
   assign valid_recent = {valid_history, slot_valid};
 
   for (genvar slot = 0; slot < 32; slot++) begin : mask_bits

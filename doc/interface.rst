@@ -339,6 +339,11 @@ Ordering and collisions
    * - An access in the first cycle after ``rst_n`` rises
      - Compute resources answer PSLVERR until ``STATUS.RUNNING`` is set. Local registers answer
        normally
+   * - A ``FLOOR`` write while ``rst_n`` is asserted or shortly after it rises
+     - The initialization pass writes the new floor if the transfer ends before ``rst_n`` rises,
+       and the floor held before it if the transfer starts 9 ``pclk`` cycles or more after
+       ``rst_n`` rises. In between it may write either, and always one floor for every bin. A
+       floor that misses the pass applies from the first training block after ``RUNNING`` rises
    * - An access in the first cycle after ``presetn`` rises
      - Served, with up to 2 wait states on local registers for about 4 ``pclk`` cycles while the
        reset configuration is queued. A compute resource is served once the synchronized

@@ -350,6 +350,21 @@ writes 1.0 to all 128 tap words (so every bank holds unit taps) and writes each 
 zero sums and the programmed power floor. ``STATUS.RUNNING`` then rises, and the input stage waits
 for lock. Samples offered before lock are ignored.
 
+The compute domain asks for the configuration only once its reset has ended. A configuration
+transfer that was already waiting then may hold values from before a write made during the reset,
+so it is applied without starting the pass, and the APB side sends the configuration again. The
+pass therefore uses the configuration as it stands when the APB side sends it, between the moment
+``rst_n`` rises and 9 ``pclk`` cycles later. The latest case is a transfer that was waiting: the
+compute domain leaves its reset and answers it within 6 ``clk`` cycles after ``rst_n`` rises, and
+its acknowledge must rise and fall through the ``pclk`` synchronizer before the APB side sends
+again, 6 ``pclk`` cycles and 2 more when both crossings resolve one edge late, 85.6 ns in all. A
+``FLOOR`` write whose transfer ends before ``rst_n`` rises is written by the pass. One whose
+transfer starts 9 ``pclk`` cycles or more after ``rst_n`` rises is not, and one in between may be
+either. A configuration transfer that arrives while the pass runs waits until ``RUNNING`` rises,
+so the pass writes one floor into every gradient word. A ``FLOOR`` that misses the pass applies
+from the gradient unit's next block start, and ``POWER`` reads the floor of the pass until the
+first training block.
+
 ``presetn`` returns every register to its reset value and, through a synchronized copy in
 ``clk``, cancels a compute-side service in progress. The sample path keeps running. The reset
 configuration is then sent again and applied at the next block boundary, which disables

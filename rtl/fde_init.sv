@@ -17,10 +17,11 @@ module fde_init #(
   logic [7:0] next_init;
   logic [7:0] init_copies [COPIES];
 
-  // Wait for the configuration, then walk 128 addresses
+  // Ask for the configuration once the reset has ended, then walk 128 addresses
+  // Asking during the reset would let the APB side send values that a later write replaces.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_wanted <= 1'b1;
+      cfg_wanted <= 1'b0;
       clearing <= 1'b0;
       running <= 1'b0;
       address <= '0;
@@ -35,6 +36,8 @@ module fde_init #(
         clearing <= 1'b0;
         running <= 1'b1;
       end
+    end else if (!running) begin
+      cfg_wanted <= 1'b1;
     end
   end
 

@@ -86,16 +86,30 @@ module fde_regs_host (
     end
   end
 
+  // Mark a configuration request as sent after the compute reset
+  // One that was already high when the reset ended holds values from before, so it is applied
+  // without starting the initialization pass, and the APB side sends again for cfg_wanted.
+  logic config_fresh;
+
+  always_ff @(posedge clk) begin
+    if (host_reset[0]) begin
+      config_fresh <= 1'b0;
+    end else if (~request_synced) begin
+      config_fresh <= 1'b1;
+    end
+  end
+
   // Take a request
   // Each load enable and the done flag are copied, so that no copy drives more than 24 loads.
-  // Copy 0 steps the handshake, and every other copy enables a byte or less.
+  // Copy 0 steps the handshake, and every other copy enables a byte or less. A configuration
+  // waits while the initialization pass runs, so that the pass writes one floor.
   state_t     state;
   logic       take;
   logic [0:0] load_config [6];
   logic [0:0] load_job [6];
   logic [0:0] done_delayed [5];
 
-  assign take = (state == IDLE) & ~host_reset[0] & request_synced & armed & ~cancel & (job_config | running);
+  assign take = (state == IDLE) & ~host_reset[0] & request_synced & armed & ~cancel & (running | (job_config & cfg_wanted));
 
   fde_replica #(
     .WIDTH  (1),
@@ -132,7 +146,7 @@ module fde_regs_host (
       cfg_strobe   <= 1'b0;
       host_request <= 1'b0;
     end else begin
-      cfg_strobe   <= load_config[0];
+      cfg_strobe   <= load_config[0] & config_fresh;
       host_request <= 1'b0;
       case (state)
         IDLE: begin

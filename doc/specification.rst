@@ -386,8 +386,10 @@ start that makes new taps active. ``PHASE``, ``OUT_SAT`` and ``TAP_SAT`` collect
 block flag (section Block events).
 
 Configuration registers are applied at a block boundary. Each unit takes the values at its own
-next block start. While the compute domain waits for its configuration after a reset, it takes
-the values at once.
+next block start. Until its first block after lock a unit takes the values at once, and it holds
+them from the cycle in which the first value of that block reaches it, so that every block is
+processed with one configuration. For the output stage that cycle is the one in which sample 0 of
+block 0 passes the shifter, one cycle before its block timer becomes active.
 
 Clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~

@@ -84,7 +84,8 @@ module fde_output #(
   assign read_phase = phase_copy[1];
 
   // Apply SHIFT just before the first sample of each block
-  assign shift_next = (!timer_active || phase == 6'd62) ? cfg_shift : shift_copy[0];
+  // Block 0's first sample passes the shifter in the timer_next cycle, before the timer is active.
+  assign shift_next = ((!timer_active && !timer_next) || phase == 6'd62) ? cfg_shift : shift_copy[0];
 
   fde_replica #(.WIDTH(4), .COPIES(10)) shift_replica (
     .clk (clk),

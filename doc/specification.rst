@@ -837,9 +837,9 @@ Resets
 
 The flags and toggles are cleared by the compute-domain cancel (``presetn`` synchronized into
 ``clk``), as the ``UPDATE`` toggle is, and the compute reset leaves them alone. One cycle of the
-cancel clears them, so the minimum reset lengths do not change. The ``PHASE`` flag and event
-follow the same rules, so a phase error in a block that the compute reset cut short is reported
-at the first block start after lock.
+cancel clears them, so the minimum reset lengths do not change. The ``PHASE`` flag follows the
+same rules, so a phase error in a block that the compute reset cut short is reported at the first
+block start after lock.
 
 .. list-table::
    :header-rows: 1

@@ -216,11 +216,10 @@ module fde_input #(
   always_ff @(posedge clk) begin
     if (host_cancel) begin
       phase_flag <= 1'b0;
-      event_phase <= 1'b0;
     end else begin
       phase_flag <= block_first ? phase_error : (phase_flag | phase_error);
-      event_phase <= block_first & phase_flag;
     end
+    event_phase <= block_first & phase_flag;
   end
 
   always_ff @(posedge clk) begin

@@ -210,7 +210,7 @@ Registers
      - WO
      -
      - Any write makes the load bank the newest tap set, active from the tap multiply's next
-       block start, or at once before the first block after lock
+       block start, or at once until the tap multiply's first block after lock
    * - 0x100 + 4k
      - ``TAP[k]``
      - RW

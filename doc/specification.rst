@@ -289,9 +289,9 @@ inside the requirement of the fifth block. Updates in consecutive blocks are all
 
 Software can load a tap set while adaptation is disabled and idle. Writes go to the load bank,
 the lowest-numbered bank that is neither ``ACTIVE`` nor ``SOURCE``, and ``COMMIT`` makes it the
-``SOURCE`` and, at the next tap-multiply block start, the ``ACTIVE`` bank. Before the tap
-multiply's first block after lock it becomes ``ACTIVE`` at once. The next update then starts from
-the loaded taps.
+``SOURCE`` and, at the next tap-multiply block start, the ``ACTIVE`` bank. Until the tap
+multiply starts its first block after lock, and so at any time before lock, it becomes ``ACTIVE``
+at once. The next update then starts from the loaded taps.
 
 While a commit waits for its block start, the load bank is not yet the one that follows the
 commit, so a ``TAP`` write or ``COMMIT`` that reaches the compute domain then is held until that

@@ -134,9 +134,10 @@ pair (I, Q). Saturation clamps each part separately.
    * - Smoothed power
      - 16-bit unsigned
 
-Every input of a transform is held to ±16,383 in each part, so its magnitude stays under 23,170.
-A butterfly halves and a twiddle has magnitude at most 1, so no transform value can leave 16
-bits. The model asserts this at every stage.
+The input stage can reach −16,384 in each part (an input of −2048), while the tap product and
+the error are held to ±16,383. The largest magnitude at a transform input is therefore 23,170.5,
+for (−16,384, −16,384). A butterfly halves and a rounded twiddle has magnitude at most 1.00012, so
+no transform value can leave 16 bits. The model asserts this at every stage.
 
 Forward transform
 ~~~~~~~~~~~~~~~~~
@@ -257,8 +258,8 @@ multiply reads one word for the two bins that arrive on consecutive cycles. Two 
 the banks:
 
 * ``ACTIVE`` is the bank that the tap multiply reads.
-* ``SOURCE`` is the newest tap set, complete or being written. Initialization, every update and
-  every commit set it.
+* ``SOURCE`` is the newest tap set, complete or being written. Initialization sets it and
+  ``ACTIVE`` to bank 0, and every update and every commit set it.
 
 An update reads ``SOURCE`` and writes the lowest-numbered bank that is not ``ACTIVE``, not
 ``SOURCE`` and not waiting to become active. It sets ``SOURCE`` to that bank when it starts, because it writes each bin pair at

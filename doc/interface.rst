@@ -116,8 +116,10 @@ Channelizer interface
 ``out_i`` and ``out_q`` carrying that sample's output. Empty slots give no ``out_valid``. The
 channelizer has no way to hold the output back.
 
-While ``rst_n`` is asserted and until the first output after lock, ``out_valid`` is low and
-``out_i`` and ``out_q`` are undefined.
+``rst_n`` reaches the output stage through its synchronizer and the reset tree, so outputs that
+are already scheduled can still leave for up to 5 ``clk`` cycles after ``rst_n`` falls (6 if the
+synchronizer takes the fall one edge late). Those outputs are correct. From then until the first
+output after lock, ``out_valid`` is low and ``out_i`` and ``out_q`` are undefined.
 
 APB interface
 -------------
@@ -188,15 +190,17 @@ Registers
    * - 0x01C
      - ``STATUS``
      - RO
-     - 0
-     - [0] ``RUNNING``, [1] ``LOCKED``, [2] ``BUSY``
+     - 0 after ``rst_n``
+     - [0] ``RUNNING``, [1] ``LOCKED``, [2] ``BUSY``. The bits show the state of the compute
+       domain through synchronizers, and ``presetn`` does not change them
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
      - 0
      - [0] ``UPDATE``: a trained tap set became active, [1] ``PHASE``: input phase error,
-       [2] ``READY``: ``RUNNING`` rose, [3] ``OUT_SAT``: a sent output part at full scale,
-       [4] ``TAP_SAT``: a tap product part at full scale (bits 3 and 4 from release 1.2)
+       [2] ``READY``: ``RUNNING`` rose after a compute reset (``presetn`` alone does not set it),
+       [3] ``OUT_SAT``: a sent output part at full scale, [4] ``TAP_SAT``: a tap product part at
+       full scale (bits 3 and 4 from release 1.2)
    * - 0x024
      - ``IRQ_ENABLE``
      - RW

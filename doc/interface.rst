@@ -138,8 +138,14 @@ A transfer ends with ``apb_slverr`` high, and no effect, in these cases:
 * a gradient or power read while ``CTRL.ADAPT_EN`` or ``STATUS.BUSY`` is set.
 
 Read data is 0 whenever ``apb_slverr`` is high. Writes to the read-only registers (``ID``,
-``STATUS``, ``GRAD_I``, ``GRAD_Q``, ``POWER``) are ignored and end without an error, and a read of
-``COMMIT`` returns 0.
+``STATUS``, ``GRAD_I``, ``GRAD_Q``, ``POWER``) are ignored, and a read of ``COMMIT`` returns 0.
+Both end without an error in every state, also while ``STATUS.RUNNING`` is low or adaptation is
+enabled or busy, so the list above does not apply to them.
+
+A local register takes a write, and a read samples it, at the ``pclk`` edge that raises
+``apb_ready``. That is the edge that ends the setup cycle, except in the first cycles after
+``presetn`` rises. ``irq`` follows a write to ``IRQ_ENABLE`` or a clear in ``IRQ_STATUS`` at the
+next edge, which ends the transfer.
 
 Registers
 ---------
@@ -238,6 +244,8 @@ Registers
      - RW
      -
      - Training sample ``a`` (0 to 255), I in [15:0] and Q in [31:16], at output scale
+
+Bits that the table does not list read as 0, and writes to them are ignored.
 
 The configuration registers (``CTRL``, ``SHIFT``, ``STEP``, ``COUNT``, ``DELAY``, ``FLOOR``) live
 in the APB domain. A write completes at once and queues a transfer of the whole configuration to

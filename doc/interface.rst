@@ -339,7 +339,8 @@ Ordering and collisions
        it may or may not have taken effect. Every other effect is undone by the initialization pass
    * - ``presetn`` during a transfer
      - The transfer is abandoned. The compute side cancels a service in progress when it sees the
-       synchronized reset, and a training write in it may or may not have taken effect
+       synchronized reset, but a job that it has already passed to a unit can finish first, so a
+       tap write, training write or commit in the transfer may or may not have taken effect
    * - An access in the first cycle after ``rst_n`` rises
      - Compute resources answer PSLVERR until ``STATUS.RUNNING`` is set. Local registers answer
        normally
@@ -358,7 +359,8 @@ Ordering and collisions
        status
    * - A write to ``SHIFT`` followed by a write of 1 to ``OUT_SAT``
      - Samples shifted with the old value can still set the bit. The new shift applies from the
-       output stage's next block start after the configuration transfer
+       output stage's next block start after the configuration transfer. That block start is
+       output 0 of a block, so the 32 outputs of a block share one ``SHIFT``
    * - A write to ``IRQ_ENABLE`` that enables an ``IRQ_STATUS`` bit that is already set
      - ``irq`` rises one ``pclk`` cycle after ``IRQ_ENABLE`` takes the new value, by the end of
        the write transfer

@@ -118,8 +118,10 @@ Channelizer interface
 ``out_i`` and ``out_q`` carrying that sample's output. Empty slots give no ``out_valid``. The
 channelizer has no way to hold the output back.
 
-While ``rst_n`` is asserted and until the first output after lock, ``out_valid`` is low and
-``out_i`` and ``out_q`` are undefined.
+``rst_n`` reaches the output stage through its synchronizer and the reset tree, so outputs that
+are already scheduled can still leave for up to 5 ``clk`` cycles after ``rst_n`` falls (6 if the
+synchronizer takes the fall one edge late). Those outputs are correct. From then until the first
+output after lock, ``out_valid`` is low and ``out_i`` and ``out_q`` are undefined.
 
 APB interface
 -------------
@@ -138,8 +140,14 @@ A transfer ends with ``apb_slverr`` high, and no effect, in these cases:
 * a gradient or power read while ``CTRL.ADAPT_EN`` or ``STATUS.BUSY`` is set.
 
 Read data is 0 whenever ``apb_slverr`` is high. Writes to the read-only registers (``ID``,
-``STATUS``, ``GRAD_I``, ``GRAD_Q``, ``POWER``) are ignored and end without an error, and a read of
-``COMMIT`` returns 0.
+``STATUS``, ``GRAD_I``, ``GRAD_Q``, ``POWER``) are ignored, and a read of ``COMMIT`` returns 0.
+Both end without an error in every state, also while ``STATUS.RUNNING`` is low or adaptation is
+enabled or busy, so the list above does not apply to them.
+
+A local register takes a write, and a read samples it, at the ``pclk`` edge that raises
+``apb_ready``. That is the edge that ends the setup cycle, except in the first cycles after
+``presetn`` rises. ``irq`` follows a write to ``IRQ_ENABLE`` or a clear in ``IRQ_STATUS`` at the
+next edge, which ends the transfer.
 
 Registers
 ---------
@@ -190,15 +198,17 @@ Registers
    * - 0x01C
      - ``STATUS``
      - RO
-     - 0
-     - [0] ``RUNNING``, [1] ``LOCKED``, [2] ``BUSY``
+     - 0 after ``rst_n``
+     - [0] ``RUNNING``, [1] ``LOCKED``, [2] ``BUSY``. The bits show the state of the compute
+       domain through synchronizers, and ``presetn`` does not change them
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
      - 0
      - [0] ``UPDATE``: a trained tap set became active, [1] ``PHASE``: input phase error,
-       [2] ``READY``: ``RUNNING`` rose, [3] ``OUT_SAT``: a sent output part at full scale,
-       [4] ``TAP_SAT``: a tap product part at full scale (bits 3 and 4 from release 1.2)
+       [2] ``READY``: ``RUNNING`` rose after a compute reset (``presetn`` alone does not set it),
+       [3] ``OUT_SAT``: a sent output part at full scale, [4] ``TAP_SAT``: a tap product part at
+       full scale (bits 3 and 4 from release 1.2)
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
@@ -237,6 +247,8 @@ Registers
      - RW
      -
      - Training sample ``a`` (0 to 255), I in [15:0] and Q in [31:16], at output scale
+
+Bits that the table does not list read as 0, and writes to them are ignored.
 
 The configuration registers (``CTRL``, ``SHIFT``, ``STEP``, ``COUNT``, ``DELAY``, ``FLOOR``) live
 in the APB domain. A write completes at once and queues a transfer of the whole configuration to
@@ -334,8 +346,9 @@ Ordering and collisions
        it may or may not have taken effect. Every other effect is undone by the initialization pass
    * - ``presetn`` during a transfer
      - The transfer is abandoned. The compute side cancels a service in progress when it sees the
-       synchronized reset, and a training write, or a tap write or commit held behind a commit,
-       may or may not have taken effect
+       synchronized reset, but a job that it has already passed to a unit can finish first, so a
+       tap write, training write or commit in the transfer, or a tap write or commit held behind a
+       commit, may or may not have taken effect
    * - An access in the first cycle after ``rst_n`` rises
      - Compute resources answer PSLVERR until ``STATUS.RUNNING`` is set. Local registers answer
        normally
@@ -359,7 +372,8 @@ Ordering and collisions
        status
    * - A write to ``SHIFT`` followed by a write of 1 to ``OUT_SAT``
      - Samples shifted with the old value can still set the bit. The new shift applies from the
-       output stage's next block start after the configuration transfer
+       output stage's next block start after the configuration transfer. That block start is
+       output 0 of a block, so the 32 outputs of a block share one ``SHIFT``
    * - A write to ``IRQ_ENABLE`` that enables an ``IRQ_STATUS`` bit that is already set
      - ``irq`` rises one ``pclk`` cycle after ``IRQ_ENABLE`` takes the new value, by the end of
        the write transfer

@@ -22,8 +22,8 @@ Plan review
      - A clipped carrier at fs/8 at the top of 16 bits gives a forward bin of 39,535, which wraps.
        Random full-scale input overflows a later butterfly in about a quarter of blocks.
      - high
-     - Input at bits 14 to 3, tap product and error saturated to ±16,383, so no transform value
-       can leave 16 bits. Output shift 7 gives unity gain.
+     - Input at bits 14 to 3 (down to −16,384), tap product and error saturated to ±16,383, so
+       no transform value can leave 16 bits. Output shift 7 gives unity gain.
      - ``fullscale`` run, bit-exact, and the model's 16-bit assertion at every stage
    * - R2
      - A 7-block window at count 8 never updates. At count 2 the seventh block's gradient is mixed
@@ -199,7 +199,9 @@ Change 1 review
 
 The findings below on the plan of release 1.2, two saturation status bits added by a functional
 ECO on release 1.1's routed database, were raised against the requirements, the plan and release
-1.1.
+1.1. Release 1.2 is now laid out by a new run of the flow from RTL that holds the status bits, so
+E1, E3 and E4, which concern the ECO alone, no longer apply to it. The ECO chain stays in the tree
+outside the build and runs at commit ``a0a9136`` (``runs/eco1-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +221,8 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
      - Only the new and changed nets are routed, with every other wire marked FIXED for the
        router. The order is place, repair the new nets, route, refill, then extract in a
        separate session.
-     - The ECO's goal on rerouted nets, the stray-net check in ``flow/eco1_route.tcl``, and hold
-       at FF in the fde_eco1 sign-off run
+     - No longer applies (new run). At ``a0a9136``: the ECO's goal on rerouted nets, the
+       stray-net check in ``flow/eco1_route.tcl``, and hold at FF in the fde_eco1 sign-off run
    * - E2
      - The output stage shares its band with the error transform behind ``error_gate``, and
        the tap multiply with the gradient unit behind ``gradient_gate``. With ``CTRL.ADAPT_EN``
@@ -228,11 +230,12 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
        leaf gets no edge and ``OUT_SAT`` never sets. The scan flush passes, because
        ``test_mode`` opens the gates.
      - high
-     - Each new ``clk`` flop takes the ungated leaf of the registers that launch its event, and
-       ``flow/eco1.tcl`` stops if a leaf traces back through a clock gate.
-     - Equivalence against the resynthesized patched RTL in the fde_eco1 sign-off run, the
-       clock-gate stop in ``flow/eco1.tcl``, and the ``fullscale`` run of the release 1.2 testbench
-       (case ``eco/shift15``, run ``eco1-bench``), which saturates with adaptation off
+     - Each new ``clk`` flop takes the ungated leaf of the registers that launch its event. In
+       the RTL the flags and toggles sit in ``fde_output`` and ``fde_tapmul`` on ``clk``, outside
+       both gates.
+     - The ``fullscale`` run (case ``sat/shift15``), which saturates with adaptation off, on the
+       RTL and on the final netlist (gate-level bench), and equivalence in the sign-off run of
+       ``fde``
    * - E3
      - The 64 supply stack columns (0.27 um wide, one every 5.4 um) hold plain fill in the final
        database. A BUFx2 fits in one and an SDFHx1 meets one in about 30% of positions, so one
@@ -241,8 +244,8 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
      - high
      - The columns are blocked again with the flow's column query before any cell is placed
        and stay blocked through the refill. New cells take only fill sites outside them.
-     - ``scripts/check_eco_columns.tcl`` on the ECO database, and DRC on the windows that hold
-       ECO cells in the fde_eco1 sign-off run
+     - No longer applies (new run: the flow blocks the columns before placement). At
+       ``a0a9136``: ``scripts/check_eco_columns.tcl`` on the ECO database
    * - E4
      - The ``logic`` check of ``[frozen]`` reports changed registers, macros and outputs, not
        gates, and an except entry that matches no change fails. The registers that change are
@@ -250,15 +253,17 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
        command takes one reason for the whole list.
      - medium
      - The except list names what the check reports, with every reason in the one reason text.
-     - The ``frozen`` check of the fde_eco1 sign-off run
+     - No longer applies (new run, no ``[frozen]`` table). At ``a0a9136``: the ``frozen``
+       check of the fde_eco1 sign-off run
    * - E5
      - The floorplan check holds the seven ``clk`` chains within 2 flops of each other. The tap
        multiply and the output stage both sit near the north edge, so all their new flops could
        join one chain and put it more than 2 flops above the others.
      - medium
-     - Each new ``clk`` flop joins one of the shortest of chains 0 to 6 at its nearest point,
-       the APB flops join chain 7, and the chain file is written again.
-     - The floorplan check and the scan flush on the ECO database, in the fde_eco1 sign-off run
+     - The flow stitches every ``clk`` flop, the new ones included, into chains 0 to 6 by
+       location and the APB flops into chain 7.
+     - The floorplan check (chain balance) and the scan flush through all eight chains, in
+       ``make signoff``
    * - E6
      - ``IRQ_STATUS.READY`` is set after initialization until cleared. A driver that probes the
        release by writing 0x1F to ``IRQ_ENABLE`` enables it, and on release 1.2 any saturation
@@ -267,18 +272,7 @@ ECO on release 1.1's routed database, were raised against the requirements, the 
      - The probe reads ``IRQ_ENABLE``, writes it back with bits 4 and 3 set, reads it again and
        restores it, with ``irq`` masked at the interrupt controller (:doc:`interface`, section
        Saturation status).
-     - The probes in the ``workload``, ``edges`` and ``converge`` runs of the release 1.2
-       testbench (run ``eco1-bench``)
+     - The probes in the ``workload``, ``edges`` and ``converge`` runs
 
-The ECO's route is clean since attempt 12 (``runs/eco1-route.rst``). On the database of the
-committed chain (attempt 19: placement, route, hold stage) the route stage laid wires on the
-237 new and changed nets and on no other (E1), and a full sign-off run of ``fde_eco1`` passed
-equivalence against the resynthesized patched RTL (E2), frozen with the except list that the
-check reports (E4), hold at FF in both modes with extracted wires (E1), the goals (no start
-cell moved, 135 cells added, 237 nets rerouted) and the gate-level bench. It failed on slew
-along release 1.1's cancel net to the output stage and on three M2 shorts in the APB logic. The
-committed scripts (attempt 20) cure the slew; two of the shorts remain, so no sign-off run has
-passed yet. On the same database, run by hand outside ``make signoff``,
-``scripts/check_eco_columns.tcl`` passed (no ECO cell over a stack column, E3), and the
-floorplan check (seven ``clk`` chains of 1,906 flops, chain 7 of 205, every scan flop on a
-chain) and the scan flush through all eight chains passed (E5).
+The ECO's route was clean since attempt 12, and its last attempts failed sign-off on M2 shorts at
+one new gate (``runs/eco1-route.rst``). That record holds the ECO's results.

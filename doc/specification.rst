@@ -764,15 +764,14 @@ VDD and 23.29% on VSS. A solve at the same corner and activity put 270 mW in the
 the busiest traffic's, and 17 and 21 times its power around the two worst nodes, so the figure
 does not describe any traffic of this block (``runs/traffic-1.rst``).
 
-Release 1.2: saturation status
-------------------------------
+Saturation status
+-----------------
 
-Release 1.2 adds two sticky status bits that tell software when the input level or ``SHIFT``
-drives the block to full scale: ``IRQ_STATUS.OUT_SAT`` (bit 3) for the output and
-``IRQ_STATUS.TAP_SAT`` (bit 4) for the tap product, with their enables in ``IRQ_ENABLE``. What
-software sees of them is in :doc:`interface`, section Saturation status. The bits are added to
-release 1.1's routed database by a functional ECO, and every other rule of this specification
-holds as stated.
+From release 1.2, two sticky status bits tell software when the input level or ``SHIFT`` drives
+the block to full scale: ``IRQ_STATUS.OUT_SAT`` (bit 3) for the output and ``IRQ_STATUS.TAP_SAT``
+(bit 4) for the tap product, with their enables in ``IRQ_ENABLE``. What software sees of them is
+in :doc:`interface`, section Saturation status. Phase errors reach ``IRQ_STATUS.PHASE`` by the same
+block events.
 
 Block events
 ~~~~~~~~~~~~
@@ -861,88 +860,10 @@ block start after lock.
      - The effects of both apply. Nothing from before the resets is reported, and the bits report
        blocks from the first boundary after lock
 
-Functional ECO
-~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-Release 1.1's RTL and flow scripts stay as they are, and make rebuilds its final database before
-the ECO starts, then checks it against release 1.1's SHA-256. Changes to the RTL and the testbench
-are patches in ``eco/``, which make applies to a copy in ``build/eco/src``. The patched copy is
-synthesized again with release 1.1's synthesis settings, and the ECO's netlist must be equivalent
-to it.
-
-The ECO adds 15 scan flops: two in the output stage (flag and toggle), three in the tap multiply
-(window, flag and toggle) and ten on the APB side (four synchronizer stages, two edge flops, two
-status and two enable bits). With their 111 gates the plan is 126 logic cells, and the repair of
-the toggle nets, which run up to about 280 um to the APB side, adds about 20 buffers. Fill cells
-close the gaps beside them.
-
-The ECO script (``flow/eco1.tcl``) runs these steps on release 1.1's final database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Rule
-   * - Logic
-     - The cells are added by query on release 1.1's register names, and the data inputs of
-       ``apb_rdata[3]``, ``apb_rdata[4]`` and ``irq`` are rewired
-   * - Clocks
-     - Each new ``clk`` flop takes the leaf of the registers that launch its event
-       (``output_stage.out_valid``, ``tap_multiply.product_re[0]``), and the APB flops the leaf of
-       ``regs.apb.irq``. The script traces each leaf to its port and stops on a clock gate,
-       because the output stage and the tap multiply share their bands with the error transform
-       and the gradient unit, whose gated leaves get no edge outside training
-   * - Placement
-     - The stack columns are blocked again with the flow's own column query
-       (``flow/stack_keepout.tcl``) before any cell is placed. Each new cell aims at the mean of
-       its nets' centres, over the pins of start cells and of ECO cells already placed, leaving
-       out nets with more than 8 other pins (a cancel, a reset copy, an address bit); a flop aims
-       at the centre of its clock leaf's registers, and the buffer through which each group takes
-       the cancel aims at the cancel register. Each cell takes the nearest fill sites outside the
-       columns, where no held M2 wire crosses its own M2 and a gate has as many clear M2 tracks
-       over its width as it has signal pins, a site away from every other cell, where the held wires
-       leave two clear M2 tracks over each of its pins, no M1 shape under it, and at most 60% of
-       the row's M2 tracks used. No start cell moves
-   * - Scan
-     - Each new ``clk`` flop joins one of the shortest of chains 0 to 6 at the point nearest to
-       it, and the APB flops join chain 7, each synchronizer's two stages together and no flop
-       between the first and second stage of any synchronizer. The script
-       stops if the ``clk`` chains then differ by more than 2 flops, and writes the chain file
-       again. A buffer of the ECO's own at the ``scan_en`` port drives the new flops' scan
-       enable, so that no enable net with many pins is routed again
-   * - Repair
-     - Only the new nets are buffered, to at most 80 um of wire, and the paths through the new
-       and changed nets are then repaired for setup at SS (20 ps margin) on placement estimates,
-       with every other net and cell marked don't-touch, so that only ECO cells are resized
-   * - Route
-     - Only the new and changed nets are routed. Every other wire is copied with the FIXED type,
-       so that the router cannot rip it up, and copied back afterwards. A router started on a
-       routed database in a new session would otherwise route every net again (run
-       ``eco-session-1``), or reroute the neighbours of its markers (``runs/eco1-route.rst``).
-       The fill cells are out while it runs, and the routing grid is moved off the flow's, which
-       moves the router's worker boxes off the pins that they cut there. The script stops on any
-       routing marker and on any other net with new wires. A run that the held wires stop (a
-       marker against a held signal net, or a held pin without access point) names those held
-       nets, and make routes once more with them released: their wires are destroyed and routed
-       again like the ECO's, at most three runs in all. Clock nets are never released, and each
-       released net is listed in the route stage's report and counts as rerouted
-   * - Refill
-     - Fill cells close the gaps with the columns still blocked, and the blockages are then
-       removed
-   * - Hold
-     - A session of its own extracts the routed database and lists each endpoint with less than
-       3 ps of hold slack at FF, scan shifts included: a clock leaf routed again with new sinks
-       moves the arrival at its other sinks, which shows only once it is routed. Another puts a
-       BUFx2 before each listed pin, legalized alone outside the columns with every other cell
-       locked, and the route stage then routes only the nets that these buffers split, holding
-       every other wire, the ECO's own included
-   * - Extraction
-     - The script writes its own database. Extraction, the final reports and the GDS run in a
-       separate session
-
-The ECO has its own sign-off configuration, ``fde_eco1``, with the same limits as ``fde``. Its
-``[frozen]`` table keeps ports, pins, pin order, outline, placement, logic and the clock tree as
-in release 1.1's final database, except what the check reports as changed: the new registers and
-clock sinks, the APB registers ``apb_rdata[3]``, ``apb_rdata[4]`` and ``irq``, and each scan
-successor whose scan input moved. Its goals are that no start cell moves, that at most twice the
-planned cells are added, and that no nets beyond the new and changed ones are rerouted.
+Release 1.2 is laid out by a new run of the flow from this RTL. A functional ECO that added the
+status bits to release 1.1's routed database (``eco/``, ``flow/eco1.tcl``,
+``flow/eco1_route.tcl``, ``flow/eco1_hold.tcl``, ``signoff/fde_eco1.toml``) is outside the build
+and runs at commit ``a0a9136``. Its steps and results are in ``runs/eco1-route.rst``.

@@ -127,10 +127,18 @@ APB interface
 -------------
 
 The register file is an APB3 slave. A transfer has one setup cycle (``apb_sel`` high,
-``apb_enable`` low) and then access cycles (``apb_enable`` high) until ``apb_ready`` is high.
-Local registers answer in the first access cycle. The tap, gradient, power, training and commit
-registers reach the compute domain through the handshake and insert wait states, at most 64
-``clk`` cycles of service plus the synchronizers (about 8 ``pclk`` cycles in all).
+``apb_enable`` low) and then access cycles (``apb_enable`` high) until ``apb_ready`` is high. Local
+registers answer in the first access cycle. The tap, gradient, power, training and commit registers
+reach the compute domain through the handshake and insert wait states for the request's
+synchronizer, up to 64 ``clk`` cycles of service, the acknowledge's synchronizer and the answer
+register. With the handshake idle, such an access has at most 10 wait states at the nominal clocks,
+or 11 if a synchronizer takes its input one edge late. Right after another compute access the limit
+is also 10, or 12 with late synchronizers, because the acknowledge of that access must fall first.
+A configuration write queues a transfer of the configuration, and so does the end of ``presetn``.
+These transfers go through the handshake ahead of any later access, and up to two can be ahead of
+one access, one in flight and one queued. Behind them an access has at most 19 wait states, or 24
+with late synchronizers. The worst case is an access right after a configuration write that was the
+first transfer after ``presetn`` rose.
 
 A transfer ends with ``apb_slverr`` high, and no effect, in these cases:
 

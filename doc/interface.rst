@@ -260,7 +260,9 @@ Bits that the table does not list read as 0, and writes to them are ignored.
 
 The configuration registers (``CTRL``, ``SHIFT``, ``STEP``, ``COUNT``, ``DELAY``, ``FLOOR``) live
 in the APB domain. A write completes at once and queues a transfer of the whole configuration to
-the compute domain, where each unit applies it at its next block start.
+the compute domain, where each unit applies it at its next block start. The last cycle of a block
+in which a new value still applies to it is given for each register in :doc:`specification`,
+section Clock-domain crossing.
 
 Loading taps
 ~~~~~~~~~~~~

@@ -386,11 +386,44 @@ than once per block of 64 ``clk`` cycles. The ``UPDATE`` toggle flips only at a 
 start that makes new taps active. ``PHASE``, ``OUT_SAT`` and ``TAP_SAT`` collect their events in a
 block flag (section Block events).
 
-Configuration registers are applied at a block boundary. Each unit takes the values at its own
-next block start. Until its first block after lock a unit takes the values at once, and it holds
-them from the cycle in which the first value of that block reaches it, so that every block is
-processed with one configuration. For the output stage that cycle is the one in which sample 0 of
-block 0 passes the shifter, one cycle before its block timer becomes active.
+Configuration registers are applied at a block boundary, so that every block is processed with
+one configuration. The unit that uses a register takes it once in each block, in a fixed cycle of
+its schedule. The table gives that cycle, counted from position 0 of the block. A value that the
+compute domain holds in that cycle applies to the block, and one that arrives later applies from
+the next block. With the handshake idle, the compute domain holds a written value from 3 to 5
+``clk`` cycles after the write's transfer ends. A write made while an earlier configuration
+transfer is in flight follows that transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit and use
+     - Last cycle
+   * - ``CTRL.ADAPT_EN``
+     - Input stage, whether the block is a training block
+     - 2
+   * - ``COUNT``
+     - Input stage, whether a count ends with the block
+     - 2
+   * - ``DELAY``
+     - Input stage, the threshold ``D`` and the training address offset of the block
+     - 2
+   * - ``SHIFT``
+     - Output stage, all 32 outputs of the block, taken before sample 0 passes the shifter in
+       cycle 163
+     - 162
+   * - ``FLOOR``
+     - Gradient unit, the power floor in the gradient pipeline of a training block
+     - 214
+   * - ``STEP``
+     - Gradient unit, the step of an update in the gradient pipeline of a training block
+     - 216
+
+Until its first block after lock a unit takes the values at once, and it holds them from the
+cycle in which the first value of that block reaches it. For the output stage that cycle is the
+one in which sample 0 of block 0 passes the shifter, one cycle before its block timer becomes
+active.
 
 Clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~

@@ -267,11 +267,16 @@ section Clock-domain crossing.
 Loading taps
 ~~~~~~~~~~~~
 
-To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, write all 64
-``TAP`` registers and write ``COMMIT``. Bins that you do not write keep whatever the load bank
-held before. The committed set is the ``SOURCE`` of the next update, so adaptation continues from
-it. You can load the next set at once: every ``TAP`` write after a ``COMMIT`` goes to the bank
-that the next ``COMMIT`` makes active.
+To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, write all 64 ``TAP``
+registers and write ``COMMIT``. ``BUSY`` is set once the configuration with ``CTRL.ADAPT_EN`` = 1
+has reached the compute domain. With the handshake idle, a ``STATUS`` read whose setup cycle starts
+2 ``pclk`` cycles or more after the ``CTRL`` write's transfer ends shows it (3 if a synchronizer
+takes its input one edge late), and an earlier read can still find it clear. ``BUSY`` clears once
+the last update of the last block that started with adaptation enabled is active, 342 ``clk``
+cycles after the first sample of that block (the specification derives this). Bins that you do not
+write keep whatever the load bank held before. The committed set is the ``SOURCE`` of the next
+update, so adaptation continues from it. You can load the next set at once: every ``TAP`` write
+after a ``COMMIT`` goes to the bank that the next ``COMMIT`` makes active.
 
 Saturation status
 ~~~~~~~~~~~~~~~~~

@@ -301,9 +301,14 @@ in the bank that the next ``COMMIT`` makes active. The block start lies at most 
 after the commit was served, and the next job cannot reach the compute domain before the commit's
 acknowledge has crossed to ``pclk``, so a held job still ends within the 64-cycle service.
 
-Disabling adaptation stops new training blocks only. Updates in flight finish, and
-``STATUS.BUSY`` stays set until the last of them is active. Tap writes and commits are refused
-while ``BUSY`` is set.
+``STATUS.BUSY`` is set from the cycle after the compute domain takes ``CTRL.ADAPT_EN`` = 1.
+Disabling adaptation stops new training blocks only. Updates in flight finish, and ``BUSY`` stays
+set until the last of them is active. After the compute domain takes ``ADAPT_EN`` = 0, ``BUSY``
+clears within two cycles, but not before cycle 342 counted from position 0 of the last block ``b``
+whose start took ``ADAPT_EN`` = 1. That cycle comes 340 cycles after the input stage took
+``ADAPT_EN`` in cycle 2 of the block. The last update that block ``b`` can start becomes active in
+cycle 335, when the tap multiply starts block ``b + 4``, so ``BUSY`` clears 7 cycles later. Tap
+writes and commits are refused while ``BUSY`` is set.
 
 Clocks, resets and modes
 ------------------------

@@ -127,10 +127,18 @@ APB interface
 -------------
 
 The register file is an APB3 slave. A transfer has one setup cycle (``apb_sel`` high,
-``apb_enable`` low) and then access cycles (``apb_enable`` high) until ``apb_ready`` is high.
-Local registers answer in the first access cycle. The tap, gradient, power, training and commit
-registers reach the compute domain through the handshake and insert wait states, at most 64
-``clk`` cycles of service plus the synchronizers (about 8 ``pclk`` cycles in all).
+``apb_enable`` low) and then access cycles (``apb_enable`` high) until ``apb_ready`` is high. Local
+registers answer in the first access cycle. The tap, gradient, power, training and commit registers
+reach the compute domain through the handshake and insert wait states for the request's
+synchronizer, up to 64 ``clk`` cycles of service, the acknowledge's synchronizer and the answer
+register. With the handshake idle, such an access has at most 10 wait states at the nominal clocks,
+or 11 if a synchronizer takes its input one edge late. Right after another compute access the limit
+is also 10, or 12 with late synchronizers, because the acknowledge of that access must fall first.
+A configuration write queues a transfer of the configuration, and so does the end of ``presetn``.
+These transfers go through the handshake ahead of any later access, and up to two can be ahead of
+one access, one in flight and one queued. Behind them an access has at most 19 wait states, or 24
+with late synchronizers. The worst case is an access right after a configuration write that was the
+first transfer after ``presetn`` rose.
 
 A transfer ends with ``apb_slverr`` high, and no effect, in these cases:
 
@@ -252,16 +260,23 @@ Bits that the table does not list read as 0, and writes to them are ignored.
 
 The configuration registers (``CTRL``, ``SHIFT``, ``STEP``, ``COUNT``, ``DELAY``, ``FLOOR``) live
 in the APB domain. A write completes at once and queues a transfer of the whole configuration to
-the compute domain, where each unit applies it at its next block start.
+the compute domain, where each unit applies it at its next block start. The last cycle of a block
+in which a new value still applies to it is given for each register in :doc:`specification`,
+section Clock-domain crossing.
 
 Loading taps
 ~~~~~~~~~~~~
 
-To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, write all 64
-``TAP`` registers and write ``COMMIT``. Bins that you do not write keep whatever the load bank
-held before. The committed set is the ``SOURCE`` of the next update, so adaptation continues from
-it. You can load the next set at once: every ``TAP`` write after a ``COMMIT`` goes to the bank
-that the next ``COMMIT`` makes active.
+To load a tap set, clear ``CTRL.ADAPT_EN``, wait for ``STATUS.BUSY`` to clear, write all 64 ``TAP``
+registers and write ``COMMIT``. ``BUSY`` is set once the configuration with ``CTRL.ADAPT_EN`` = 1
+has reached the compute domain. With the handshake idle, a ``STATUS`` read whose setup cycle starts
+2 ``pclk`` cycles or more after the ``CTRL`` write's transfer ends shows it (3 if a synchronizer
+takes its input one edge late), and an earlier read can still find it clear. ``BUSY`` clears once
+the last update of the last block that started with adaptation enabled is active, 342 ``clk``
+cycles after the first sample of that block (the specification derives this). Bins that you do not
+write keep whatever the load bank held before. The committed set is the ``SOURCE`` of the next
+update, so adaptation continues from it. You can load the next set at once: every ``TAP`` write
+after a ``COMMIT`` goes to the bank that the next ``COMMIT`` makes active.
 
 Saturation status
 ~~~~~~~~~~~~~~~~~
@@ -336,8 +351,15 @@ Ordering and collisions
    * - A commit followed by enabling adaptation
      - The first update reads the committed set
    * - A training write while the error unit reads the training RAM
-     - Served in a cycle that the error unit leaves free, within 64 ``clk`` cycles. A sample
-       written during a training block may or may not be used by that block
+     - Served in a cycle that the error unit leaves free, within 64 ``clk`` cycles. Counted from
+       position 0 of a training block (the cycle in which its first sample is on the pins), the
+       error unit reads the block's 32 samples in cycles 162 to 193, and a write that reaches it
+       from cycle 160 on waits until they are read. With the handshake idle and at the nominal
+       clocks, a sample written by a transfer whose setup cycle begins in ``clk`` cycle 132 of the
+       block or earlier is used by that block, and one whose setup cycle begins in cycle 135 or
+       later is not. One that begins in cycle 133 or 134 may or may not be used. A configuration
+       transfer ahead of the write delays it, so that the block can miss it also when it begins
+       earlier
    * - A gradient or power read while adaptation is enabled or busy
      - PSLVERR, no effect
    * - ``rst_n`` during a transfer to a compute resource

@@ -62,14 +62,15 @@ ci-checks: place
 	scripts/run_check.sh fde_slvt $(PYTHON) scripts/check_slvt.py $(FLOW_RESULTS)/1_2_yosys.v
 
 # Hand-off views for chip integration: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF,
-# the SDC of each mode at each corner, scan chains. Each corner gets a session of its own, and
-# FDE_RELEASE names the release in the views.
+# the SDC of each mode at each corner, scan chains. Each corner and mode gets a session of its own,
+# and FDE_RELEASE names the release in the views.
 VIEWS := build/views
 FDE_RELEASE ?= 1.2
+VIEWS_RUN = $(ORFS) run RUN_SCRIPT=flow/views.tcl FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE)
 .PHONY: views
 views: final
 	rm -rf $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=slow FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
-		RUN_LOG_NAME_STEM=views_slow
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl CORNERS=fast FDE_VIEWS_DIR=$(CURDIR)/$(VIEWS) FDE_RELEASE=$(FDE_RELEASE) \
-		RUN_LOG_NAME_STEM=views_fast
+	$(VIEWS_RUN) CORNERS=slow FDE_VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func_slow
+	$(VIEWS_RUN) CORNERS=slow FDE_VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift_slow
+	$(VIEWS_RUN) CORNERS=fast FDE_VIEWS_MODE=func RUN_LOG_NAME_STEM=views_func_fast
+	$(VIEWS_RUN) CORNERS=fast FDE_VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_shift_fast

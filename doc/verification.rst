@@ -304,6 +304,10 @@ taken for one that caught the fault.
      - ``tests/cases/check_views_bad.lef``, the abstract with ``in_valid`` on the north edge, in
        ``make signoff``
      - ``in_valid`` on the wrong edge
+   * - Hand-off views, shift models
+     - each functional model renamed as the shift model of its corner, so that no scan port has an
+       arc, in ``make signoff``
+     - no setup and hold checks at ``scan_in[0]`` in ``clk``
 
 Surviving mutants
 -----------------

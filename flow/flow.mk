@@ -137,6 +137,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_PYTHON := $(firstword $(wildcard $(PYTHON_EXE)) python3)
 
 # Own checks of one level: OWN_CHECKS,NAME,RESULTS,REPORTS,SYNTH,VIEWS,RELEASE
+# The bad input of the shift models' scan arcs is each functional model renamed as a shift model.
 define OWN_CHECKS
 	scripts/run_check.sh $(1)_scan_flush $(SIGNOFF_PYTHON) scripts/scan_flush.py $(2)/6_final.v \
 		--out build/signoff/$(1)_scan_flush || status=1; \
@@ -170,6 +171,15 @@ define OWN_CHECKS
 	scripts/expect_fail.sh $(1)_views "FAIL: pin in_valid is on the north edge, not the south edge" \
 		$(SIGNOFF_PYTHON) scripts/check_views.py $(5) --lef tests/cases/check_views_bad.lef \
 		--out build/signoff/$(1)_check_views_bad || status=1; \
+	shift_bad=build/signoff/$(1)_check_views_shift_bad; mkdir -p $$shift_bad; \
+	for corner in ss ff; do \
+		sed 's/^library (\(.*\)_func_\(ss\|ff\)) {$$/library (\1_shift_\2) {/' $(5)/fde_func_$$corner.lib \
+		> $$shift_bad/fde_shift_$$corner.lib && grep -q "^library (.*_shift_$$corner) {" $$shift_bad/fde_shift_$$corner.lib \
+		|| status=1; \
+	done; \
+	scripts/expect_fail.sh $(1)_views "FAIL: fde_shift_ss.lib has no setup and hold checks at scan_in\[0\] in clk" \
+		$(SIGNOFF_PYTHON) scripts/check_views.py $(5) --shift-lib $$shift_bad/fde_shift_ss.lib $$shift_bad/fde_shift_ff.lib \
+		--out $$shift_bad/work || status=1; \
 	scripts/run_check.sh $(1)_port_slack $(SIGNOFF_PYTHON) scripts/port_slack.py $(5) --signoff build/signoff/$(1) \
 		--out build/signoff/$(1)_port_slack || status=1; \
 	mkdir -p build/signoff/$(1)_port_slack_bad && awk '$$1 == "set_input_delay" { for (i = 1; i < NF; i++) \

@@ -26,9 +26,14 @@ set stamp "fde release $release"
 
 # Load the final layout at one corner only
 # With several corners loaded, the fast view takes the slow clock-to-output and hides hold misses
-# at the next level up, so each corner gets a session of its own.
+# at the next level up, so each corner gets a session of its own. Each mode gets one too, because
+# OpenSTA has no command that clears one mode's constraints for the next.
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 932 "views: CORNERS must name exactly one corner, not '$::env(CORNERS)'"
+}
+set view_mode [expr { [info exists ::env(FDE_VIEWS_MODE)] ? $::env(FDE_VIEWS_MODE) : "" }]
+if { $view_mode ni {func shift} } {
+  utl::error FLW 939 "views: FDE_VIEWS_MODE must be func or shift, not '$view_mode'"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -39,29 +44,56 @@ set view_corner $::env(CORNERS)
 set name [dict get {slow ss fast ff} $view_corner]
 set conditions [dict get {slow "SS (0.63 V, 100 C)" fast "FF (0.77 V, 0 C)"} $view_corner]
 
-# Read the functional constraints without the port drivers
+# Read the mode's constraints without the port drivers
 # write_timing_model counts a port's driving cell into every arc of the model (about 50 ps on clk
 # at SS), and OpenSTA cannot remove a driving cell once set, so the set_driving_cell lines are
 # held back until the model is written.
 set ::clock_tree_built 1
-set func_text [read_text $::env(FDE_FUNC_SDC)]
-set drivers [regexp -all -inline -line {^set_driving_cell .*$} $func_text]
-regsub -all -line {^set_driving_cell .*$} $func_text {} model_text
-set model_sdc $::env(OBJECTS_DIR)/views_model_$view_corner.sdc
+set mode_sdc [dict get [list func $::env(FDE_FUNC_SDC) shift $::env(FDE_SHIFT_SDC)] $view_mode]
+set mode_text [read_text $mode_sdc]
+set drivers [regexp -all -inline -line {^set_driving_cell .*$} $mode_text]
+regsub -all -line {^set_driving_cell .*$} $mode_text {} model_text
+set model_sdc $::env(OBJECTS_DIR)/views_model_${view_mode}_$view_corner.sdc
 write_text $model_sdc $model_text
 source $model_sdc
 set_propagated_clock [all_clocks]
 
-# Write the timing model of this corner, named for the release
-set library [string map {. _ - _} fde_${release}_$name]
-set lib_path $views/fde_$name.lib
+# Release the clock gates' test enable in mode shift
+# OpenSTA passes no rising edge through the kit's clock gate while its SE pin is held at 1, so the
+# model would lose the registers behind the two gates, and with them any chain end among them.
+# test_mode drives only those SE pins, so it is left free here, and the clock then passes the
+# gates as it does in the block with SE at 1. Its own paths are cut.
+if { $view_mode eq "shift" } {
+  if { ![regexp -line {^set_case_analysis 1 \[get_ports test_mode\]$} $mode_text] } {
+    utl::error FLW 940 "views: [file tail $mode_sdc] does not hold test_mode at 1"
+  }
+  unset_case_analysis [get_ports test_mode]
+  foreach pin [get_fanout -from [get_ports test_mode] -flat -endpoints_only] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { ![string match ICG* $master] || [get_property $pin lib_pin_name] ne "SE" } {
+      utl::error FLW 941 "views: test_mode reaches [get_full_name $pin], which is no clock gate's SE pin"
+    }
+  }
+  set_false_path -from [get_ports test_mode]
+}
+
+# Write the timing model of this mode and corner, named for the release
+set library [string map {. _ - _} fde_${release}_${view_mode}_$name]
+set lib_path $views/fde_${view_mode}_$name.lib
 write_timing_model -library_name $library $lib_path
 set lib_text [read_text $lib_path]
-if { ![regsub {comment\s*:\s*"";} $lib_text "comment : \"$stamp, $conditions\";" lib_text] } {
+if { ![regsub {comment\s*:\s*"";} $lib_text "comment : \"$stamp, mode $view_mode, $conditions\";" lib_text] } {
   utl::error FLW 933 "views: $lib_path has no empty comment attribute for the release"
 }
 write_text $lib_path $lib_text
 puts "views: wrote $lib_path, library $library"
+
+# The shift session ends with its model
+# The constraint files of both modes and the corner-free views come from the functional session,
+# which measures the reference registers with the port drivers in place.
+if { $view_mode eq "shift" } {
+  exit
+}
 
 # Reference register of each clock that a mode's port budgets count from
 # Sign-off takes the reference pin's clock arrival from the same side of the analysis as the
@@ -114,7 +146,7 @@ proc rising_arrivals { pin clock } {
 # read again, so it is read again before the measurement.
 eval [join $drivers \n]
 read_spef $::env(RESULTS_DIR)/6_final.spef
-dict set references func [mode_references func $func_text]
+dict set references func [mode_references func $mode_text]
 
 # Take the shift references from the functional measurement
 # Shift mode has the same clocks, tree, drivers and derates, and differs only in the case values

@@ -2,6 +2,7 @@
 # Hand-off views check
 
 import argparse
+import collections
 import fnmatch
 import os
 import pathlib
@@ -16,25 +17,31 @@ KIT_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 CORNERS = {"ss": "SS", "ff": "FF"}
 TOLERANCE_UM = 0.5
 
+# Arcs that a scan port needs in the shift models, by OpenSTA's role names
+SETUP_HOLD = ("setup and hold checks", {"setup", "hold"})
+CLOCK_TO_OUTPUT = ("clock-to-output arc", {"Reg_Clk_to_Q"})
+
 # Every signal port by name, first match wins: the edge and stretch of it that flow/pins.tcl
 # gives the pin (fractions of the edge from its south or west end) and the pin layer, the clock
 # of the port's delays in both mode constraints ("clock" for a clock source, "case" for a pin
-# held by case analysis), and the clocks of its arcs in the functional timing model.
+# held by case analysis), the clocks of its arcs in the functional and the shift timing models,
+# and the arcs that the shift models must give it.
+Port = collections.namedtuple("Port", "pattern edge start end layer constraint func shift shift_arcs")
 PORTS = [
-    ("in_*", "south", 0.0, 1 / 3, "M5", "clk", {"clk"}),
-    ("clk", "south", 0.49, 0.51, "M5", "clock", "clock"),
-    ("out_*", "north", 2 / 3, 1.0, "M5", "clk", {"clk"}),
-    ("apb_*", "west", 0.03, 0.97, "M4", "pclk", {"pclk"}),
-    ("irq", "west", 0.03, 0.97, "M4", "pclk", {"pclk"}),
-    ("pclk", "west", 0.03, 0.97, "M4", "clock", "clock"),
-    ("rst_n", "west", 0.03, 0.97, "M4", "clk", {"clk"}),
-    ("presetn", "west", 0.03, 0.97, "M4", "pclk", {"pclk", "clk"}),
-    ("scan_in[7]", "west", 0.03, 0.97, "M4", "pclk", set()),
-    ("scan_out[7]", "west", 0.03, 0.97, "M4", "pclk", set()),
-    ("scan_in*", "west", 0.03, 0.97, "M4", "clk", set()),
-    ("scan_out*", "west", 0.03, 0.97, "M4", "clk", set()),
-    ("scan_en", "west", 0.03, 0.97, "M4", "case", set()),
-    ("test_mode", "west", 0.03, 0.97, "M4", "case", set()),
+    Port("in_*", "south", 0.0, 1 / 3, "M5", "clk", {"clk"}, {"clk"}, None),
+    Port("clk", "south", 0.49, 0.51, "M5", "clock", "clock", "clock", None),
+    Port("out_*", "north", 2 / 3, 1.0, "M5", "clk", {"clk"}, {"clk"}, None),
+    Port("apb_*", "west", 0.03, 0.97, "M4", "pclk", {"pclk"}, {"pclk"}, None),
+    Port("irq", "west", 0.03, 0.97, "M4", "pclk", {"pclk"}, {"pclk"}, None),
+    Port("pclk", "west", 0.03, 0.97, "M4", "clock", "clock", "clock", None),
+    Port("rst_n", "west", 0.03, 0.97, "M4", "clk", {"clk"}, {"clk"}, None),
+    Port("presetn", "west", 0.03, 0.97, "M4", "pclk", {"pclk", "clk"}, {"pclk", "clk"}, None),
+    Port("scan_in[7]", "west", 0.03, 0.97, "M4", "pclk", set(), {"pclk"}, SETUP_HOLD),
+    Port("scan_out[7]", "west", 0.03, 0.97, "M4", "pclk", set(), {"pclk"}, CLOCK_TO_OUTPUT),
+    Port("scan_in*", "west", 0.03, 0.97, "M4", "clk", set(), {"clk"}, SETUP_HOLD),
+    Port("scan_out*", "west", 0.03, 0.97, "M4", "clk", set(), {"clk"}, CLOCK_TO_OUTPUT),
+    Port("scan_en", "west", 0.03, 0.97, "M4", "case", set(), set(), None),
+    Port("test_mode", "west", 0.03, 0.97, "M4", "case", set(), set(), None),
 ]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
@@ -57,7 +64,7 @@ def stop(message):
 
 def expectation(port):
     for row in PORTS:
-        if fnmatch.fnmatchcase(port, row[0].replace("[", "[[]")):
+        if fnmatch.fnmatchcase(port, row.pattern.replace("[", "[[]")):
             return row
     return None
 
@@ -181,7 +188,7 @@ def check_abstract(facts, netlist_ports, gds_size):
         if row is None:
             problem(f"LEF pin {name} has no expected edge")
             continue
-        _, edge, start, end, layer, _, _ = row
+        edge, start, end, layer = row.edge, row.start, row.end, row.layer
         edges = set()
         for pin_layer, (x_min, y_min, x_max, y_max) in pin["boxes"]:
             if pin_layer != layer:
@@ -204,13 +211,13 @@ def check_abstract(facts, netlist_ports, gds_size):
 
 def check_models(facts, netlist_ports, release, models):
     libraries = {fact[1]: fact[2] for fact in facts if fact[0] == "library"}
-    for corner, model in zip(CORNERS, models):
+    for (mode, corner), model in models.items():
         path = str(model)
         label = model.name
         if path not in libraries:
             problem(f"{label} holds no library that OpenSTA could read")
             continue
-        expected_name = f"fde_{re.sub(r'[.-]', '_', release)}_{corner}" if release else None
+        expected_name = f"fde_{re.sub(r'[.-]', '_', release)}_{mode}_{corner}" if release else None
         if expected_name and libraries[path] != expected_name:
             problem(f"{label} is library {libraries[path]}, not {expected_name}")
         cells = [fact[2] for fact in facts if fact[0] == "cell" and fact[1] == path]
@@ -218,7 +225,7 @@ def check_models(facts, netlist_ports, release, models):
             problem(f"{label} holds cells {cells}, not fde alone")
             continue
         ports = {fact[2]: (fact[3], fact[4] == "1") for fact in facts if fact[0] == "model" and fact[1] == path}
-        related = {}
+        roles = {}
         tree_paths = {}
         for fact in facts:
             if fact[0] == "arc" and fact[1] == path:
@@ -226,10 +233,12 @@ def check_models(facts, netlist_ports, release, models):
                 if source == "-":
                     tree_paths.setdefault(target, set()).add(role)
                 else:
-                    related.setdefault(target, set()).add(source)
+                    roles.setdefault(target, {}).setdefault(source, set()).add(role)
 
         # Every netlist port, with its direction and clocks
         checked = 0
+        scan_ports = 0
+        scan_arcs = 0
         for name, direction in sorted(netlist_ports.items()):
             if name not in ports:
                 problem(f"{label} has no port {name}")
@@ -242,21 +251,29 @@ def check_models(facts, netlist_ports, release, models):
             if row is None:
                 problem(f"port {name} has no expected clock")
                 continue
-            clocks = row[6]
+            clocks = row.func if mode == "func" else row.shift
+            found = roles.get(name, {})
+            if mode == "shift" and row.shift_arcs:
+                scan_ports += 1
+                what, needed = row.shift_arcs
+                missing = [clock for clock in sorted(clocks) if not needed <= found.get(clock, set())]
+                if missing:
+                    have = "; ".join(f"{clock}: {', '.join(sorted(arcs))}" for clock, arcs in sorted(found.items())) or "none"
+                    problem(f"{label} has no {what} at {name} in {', '.join(missing)} (arcs found: {have})")
+                    continue
+                scan_arcs += 1
             if clocks == "clock":
-                roles = tree_paths.get(name, set())
-                if not is_clock or roles != {"min_clock_tree_path", "max_clock_tree_path"}:
+                if not is_clock or tree_paths.get(name, set()) != {"min_clock_tree_path", "max_clock_tree_path"}:
                     problem(f"{label} does not give {name} as a clock with its tree latency")
                     continue
-            else:
-                found = related.get(name, set())
-                if found != clocks:
-                    problem(f"{label} relates {name} to {sorted(found) or 'no clock'}, expected {sorted(clocks) or 'no clock'}")
-                    continue
+            elif set(found) != clocks:
+                problem(f"{label} relates {name} to {sorted(found) or 'no clock'}, expected {sorted(clocks) or 'no clock'}")
+                continue
             checked += 1
         for name in sorted(set(ports) - set(netlist_ports) - set(SUPPLIES)):
             problem(f"{label} has port {name}, which the netlist lacks")
-        say(f"model {label}: library {libraries[path]}, {checked} of {len(netlist_ports)} ports with direction and clocks as expected")
+        say(f"model {label}: library {libraries[path]}, {checked} of {len(netlist_ports)} ports with direction and clocks as expected"
+            + (f", {scan_arcs} of {scan_ports} scan ports with their arcs" if mode == "shift" else ""))
 
 
 def read_written_sdc(path):
@@ -303,7 +320,7 @@ def check_constraints(label, facts, sdc_path, written_path, netlist_ports):
         if row is None:
             problem(f"{label}: port {name} has no expected clock")
             continue
-        expected = row[5]
+        expected = row.constraint
         kind = "input" if direction == "INPUT" else "output"
         found = delays[kind].get(name, {})
         if "bad" in found:
@@ -348,7 +365,10 @@ def main():
     parser.add_argument("views", nargs="?", default=str(ROOT / "build" / "views"), help="views folder")
     parser.add_argument("--lef", help="abstract to check in place of VIEWS/fde.lef")
     parser.add_argument("--netlist", help="netlist in place of VIEWS/fde.v")
-    parser.add_argument("--lib", nargs=2, metavar=("SS", "FF"), help="timing models in place of VIEWS/fde_ss.lib and fde_ff.lib")
+    parser.add_argument("--func-lib", nargs=2, metavar=("SS", "FF"),
+                        help="functional timing models in place of VIEWS/fde_func_ss.lib and fde_func_ff.lib")
+    parser.add_argument("--shift-lib", nargs=2, metavar=("SS", "FF"),
+                        help="shift timing models in place of VIEWS/fde_shift_ss.lib and fde_shift_ff.lib")
     parser.add_argument("--sdc", nargs=4, metavar=("FUNC", "SHIFT", "FUNC_FF", "SHIFT_FF"),
                         help="constraints in place of VIEWS/fde_func.sdc, fde_shift.sdc, fde_func_ff.sdc and fde_shift_ff.sdc")
     parser.add_argument("--release", help="release name that every view must carry")
@@ -362,12 +382,14 @@ def main():
         "lef": pathlib.Path(args.lef) if args.lef else views / "fde.lef",
         "netlist": pathlib.Path(args.netlist) if args.netlist else views / "fde.v",
         "gds": views / "fde.gds",
-        "lib": [pathlib.Path(p) for p in args.lib] if args.lib else [views / "fde_ss.lib", views / "fde_ff.lib"],
+        "lib": {(mode, corner): pathlib.Path(given[index]) if given else views / f"fde_{mode}_{corner}.lib"
+                for mode, given in [("func", args.func_lib), ("shift", args.shift_lib)]
+                for index, corner in enumerate(CORNERS)},
         "sdc": dict(zip([("func", "ss"), ("shift", "ss"), ("func", "ff"), ("shift", "ff")],
                         [pathlib.Path(p) for p in args.sdc] if args.sdc else
                         [views / name for name in ["fde_func.sdc", "fde_shift.sdc", "fde_func_ff.sdc", "fde_shift_ff.sdc"]])),
     }
-    for path in [files["lef"], files["netlist"], files["gds"], *files["lib"], *files["sdc"].values()]:
+    for path in [files["lef"], files["netlist"], files["gds"], *files["lib"].values(), *files["sdc"].values()]:
         if not path.is_file():
             stop(f"missing view {path}")
     if shutil.which("openroad") is None:
@@ -411,7 +433,7 @@ def main():
         "FDE_CHECK_STEP": "abstract",
         "FDE_CHECK_TECH_LEF": str(kits["ss"][0]),
         "FDE_CHECK_LEF": str(files["lef"]),
-        "FDE_CHECK_MODELS": " ".join(map(str, files["lib"])),
+        "FDE_CHECK_MODELS": " ".join(map(str, files["lib"].values())),
     }, out, args.timeout)
     check_abstract(facts, netlist_ports, gds_size(files["gds"]))
     check_models(facts, netlist_ports, release, files["lib"])
@@ -423,7 +445,7 @@ def main():
     if problems:
         say(f"FAIL: {len(problems)} problem{'' if len(problems) == 1 else 's'} in the views")
         sys.exit(1)
-    say("PASS: the LEF, netlist, GDS, SS and FF models and the four constraint files agree")
+    say("PASS: the LEF, netlist, GDS, the SS and FF models of both modes and the four constraint files agree")
 
 
 if __name__ == "__main__":

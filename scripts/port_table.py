@@ -10,16 +10,27 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# Rows of the table: label, ports and the figures taken from the model. The registers take the
-# rising edge, so a clock pin's latency is that of its rising edge.
-ROWS = [
-    ("``in_*``", ["in_*"], "inputs"),
-    ("APB inputs", ["apb_sel", "apb_enable", "apb_write", "apb_addr*", "apb_wdata*"], "inputs"),
-    ("``out_*``", ["out_*"], "outputs"),
-    ("APB outputs", ["apb_rdata*", "apb_ready", "apb_slverr", "irq"], "outputs"),
-    ("``clk``", ["clk"], "clock"),
-    ("``pclk``", ["pclk"], "clock"),
-]
+# Rows of each mode's table: label, ports and the figures taken from the model. The registers
+# take the rising edge, so a clock pin's latency is that of its rising edge.
+ROWS = {
+    "func": [
+        ("``in_*``", ["in_*"], "inputs"),
+        ("APB inputs", ["apb_sel", "apb_enable", "apb_write", "apb_addr*", "apb_wdata*"], "inputs"),
+        ("``out_*``", ["out_*"], "outputs"),
+        ("APB outputs", ["apb_rdata*", "apb_ready", "apb_slverr", "irq"], "outputs"),
+        ("``clk``", ["clk"], "clock"),
+        ("``pclk``", ["pclk"], "clock"),
+    ],
+    "shift": [
+        ("``scan_in[6:0]``", [f"scan_in[{chain}]" for chain in range(7)], "inputs"),
+        ("``scan_in[7]``", ["scan_in[7]"], "inputs"),
+        ("``scan_out[6:0]``", [f"scan_out[{chain}]" for chain in range(7)], "outputs"),
+        ("``scan_out[7]``", ["scan_out[7]"], "outputs"),
+        ("``clk``", ["clk"], "clock"),
+        ("``pclk``", ["pclk"], "clock"),
+    ],
+}
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 TOKEN = re.compile(r'\s*(?:/\*.*?\*/|"((?:[^"\\]|\\.)*)"|([{}();:,])|([^\s{}();:,"]+))', re.S)
 
 
@@ -126,7 +137,11 @@ def pins_of(cell):
     return pins
 
 
-def figures(path, loads):
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns)
+
+
+def figures(path, rows, loads):
     library = parse_liberty(path.read_text())
     unit = library["attributes"].get("time_unit", ["1ps"])[0]
     scale = {"1ps": 1.0, "1ns": 1000.0}.get(unit)
@@ -137,8 +152,8 @@ def figures(path, loads):
         fail(f"{path} holds {len(cells)} cells, not one")
     pins = pins_of(cells[0])
     result = {"name": library["args"][0], "comment": " ".join(library["attributes"].get("comment", [""]))}
-    for label, patterns, kind in ROWS:
-        members = [name for name in pins if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    for label, patterns, kind in rows:
+        members = [name for name in pins if matches(name, patterns)]
         if not members:
             fail(f"{path} has no pin for {label}")
         setup, hold, delay, latency = [], [], [], {}
@@ -160,7 +175,10 @@ def figures(path, loads):
         elif kind == "outputs":
             if not delay:
                 fail(f"{path} has no clock-to-output for {label}")
-            result[label] = [min(delay) * scale, max(delay) * scale]
+            member_loads = sorted({loads[name] for name in members if name in loads})
+            if len(member_loads) != 1:
+                fail(f"the outputs of {label} have loads {member_loads} fF, not one load")
+            result[label] = [min(delay) * scale, max(delay) * scale, member_loads[0]]
         else:
             if set(latency) != {"min_clock_tree_path", "max_clock_tree_path"}:
                 fail(f"{path} has no tree latency for {label}")
@@ -169,58 +187,71 @@ def figures(path, loads):
 
 
 def output_loads(sdc_path, ports):
-    # Output loads as the functional constraints set them
+    # Output loads as the mode's constraints set them
     loads = {}
     for line in sdc_path.read_text().splitlines():
-        match = re.match(r"set_load (\S+) \[get_ports \{(.+)\}\]", line)
+        match = re.match(r"set_load (\S+) (?:\[get_ports \{(.+)\}\]|\[all_outputs\])$", line)
         if match:
-            for pattern in match.group(2).split():
-                for name in ports:
-                    if fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")):
-                        loads[name] = float(match.group(1))
+            patterns = match.group(2).split() if match.group(2) else ["*"]
+            for name in ports:
+                if matches(name, patterns):
+                    loads[name] = float(match.group(1))
     return loads
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Print the port timing of the hand-off models as a reStructuredText table.")
-    parser.add_argument("views", nargs="?", default=str(ROOT / "build" / "views"), help="views folder")
-    args = parser.parse_args()
-    views = pathlib.Path(args.views)
-    paths = {corner: views / f"fde_{corner}.lib" for corner in ("ss", "ff")}
-    sdc_path = views / "fde_func.sdc"
-    for path in [*paths.values(), sdc_path]:
-        if not path.is_file():
-            fail(f"missing view {path}")
-
-    # Read both models
-    outputs = set()
-    for path in paths.values():
-        outputs |= {name for name, pin in pins_of([node for node in parse_liberty(path.read_text())["groups"]
-                                                    if node["type"] == "cell"][0]).items()
-                    if pin["attributes"].get("direction") == ["output"]}
-    loads = output_loads(sdc_path, outputs)
-    found = {corner: figures(path, loads) for corner, path in paths.items()}
-
-    # Print the table
-    load_text = ", ".join(f"{value:g} fF" for value in sorted(set(loads.values())))
-    print(f".. list-table:: Port timing of {found['ss']['name']} and {found['ff']['name']} ({found['ss']['comment'].split(',')[0]})")
+def print_table(mode, found):
+    ss, ff = found["ss"], found["ff"]
+    print(f".. list-table:: Port timing of {ss['name']} and {ff['name']}, {MODE_NAMES[mode]} models "
+          f"({ss['comment'].split(',')[0]})")
     print("   :header-rows: 1")
     print()
     print("   * - Ports")
     print("     - Figure (ps)")
     print("     - SS")
     print("     - FF")
-    for label, _, kind in ROWS:
-        names = {"inputs": ["Setup at the pin", "Hold at the pin"],
-                 "outputs": ["Clock to output, fastest bit", "Clock to output, slowest bit"],
-                 "clock": ["Pin to register, shortest", "Pin to register, longest"]}[kind]
+    for label, _, kind in ROWS[mode]:
+        if kind == "outputs":
+            load = f"{ss[label][2]:g} fF"
+            names = [f"Clock to output at {load}, fastest bit", f"Clock to output at {load}, slowest bit"]
+        else:
+            names = {"inputs": ["Setup at the pin", "Hold at the pin"],
+                     "clock": ["Pin to register, shortest", "Pin to register, longest"]}[kind]
         for index, name in enumerate(names):
             print(f"   * - {label if index == 0 else ''}".rstrip())
             print(f"     - {name}")
             for corner in ("ss", "ff"):
                 print(f"     - {found[corner][label][index]:.1f}")
     print()
-    print(f"Clock-to-output figures are at the loads of the functional constraints ({load_text}).")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the port timing of the hand-off models as reStructuredText tables.")
+    parser.add_argument("views", nargs="?", default=str(ROOT / "build" / "views"), help="views folder")
+    args = parser.parse_args()
+    views = pathlib.Path(args.views)
+    paths = {(mode, corner): views / f"fde_{mode}_{corner}.lib" for mode in ROWS for corner in ("ss", "ff")}
+    sdc_paths = {mode: views / f"fde_{mode}.sdc" for mode in ROWS}
+    for path in [*paths.values(), *sdc_paths.values()]:
+        if not path.is_file():
+            fail(f"missing view {path}")
+
+    # Read the models of each mode
+    found = {}
+    for mode in ROWS:
+        outputs = set()
+        for corner in ("ss", "ff"):
+            cell = [node for node in parse_liberty(paths[(mode, corner)].read_text())["groups"] if node["type"] == "cell"][0]
+            outputs |= {name for name, pin in pins_of(cell).items() if pin["attributes"].get("direction") == ["output"]}
+        loads = output_loads(sdc_paths[mode], outputs)
+        found[mode] = {corner: figures(paths[(mode, corner)], ROWS[mode], loads) for corner in ("ss", "ff")}
+
+    # Print one table for each mode
+    print(".. Generated by scripts/port_table.py from the hand-off models. Do not edit by hand: run it")
+    print("   again after make views and put its output here.")
+    print()
+    for mode in ROWS:
+        print_table(mode, found[mode])
+    print(".. End of the text generated by scripts/port_table.py.")
 
 
 if __name__ == "__main__":

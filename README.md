@@ -160,7 +160,9 @@ Open, and listed in the run records:
 
 `make views` builds them in `build/views` from the final layout (`make signoff` builds them as
 well, and checks them). `FDE_RELEASE` (1.1 by default) names the release in the LEF and netlist
-headers, the Liberty library names and the SDC headers. The sizes are those of run `release-1.1`:
+headers, the Liberty library names and the SDC headers. The sizes are those of run `release-1.1`.
+The timing models of each mode are to be measured in the release run of 1.2, which is the first
+to write them:
 
 | File | Contents | Size |
 |---|---|---|
@@ -168,7 +170,8 @@ headers, the Liberty library names and the SDC headers. The sizes are those of r
 | `fde.lef` | Abstract: outline, pins on their edges, obstructions | 27.5 kB |
 | `fde.v` | Sign-off netlist | 14.5 MB |
 | `fde.spef` | Extracted parasitics of the final layout | 101.1 MB |
-| `fde_ss.lib`, `fde_ff.lib` | Timing models at SS and FF (libraries `fde_1_1_ss`, `fde_1_1_ff`) | 121.8 kB, 121.4 kB |
+| `fde_func_ss.lib`, `fde_func_ff.lib` | Timing models of the functional mode at SS and FF (libraries `fde_1_2_func_ss`, `fde_1_2_func_ff`) | to be measured |
+| `fde_shift_ss.lib`, `fde_shift_ff.lib` | Timing models of the scan shift mode at SS and FF, with setup and hold at `scan_in` and clock to output at `scan_out` (libraries `fde_1_2_shift_ss`, `fde_1_2_shift_ff`) | to be measured |
 | `fde_func.sdc`, `fde_shift.sdc` | Constraints of each mode at SS, port delays from the reference register's late and early arrivals | 4.9 kB, 4.0 kB |
 | `fde_func_ff.sdc`, `fde_shift_ff.sdc` | The same at FF | 4.8 kB, 3.9 kB |
 | `fde_scan_chains.txt` | Scan chains, flops in shift order | 0.8 MB |
@@ -213,7 +216,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` |
-| `make views` | Hand-off views of release 1.2 in `build/views`, from the ECO's database: GDS, LEF, SS and FF Liberty, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.2 by default) |
+| `make views` | Hand-off views of release 1.2 in `build/views`, from the ECO's database: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.2 by default) |
 | `make views-1.1` | The same views of release 1.1, from the frozen flow's database, in `build/views-1.1` |
 | `make eco-src`, `make eco-synth`, `make eco1`, `make eco1-final` | Release 1.2: the patched RTL and testbench in `build/eco/src`, their synthesis, the ECO on release 1.1's final database, and its final report and GDS, in `build/eco` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both releases, then `signoff run` and the project's own checks for `fde` (release 1.1) and for `fde_eco1` (release 1.2, with the check that no ECO cell stands on a supply stack column), the views check and the hand-off port slack check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release runs did) |

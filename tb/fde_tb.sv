@@ -500,6 +500,8 @@ module fde_tb;
   int pending_slots [$];
   int pending_cycles [$];
   bit phase_error_request;
+  int slot_starts;
+  real slot_start_time;
 
   function automatic void queue_slot(logic [25:0] word, int tag, int slot);
     queued_words.push_back(word);
@@ -541,6 +543,8 @@ module fde_tb;
         driven_tags.push_back(tag);
         driven_slots.push_back(slot);
       end
+      slot_starts++;
+      slot_start_time = $realtime;
 
       // Second cycle of the slot
       @(posedge clk);
@@ -714,6 +718,13 @@ module fde_tb;
 
   task automatic wait_blocks(int blocks);
     repeat (blocks * BLOCK_CYCLES) @(posedge clk);
+  endtask
+
+  // Return in the first cycle of a slot, after the driver has set it up
+  task automatic wait_slots(int count);
+    int target;
+    target = slot_starts + count;
+    wait (slot_starts >= target);
   endtask
 
   // APB master
@@ -891,14 +902,14 @@ module fde_tb;
   real last_compute_reset;
   bit compute_reset_seen;
 
-  task automatic assert_compute_reset();
+  task automatic assert_compute_reset(int cycles = RESET_CYCLES);
     rst_n = 1'b0;
     -> compute_reset_asserted;
     ignore_inputs = 1'b1;
     flush_cycle = cycle + RESET_GRACE;
     last_compute_reset = $realtime;
     compute_reset_seen = 1'b1;
-    #(RESET_CYCLES * clk_period);
+    #(cycles * clk_period);
     rst_n = 1'b1;
   endtask
 
@@ -1499,6 +1510,49 @@ module fde_tb;
     ignore_inputs = 1'b0;
     queue_window(40, 0, TAG_UNCHECKED);
     wait_idle(100 + 4 * LATENCY_LIMIT);
+  endtask
+
+  // Pairs of phase errors on an idle input. Each toggle level must last two pclk cycles, so the pair
+  // slides over a pclk period in steps of one slot at every spacing.
+  task automatic phase_pair_check();
+    logic [31:0] data;
+    bit error;
+    int missed;
+    note("pairs of phase errors 1 to 5 slots apart, at 6 offsets from a pclk edge each");
+    apb_write_check(REG_IRQ_ENABLE, IRQ_PHASE, 1'b0);
+    apb_write_check(REG_IRQ_STATUS, 32'h1F, 1'b0);
+    missed = 0;
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        apb_read(REG_IRQ_STATUS, data, error);
+        if (error || data[1])
+          fail($sformatf("IRQ_STATUS reads 0x%02h before a pair of phase errors, PHASE should be clear", data));
+        expect_irq(1'b0, "PHASE clear and enabled");
+
+        // Place both errors
+        @(posedge pclk);
+        wait_slots(1 + offset);
+        phase_error_request = 1'b1;
+        wait_slots(spacing);
+        phase_error_request = 1'b1;
+
+        // Give the report two blocks and the synchronizers
+        repeat (2 * BLOCK_CYCLES + 4) @(posedge clk);
+        apb_idle(8);
+        apb_read(REG_IRQ_STATUS, data, error);
+        if (error || !data[1]) begin
+          missed++;
+          fail($sformatf("phase errors %0d slots apart, %0d slots after a pclk edge: IRQ_STATUS reads 0x%02h; in_valid high in the second cycle of a slot must set PHASE, however often it happens",
+                         spacing, offset, data));
+        end
+        expect_irq(data[1], "PHASE after a pair of phase errors");
+        apb_write_check(REG_IRQ_STATUS, IRQ_PHASE, 1'b0);
+      end
+    end
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    expect_irq(1'b0, "PHASE cleared after the pairs");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+    note($sformatf("PHASE set by %0d of 30 pairs of phase errors", 30 - missed));
   endtask
 
   // A compute reset at one point of a job to the training RAM
@@ -2445,6 +2499,8 @@ module fde_tb;
     busy_start_time = 0.0;
     busy_end_time = 0.0;
     phase_error_request = 1'b0;
+    slot_starts = 0;
+    slot_start_time = 0.0;
     apb_end_time = -1.0;
     apb_setup_time = 0.0;
     handshake_max_waits = 0;
@@ -2590,6 +2646,7 @@ module fde_tb;
       "gaps": begin
         run_case("gaps");
         phase_error_check();
+        phase_pair_check();
         positions_run();
         first_block_run();
       end

@@ -1714,6 +1714,70 @@ module fde_tb;
     run_case("reset_post");
   endtask
 
+  // FLOOR written while rst_n is asserted. A local register takes a write at the end of the setup
+  // cycle, and the rounds place that edge from a third of the way into the reset to 0.5 ns before its
+  // end, closer together towards the end, so the transfer of the later rounds ends after rst_n rises.
+  // Each round has its own floor, so that the words of an earlier pass cannot pass for this one.
+  task automatic floor_during_reset_check();
+    localparam int HELD_CYCLES = 30;
+    localparam real INTO [8] = '{10.5, 17.0, 21.0, 23.5, 25.0, 26.0, 27.0, 27.7};
+    logic [31:0] data;
+    logic [15:0] floor;
+    logic [15:0] first_value;
+    bit error;
+    int wrong;
+    int first_wrong;
+    real fall;
+    real into;
+    real setup_edge;
+    note($sformatf("FLOOR written while rst_n is asserted for %0d cycles", HELD_CYCLES));
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    foreach (INTO[round]) begin
+      floor = 16'(7320 + round);
+      apb_write_check(REG_FLOOR, 32'd847, 1'b0);
+      apb_idle(20);
+
+      // Assert rst_n so that the write's setup cycle ends the planned time into the reset
+      into = INTO[round];
+      @(posedge pclk);
+      setup_edge = $realtime + $ceil((into - pclk_period) / pclk_period + 1.0e-6) * pclk_period;
+      #(setup_edge + pclk_period - into - $realtime);
+      fall = $realtime;
+      fork
+        assert_compute_reset(HELD_CYCLES);
+        begin
+          #(setup_edge - $realtime - 0.1);
+          apb_write_check(REG_FLOOR, 32'(floor), 1'b0);
+          into = apb_setup_time + pclk_period - fall;
+          if (into <= 0.0 || into >= HELD_CYCLES * clk_period)
+            stop_failed($sformatf("FLOOR write taken %0.2f ns after rst_n fell, outside the reset", into));
+          apb_read_check(REG_FLOOR, 32'(floor), 32'hFFFF_FFFF, 1'b0);
+        end
+      join
+      wait_running();
+
+      // Every bin holds the floor of the pass
+      wrong = 0;
+      first_wrong = -1;
+      first_value = 16'h0;
+      for (int bin = 0; bin < 64; bin++) begin
+        apb_read(REG_POWER + 12'(4 * bin), data, error);
+        if (error || data[15:0] != floor) begin
+          if (first_wrong < 0) begin
+            first_wrong = bin;
+            first_value = data[15:0];
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("FLOOR %0d over 847, written %0.1f ns into a %0d-cycle rst_n: %0d POWER words differ, POWER[%0d] reads %0d; the initialization pass must use the configuration as it stands when rst_n rises",
+                       floor, into, HELD_CYCLES, wrong, first_wrong, first_value));
+      else
+        note($sformatf("FLOOR %0d written %0.1f ns into rst_n: all 64 POWER words read %0d", floor, into, floor));
+    end
+  endtask
+
   // APB reset at one point of a job
   int apb_reset_jobs_completed;
   int apb_reset_jobs_abandoned;
@@ -2662,6 +2726,7 @@ module fde_tb;
       "reset_compute": begin
         compute_reset_run();
         compute_reset_saturation();
+        floor_during_reset_check();
       end
       "reset_apb": begin
         apb_reset_run("fullscale");

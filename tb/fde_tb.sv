@@ -1416,6 +1416,110 @@ module fde_tb;
     note($sformatf("at most %0d wait states (limit %0d)", handshake_max_waits, handshake_wait_limit));
   endtask
 
+  // Time of the next irq rise, seen at falling pclk edges, or NEVER after the deadline
+  task automatic next_irq_rise(real deadline, output real rise);
+    rise = NEVER;
+    @(negedge pclk);
+    while (irq === 1'b1 && $realtime < deadline)
+      @(negedge pclk);
+    while (irq !== 1'b1 && $realtime < deadline)
+      @(negedge pclk);
+    if (irq === 1'b1)
+      rise = $realtime;
+  endtask
+
+  // Lower COUNT from 15 to 1 in the middle of a count, in one long training window of a tone at bin
+  // 4. Zero training words make every error a clipped copy of the output, so the gradient sum of
+  // bin 4 grows by about 0.47 M a block and would saturate in a count of 18 blocks.
+  task automatic count_change_check();
+    localparam int WINDOW_BLOCKS = 40;
+    localparam int CHANGE_BLOCK = 24;
+    localparam int INTERVALS = 4;
+    localparam real AMPLITUDE = 1500.0;
+    real rise;
+    real previous_rise;
+    real deadline;
+    real written;
+    real spacing;
+    real angle;
+    logic [31:0] data;
+    bit error;
+    int saturated;
+    note($sformatf("COUNT lowered from 15 to 1 at training block %0d of a window", CHANGE_BLOCK));
+    fresh_start();
+    wait_running();
+    apb_write_check(REG_DELAY, 32'd0, 1'b0);
+    apb_write_check(REG_COUNT, 32'd15, 1'b0);
+    apb_write_check(REG_STEP, 32'd4, 1'b0);
+    for (int address = 0; address < 256; address++)
+      apb_write_check(REG_TRAIN + 12'(4 * address), 32'h0, 1'b0);
+    apb_write_check(REG_IRQ_STATUS, 32'h1F, 1'b0);
+    apb_write_check(REG_IRQ_ENABLE, IRQ_UPDATE, 1'b0);
+    apb_write_check(REG_CTRL, 32'h1, 1'b0);
+    apb_idle(20);
+
+    // Lock on a block of inactive samples, then open the window at block 1
+    ignore_inputs = 1'b0;
+    for (int slot = 0; slot < 32 * (WINDOW_BLOCKS + 1); slot++) begin
+      angle = 2.0 * 3.14159265358979 * 4.0 * slot / 64.0;
+      queue_slot({1'b1, slot >= 32, 12'($rtoi(AMPLITUDE * $cos(angle) + (AMPLITUDE * $cos(angle) >= 0.0 ? 0.5 : -0.5))),
+                  12'($rtoi(AMPLITUDE * $sin(angle) + (AMPLITUDE * $sin(angle) >= 0.0 ? 0.5 : -0.5)))}, TAG_UNCHECKED, -1);
+    end
+    wait (!awaiting_lock);
+
+    // The update of training block 15 must become active before the change
+    next_irq_rise(lock_time + (CHANGE_BLOCK + 1) * BLOCK_CYCLES * clk_period, rise);
+    if (rise >= NEVER)
+      fail("COUNT 15: no UPDATE from training block 15 before training block 24");
+    apb_write_check(REG_IRQ_STATUS, IRQ_UPDATE, 1'b0);
+    while ($realtime < lock_time + (CHANGE_BLOCK + 1) * BLOCK_CYCLES * clk_period)
+      @(posedge clk);
+    apb_write_check(REG_COUNT, 32'd1, 1'b0);
+    written = apb_end_time;
+
+    // The transfer, the next block start and an update's 336 cycles bound the first UPDATE
+    deadline = written + (2 * BLOCK_CYCLES + 338) * clk_period + 12 * pclk_period;
+    next_irq_rise(deadline, rise);
+    if (rise >= NEVER) begin
+      fail($sformatf("COUNT lowered from 15 to 1 at training block %0d: no UPDATE within %0.0f ns of the write; a count must end with an update at its first block whose position in the count is at least COUNT",
+                     CHANGE_BLOCK, deadline - written));
+    end else begin
+      note($sformatf("first UPDATE at COUNT 1 %0.0f ns after the write", rise - written));
+
+      // Updates follow every second block
+      for (int interval = 0; interval < INTERVALS; interval++) begin
+        previous_rise = rise;
+        apb_write_check(REG_IRQ_STATUS, IRQ_UPDATE, 1'b0);
+        next_irq_rise(previous_rise + 3 * BLOCK_CYCLES * clk_period, rise);
+        spacing = (rise - previous_rise) / (BLOCK_CYCLES * clk_period);
+        if (rise >= NEVER || spacing < 1.5 || spacing > 2.5)
+          fail($sformatf("COUNT 1: UPDATE %0d came %0.2f blocks after the previous one, expected 2", interval + 1,
+                         rise >= NEVER ? 3.0 : spacing));
+        if (rise >= NEVER)
+          break;
+      end
+    end
+
+    // Read the sums of the window's last count
+    wait_idle(2 * queued_words.size() + 4 * LATENCY_LIMIT);
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    wait_not_busy(20);
+    saturated = 0;
+    for (int bin = 0; bin < 64; bin++) begin
+      for (int part = 0; part < 2; part++) begin
+        apb_read(part == 0 ? REG_GRAD_I + 12'(4 * bin) : REG_GRAD_Q + 12'(4 * bin), data, error);
+        if (error || data == 32'h007F_FFFF || data == 32'hFF80_0000) begin
+          saturated++;
+          fail($sformatf("after COUNT was lowered to 1: GRAD_%s[%0d] reads 0x%08h, a saturated gradient sum", part == 0 ? "I" : "Q",
+                         bin, data));
+        end
+      end
+    end
+    if (saturated == 0)
+      note("no gradient sum saturated after COUNT was lowered");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+  endtask
+
   // Find the busy part of the workload from its training blocks
   task automatic mark_busy_part();
     int training;
@@ -2706,6 +2810,7 @@ module fde_tb;
         case_finish();
         fresh_start();
         run_case("count2");
+        count_change_check();
       end
       "gaps": begin
         run_case("gaps");

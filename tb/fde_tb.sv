@@ -1293,6 +1293,178 @@ module fde_tb;
     apb_write_check(REG_SHIFT, 32'h7, 1'b0);
   endtask
 
+  // SHIFT written around the first block after lock
+  localparam int SHIFT_OLD = 4;
+  localparam int SHIFT_NEW = 6;
+  localparam int FIRST_ALL_NEW = 0;
+  localparam int FIRST_ALL_OLD = 1;
+  localparam int FIRST_SPLIT = 2;
+  localparam int FIRST_UNKNOWN = 3;
+
+  logic [23:0] first_block_input [32];
+  logic [31:0] first_block_old [32];
+
+  function automatic logic [15:0] quadrupled_part(logic [15:0] value);
+    return doubled_part(doubled_part(value));
+  endfunction
+
+  // Lock on block 0 and write SHIFT so that its setup edge comes about offset ns after the lock edge,
+  // strictly between low and high where it can, or not at all for a negative offset. Returns how
+  // block 0 was shifted and the offset achieved.
+  task automatic first_block_trial(real offset, real low, real high, output int outcome, output real achieved);
+    real pclk_edge;
+    real lock_edge;
+    real write_edge;
+    real best_error;
+    real candidate;
+    real error;
+    int best_slot;
+    int old_count;
+    int new_count;
+    logic [31:0] seen;
+    pulse_compute_reset();
+    wait_running();
+    captured_outputs.delete();
+    captured_cycles.delete();
+    ignore_inputs = 1'b0;
+
+    // Pick the lock slot and pclk edge that come closest to the offset
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    wait_slots(1);
+    best_slot = 1;
+    best_error = NEVER;
+    write_edge = NEVER;
+    if (offset >= 0.0) begin
+      for (int slot = 1; slot <= 150; slot++) begin
+        lock_edge = slot_start_time + (2 * slot + 1) * clk_period;
+        for (int side = 0; side < 2; side++) begin
+          candidate = pclk_edge + ($floor((lock_edge + offset - pclk_edge) / pclk_period) + side) * pclk_period;
+          error = candidate - lock_edge - offset;
+          error = error < 0.0 ? -error : error;
+          if (candidate - lock_edge <= low || candidate - lock_edge >= high)
+            error += 1000.0;
+          if (candidate > $realtime + clk_period && error < best_error) begin
+            best_error = error;
+            best_slot = slot;
+            write_edge = candidate;
+          end
+        end
+      end
+    end
+    for (int slot = 1; slot < best_slot; slot++)
+      queue_slot({2'b00, 24'h0}, TAG_IGNORED, -1);
+    foreach (first_block_input[position])
+      queue_slot({2'b10, first_block_input[position]}, TAG_CAPTURED, position);
+
+    // Write SHIFT at the chosen edge
+    achieved = NEVER;
+    if (offset >= 0.0) begin
+      #(write_edge - $realtime - 0.25 * clk_period);
+      apb_write_check(REG_SHIFT, SHIFT_NEW, 1'b0);
+      achieved = apb_setup_time - lock_time;
+      if (awaiting_lock || apb_setup_time - write_edge > 0.001 || write_edge - apb_setup_time > 0.001)
+        stop_failed($sformatf("SHIFT write set up at %0.3f ns, planned %0.3f ns", apb_setup_time, write_edge));
+    end
+    wait_idle(4 * LATENCY_LIMIT);
+
+    // Compare block 0 with SHIFT 4 and with SHIFT 6
+    old_count = 0;
+    new_count = 0;
+    if (captured_outputs.size() != 32)
+      fail($sformatf("first block after lock: %0d of 32 outputs", captured_outputs.size()));
+    for (int position = 0; position < 32 && position < captured_outputs.size(); position++) begin
+      seen = captured_outputs[position];
+      if (seen == first_block_old[position])
+        old_count++;
+      else if (seen == {quadrupled_part(first_block_old[position][31:16]), quadrupled_part(first_block_old[position][15:0])})
+        new_count++;
+    end
+    if (old_count == 32)
+      outcome = FIRST_ALL_OLD;
+    else if (new_count == 32)
+      outcome = FIRST_ALL_NEW;
+    else if (old_count + new_count == 32)
+      outcome = FIRST_SPLIT;
+    else
+      outcome = FIRST_UNKNOWN;
+    if (outcome == FIRST_SPLIT)
+      fail($sformatf("SHIFT written %0.2f ns after lock: block 0 has %0d outputs at SHIFT %0d and %0d at SHIFT %0d; a new SHIFT applies from the output stage's next block start, so a block is shifted by one value",
+                     achieved, old_count, SHIFT_OLD, new_count, SHIFT_NEW));
+    else if (outcome == FIRST_UNKNOWN && offset >= 0.0)
+      fail($sformatf("SHIFT written %0.2f ns after lock: %0d outputs of block 0 match neither SHIFT %0d nor SHIFT %0d", achieved,
+                     32 - old_count - new_count, SHIFT_OLD, SHIFT_NEW));
+    apb_write_check(REG_SHIFT, SHIFT_OLD, 1'b0);
+    apb_idle(20);
+  endtask
+
+  // Sweep the SHIFT write over the first block after lock. A bisection between a write that reaches
+  // all of block 0 and one that reaches none of it ends with the two less than a clk cycle apart, so
+  // no arrival cycle between them goes untried, and a fine sweep then steps across that point.
+  task automatic shift_first_block_check();
+    int outcome;
+    real achieved;
+    real early;
+    real late;
+    real middle;
+    int trials;
+    int splits;
+    note($sformatf("SHIFT %0d to %0d around the first block after lock", SHIFT_OLD, SHIFT_NEW));
+    foreach (first_block_input[position])
+      first_block_input[position] = {12'($urandom_range(300, 2000)) ^ {12{position[0]}}, 12'($urandom_range(300, 2000)) ^ {12{position[1]}}};
+    apb_write_check(REG_SHIFT, SHIFT_OLD, 1'b0);
+    apb_idle(20);
+
+    // Take block 0 at SHIFT 4, and check it at SHIFT 6
+    first_block_old = '{default: 32'h0};
+    first_block_trial(-1.0, 0.0, 0.0, outcome, achieved);
+    foreach (first_block_old[position])
+      first_block_old[position] = position < captured_outputs.size() ? captured_outputs[position] : 32'h0;
+    apb_write_check(REG_SHIFT, SHIFT_NEW, 1'b0);
+    apb_idle(20);
+    first_block_trial(-1.0, 0.0, 0.0, outcome, achieved);
+    if (outcome != FIRST_ALL_NEW)
+      fail("first block after lock at SHIFT 6 is not 4 times the block at SHIFT 4");
+
+    // Bracket the point at which the write stops reaching block 0
+    first_block_trial(0.0, -NEVER, NEVER, outcome, early);
+    if (outcome != FIRST_ALL_NEW)
+      fail($sformatf("SHIFT written at lock does not reach block 0 (outcome %0d)", outcome));
+    first_block_trial(300.0 * clk_period, -NEVER, NEVER, outcome, late);
+    if (outcome != FIRST_ALL_OLD)
+      fail($sformatf("SHIFT written 300 cycles after lock reaches block 0 (outcome %0d)", outcome));
+    trials = 4;
+    splits = 0;
+    while (late - early >= 0.9 * clk_period && trials < 30) begin
+      first_block_trial((early + late) / 2.0, early, late, outcome, achieved);
+      trials++;
+      if (achieved <= early || achieved >= late)
+        continue;
+      if (outcome == FIRST_ALL_NEW)
+        early = achieved;
+      else if (outcome == FIRST_ALL_OLD)
+        late = achieved;
+      else begin
+        splits++;
+        break;
+      end
+    end
+    if (splits == 0 && late - early >= clk_period)
+      fail($sformatf("SHIFT sweep left %0.2f ns between the last write that reached block 0 and the first that did not",
+                     late - early));
+    note($sformatf("SHIFT reaches block 0 when written up to %0.2f ns after lock, and not from %0.2f ns", early, late));
+
+    // Step across that point
+    middle = (early + late) / 2.0;
+    for (int point = -5; point <= 5; point++) begin
+      first_block_trial(middle + 0.4 * point * clk_period, -NEVER, NEVER, outcome, achieved);
+      trials++;
+      if (outcome == FIRST_SPLIT)
+        splits++;
+    end
+    note($sformatf("SHIFT written at %0d points around the first block after lock, %0d split the block", trials, splits));
+  endtask
+
   // Unchecked traffic: a lead-in of inactive samples, then one training window
   task automatic queue_window(int lead, int length, int tag);
     for (int slot = 0; slot < lead; slot++)
@@ -2776,6 +2948,8 @@ module fde_tb;
         shift_step_check();
         fresh_start();
         shift15_run();
+        fresh_start();
+        shift_first_block_check();
       end
       "windows": begin
         run_case("windows_c8");

@@ -689,6 +689,65 @@ def case_shift15():
     return case
 
 
+# Tap loads committed back to back
+
+TAP_CHAIN_SETS = 150
+
+
+def tap_chain():
+    """Two blocks that alternate, and tap sets with the two output blocks that each gives on them. Set
+    0 is the unit taps of the initialization pass. Every bin of every set changes an output when its
+    word is that of the set before or a unit tap, so that a word from another bank shows."""
+    rng = np.random.default_rng(131)
+    blocks = rng.integers(-200, 201, size=(2, fm.H, 2))
+    spectra = [fm.fft64(np.concatenate([blocks[1 - parity], blocks[parity]]) << 3) for parity in (0, 1)]
+
+    def block_pair(taps):
+        return [fm.block_output(spectrum, taps, 7) for spectrum in spectra]
+
+    # Draw each set, and draw a bin again while another bank's word would not show
+    sets = [fm.UNITY.copy()]
+    outputs = [block_pair(fm.UNITY)]
+    problems = []
+    for index in range(1, TAP_CHAIN_SETS + 1):
+        taps = rng.integers(-8192, 8192, size=(fm.N, 2))
+        pair = block_pair(taps)
+        for k in range(fm.N):
+            for attempt in range(8):
+                hidden = False
+                for other in (sets[-1][k], fm.UNITY[k]):
+                    stale = taps.copy()
+                    stale[k] = other
+                    hidden |= all((a == b).all() for a, b in zip(block_pair(stale), pair))
+                if not hidden:
+                    break
+                taps[k] = rng.integers(-8192, 8192, size=2)
+                pair = block_pair(taps)
+            if hidden:
+                problems.append("set %d: bin %d does not change the output" % (index, k))
+        for spectrum, output in zip(spectra, pair):
+            if np.abs(fm.cmul(spectrum, taps[fm.BITREV6])).max() >= 16383 or np.abs(output).max() >= 32767:
+                problems.append("set %d reaches a clip level" % index)
+        sets.append(taps)
+        outputs.append(pair)
+    return blocks, sets, outputs, problems
+
+
+def write_tap_chain(folder):
+    blocks, sets, outputs, problems = tap_chain()
+    base = os.path.join(folder, "tap_chain")
+    write_lines(base + ".in.hex", ["%08x" % ((1 << 25) | ((int(i) & 0xFFF) << 12) | (int(q) & 0xFFF))
+                                   for block in blocks for i, q in block])
+    write_lines(base + ".taps.hex", ["%08x" % fm.pack_tap(tap) for taps in sets for tap in taps])
+    write_lines(base + ".blocks.hex", ["%08x" % (((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF))
+                                       for pair in outputs for output in pair for i, q in output])
+    print("%-12s %d tap sets after the unit taps, each with its outputs on two blocks that alternate" % (
+        "tap_chain", len(sets) - 1))
+    for problem in problems:
+        print("%-12s WARNING %s" % ("", problem))
+    return len(problems)
+
+
 # Output files
 
 def write_lines(path, lines):
@@ -786,7 +845,9 @@ def main():
             summary(case)
             total += len(case.slots)
             problems += len(case.problems)
-    print("total %d slots, %d timing warnings" % (total, problems))
+    if not options.only or "tap_chain" in options.only:
+        problems += write_tap_chain(options.out)
+    print("total %d slots, %d warnings" % (total, problems))
     return 1 if problems else 0
 
 

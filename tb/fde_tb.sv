@@ -1760,6 +1760,207 @@ module fde_tb;
     wait_idle(40 * BLOCK_CYCLES);
   endtask
 
+  // Tap sets committed back to back while two blocks alternate at the input
+  localparam int CHAIN_SETS = 151;
+  localparam int CHAIN_FILLERS = 11;
+
+  logic [31:0] chain_taps [CHAIN_SETS * 64];
+  logic [31:0] chain_outputs [CHAIN_SETS * 64];
+  logic [31:0] chain_input [64];
+  real chain_setup [CHAIN_SETS];
+  real chain_end [CHAIN_SETS];
+  int chain_positions [CHAIN_SETS];
+  bit chain_reported [CHAIN_SETS];
+  int chain_commits;
+  int chain_blocks [CHAIN_SETS];
+  bit chain_feeding;
+  bit chain_checking;
+
+  function automatic bit chain_block_is(int set, int parity, int from);
+    for (int position = 0; position < 32; position++)
+      if (captured_outputs[from + position] != chain_outputs[64 * set + 32 * parity + position])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Keep the two blocks flowing
+  task automatic chain_feed();
+    int slot;
+    slot = 0;
+    while (chain_feeding) begin
+      if (queued_words.size() < 64) begin
+        for (int position = 0; position < 64; position++)
+          queue_slot(chain_input[position][25:0], TAG_CAPTURED, slot + position);
+        slot += 64;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Match each output block with the one tap set that can be active for it. A block's products are
+  // formed from 63 to 166 cycles after its position 0, so a commit that ended by the first is in force
+  // and one set up after the last is not.
+  task automatic chain_check();
+    int block;
+    int low;
+    int high;
+    int last;
+    int match;
+    real start;
+    block = 0;
+    last = 0;
+    while (chain_checking || captured_outputs.size() >= 32) begin
+      if (captured_outputs.size() < 32) begin
+        @(posedge clk);
+        continue;
+      end
+      if (captured_cycles[0] - latency - lock_cycle != block * BLOCK_CYCLES)
+        stop_failed($sformatf("tap chain: output block %0d starts at input cycle %0d after lock", block,
+                              captured_cycles[0] - latency - lock_cycle));
+
+      // The first block's window holds the zeros before lock
+      if (block > 0) begin
+        start = lock_time + block * BLOCK_CYCLES * clk_period;
+        low = 0;
+        high = 0;
+        for (int set = 1; set <= chain_commits; set++) begin
+          if (chain_end[set] <= start + PRODUCT_FIRST * clk_period)
+            low = set;
+          if (chain_setup[set] < start + PRODUCT_LAST * clk_period)
+            high = set;
+        end
+        if (last > low)
+          low = last;
+        match = -1;
+        for (int set = low; set <= high && match < 0; set++)
+          if (chain_block_is(set, block % 2, 0))
+            match = set;
+        // The first set not yet seen in force is the one that went wrong
+        if (match < 0) begin
+          if (last + 1 < CHAIN_SETS && !chain_reported[last + 1])
+            fail($sformatf("tap chain: block %0d matches none of tap sets %0d to %0d; set %0d was written at once after the COMMIT of set %0d at block position %0d, and every TAP write after a COMMIT must land in the bank that the next COMMIT makes active",
+                           block, low, high, last + 1, last, chain_positions[last]));
+          chain_reported[last + 1] = 1'b1;
+        end else begin
+          last = match;
+          chain_blocks[match]++;
+        end
+      end
+      repeat (32) begin
+        void'(captured_outputs.pop_front());
+        void'(captured_cycles.pop_front());
+      end
+      block++;
+    end
+  endtask
+
+  function automatic int chain_position(real at);
+    return int'($floor((at - lock_time) / clk_period)) % BLOCK_CYCLES;
+  endfunction
+
+  task automatic chain_write_set(int set);
+    for (int bin = 0; bin < 64; bin++)
+      apb_write_check(REG_TAP + 12'(4 * bin), chain_taps[64 * set + bin], 1'b0);
+  endtask
+
+  // Write a set and commit it, each COMMIT followed at once by the next set's TAP writes. STATUS reads
+  // of two pclk cycles each, placed before a COMMIT, move it to a block position not yet covered.
+  task automatic chain_run();
+    bit covered [BLOCK_CYCLES];
+    int count;
+    int fillers;
+    int position;
+    int set;
+    bit last_set;
+    covered = '{default: 1'b0};
+    count = 0;
+    set = 1;
+    last_set = 1'b0;
+    chain_write_set(set);
+    forever begin
+      fillers = 0;
+      if (!last_set) begin
+        for (int extra = CHAIN_FILLERS; extra >= 0; extra--)
+          if (!covered[chain_position($realtime + 2 * extra * pclk_period)])
+            fillers = extra;
+      end
+      repeat (fillers)
+        apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+      chain_setup[set] = $realtime;
+      apb_write_check(REG_COMMIT, 32'h0, 1'b0);
+      chain_end[set] = apb_end_time;
+      chain_commits = set;
+      if (last_set)
+        break;
+
+      // This COMMIT is followed at once by the next set
+      position = chain_position(chain_setup[set]);
+      chain_positions[set] = position;
+      if (!covered[position])
+        count++;
+      covered[position] = 1'b1;
+      if (count == BLOCK_CYCLES || set + 2 == CHAIN_SETS)
+        last_set = 1'b1;
+      set++;
+      chain_write_set(set);
+    end
+    note($sformatf("tap chain: %0d sets, COMMIT followed at once by TAP writes at %0d of 64 block positions", set, count));
+    if (count < BLOCK_CYCLES)
+      fail($sformatf("tap chain: COMMIT placed at only %0d of 64 block positions", count));
+  endtask
+
+  task automatic tap_chain_check();
+    int final_set;
+    note("tap sets committed back to back while samples flow");
+    for (int index = 0; index < CHAIN_SETS * 64; index++) begin
+      chain_taps[index] = 32'hX;
+      chain_outputs[index] = 32'hX;
+    end
+    $readmemh("tests/cases/tap_chain.in.hex", chain_input);
+    $readmemh("tests/cases/tap_chain.taps.hex", chain_taps);
+    $readmemh("tests/cases/tap_chain.blocks.hex", chain_outputs);
+    if ($isunknown(chain_input[63]) || $isunknown(chain_taps[CHAIN_SETS * 64 - 1]) || $isunknown(chain_outputs[CHAIN_SETS * 64 - 1]))
+      stop_failed("tests/cases/tap_chain.*.hex hold fewer words than the tap chain needs");
+    fresh_start();
+    wait_running();
+    captured_outputs.delete();
+    captured_cycles.delete();
+    chain_commits = 0;
+    foreach (chain_blocks[set]) begin
+      chain_blocks[set] = 0;
+      chain_positions[set] = -1;
+      chain_reported[set] = 1'b0;
+    end
+    ignore_inputs = 1'b0;
+    chain_feeding = 1'b1;
+    chain_checking = 1'b1;
+    fork
+      chain_feed();
+      chain_check();
+      begin
+        wait (!awaiting_lock);
+        wait_blocks(4);
+        apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+        chain_run();
+        final_set = chain_commits;
+
+        // Read the last set back once it is active
+        wait_blocks(4);
+        for (int bin = 0; bin < 64; bin++)
+          apb_read_check(REG_TAP + 12'(4 * bin), chain_taps[64 * final_set + bin], 32'hFFFF_FFFF, 1'b0);
+        wait_blocks(4);
+        chain_feeding = 1'b0;
+        wait_idle(4 * LATENCY_LIMIT);
+        chain_checking = 1'b0;
+      end
+    join
+    for (int set = 1; set <= final_set; set++)
+      if (chain_blocks[set] == 0)
+        fail($sformatf("tap chain: set %0d, written at once after the COMMIT of set %0d at block position %0d, was never seen active",
+                       set, set - 1, chain_positions[set - 1]));
+    note($sformatf("tap chain: %0d sets, each matched by its output blocks, the last read back", final_set));
+  endtask
+
   // Phase error after the stream
   task automatic phase_error_check();
     note("phase error on an idle input");
@@ -2907,7 +3108,7 @@ module fde_tb;
     pclk_high = pclk_period - pclk_low;
     pclk_phase = 3.217 + 0.113 * run_number;
     handshake_wait_limit = int'($ceil((64 + 8) * clk_period / pclk_period)) + 6;
-    watchdog_ns = 400.0e3;
+    watchdog_ns = 1000.0e3;
 
     // A saturation is readable at most 65 clk and 4 pclk cycles after its block's last saturated part
     saturation_bound = 65 * clk_period + 4 * pclk_period;
@@ -3001,6 +3202,7 @@ module fde_tb;
       "tapload": begin
         run_case("tapload");
         disable_mid_window();
+        tap_chain_check();
       end
       "reset_compute": begin
         compute_reset_run();

@@ -1602,7 +1602,7 @@ module fde_tb;
 
   // Lower COUNT from 15 to 1 in the middle of a count, in one long training window of a tone at bin
   // 4. Zero training words make every error a clipped copy of the output, so the gradient sum of
-  // bin 4 grows by about 0.47 M a block and would saturate in a count of 18 blocks.
+  // bin 4 grows by about 0.45 M a block and would saturate in a count of 19 blocks.
   task automatic count_change_check();
     localparam int WINDOW_BLOCKS = 40;
     localparam int CHANGE_BLOCK = 24;

@@ -107,7 +107,8 @@ Write every case into ``tests/cases``::
     python3 model/gen_cases.py
 
 Use ``--out DIR`` to write somewhere else and ``--only NAME ...`` to build
-some cases (the two reset cases are built together as ``reset_pair``). Every
+some cases (the two reset cases are built together as ``reset_pair``, and
+the tap sets of the testbench's tap chain as ``tap_chain``). Every
 case has its own seed, so two runs give identical files. The generator prints
 for each case its training blocks, its updates and which values saturated.
 It also checks every update that is active inside the stream. The outputs of
@@ -147,6 +148,25 @@ line for ``$readmemh``.
        last word is the block after the stream, which the tap multiply still
        forms. ``tests/cases/eco`` also holds the vectors of the cases that only
        the release 1.2 testbench runs
+
+``tap_chain`` is not a case. Its files serve the testbench's tap chain
+(:doc:`verification`, Timing windows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tap_chain.in.hex``
+     - Two blocks of 32 slot words, as in ``NAME.in.hex``, that alternate at
+       the input
+   * - ``tap_chain.taps.hex``
+     - 151 tap sets of 64 words in ``TAP`` register format, set 0 the unit
+       taps and the others random
+   * - ``tap_chain.blocks.hex``
+     - For each set, the 32 outputs of the first input block after the
+       second, then those of the second after the first, as in
+       ``NAME.out.hex``
 
 An APB operation word holds the op in [63:60], the address in [43:32] and the
 data in [31:0].

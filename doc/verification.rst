@@ -29,7 +29,7 @@ Runs
    * - ``fullscale``
      - fullscale
      - Clipped carrier at fs/8 and random full-scale input (R1), then a step of ``SHIFT`` from 7
-       to 8 in mid-stream
+       to 8 in mid-stream, and ``SHIFT`` from 4 to 6 written around the first block after lock
    * - ``windows``
      - windows_c8, windows_c2, windows_long
      - Windows of 1, 3 and 7 blocks at counts 8 and 2, a window of one training block followed
@@ -42,20 +42,23 @@ Runs
      - Taps and gradient sums driven into saturation (R8)
    * - ``count1``
      - count1, count2
-     - Back-to-back training blocks at counts 1 and 2 (R9), tap reads during count-1 training
+     - Back-to-back training blocks at counts 1 and 2 (R9), tap reads during count-1 training,
+       and ``COUNT`` lowered from 15 to 1 in mid-count
    * - ``gaps``
      - gaps
-     - Empty slots inside and outside windows, phase errors (S5)
+     - Empty slots inside and outside windows, phase errors (S5), and pairs of phase errors 1 to
+       5 slots apart
    * - ``edges``
      - edges
      - A window that starts and ends in mid-block (S6)
    * - ``tapload``
-     - tapload
+     - tapload, tap_chain
      - Tap load and commit, adaptation from the loaded taps, disabling in mid-window (S1, S3,
-       S4)
+       S4), then tap sets committed back to back at every position of a block
    * - ``reset_compute``
      - reset_pre, reset_post
-     - ``rst_n`` at its minimum length in mid-window and in every cycle of a job (R5)
+     - ``rst_n`` at its minimum length in mid-window and in every cycle of a job (R5), and
+       ``FLOOR`` written while ``rst_n`` is asserted
    * - ``reset_apb``
      - fullscale
      - ``presetn`` at its minimum length in every cycle of a job (R4)
@@ -207,12 +210,122 @@ sign-off run before this change it reached no line or branch that another run mi
 configuration is kept in ``windows_long``, with two windows of 700 and 560 samples that start in
 mid-block and wrap the training RAM, at count 2 and ``STEP`` 4.
 
+Timing windows
+~~~~~~~~~~~~~~
+
+Five checks test rules that fail only when two events meet within a few cycles, so each places
+its request at every timing at which they can meet. Each names its rule in the message with which
+it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Stimulus and check
+     - Timing covered
+   * - ``gaps``
+     - A phase error sets ``IRQ_STATUS.PHASE`` however often it comes (:doc:`interface`, Capture
+       interface)
+     - Two phase errors on an idle, locked input with ``IRQ_STATUS`` cleared and ``IRQ_ENABLE``
+       at 0x2. Two blocks and 8 ``pclk`` cycles later ``PHASE`` must read 1 and ``irq`` must be
+       high, and a clear must leave both low
+     - Spacings of 1 to 5 slots, each at 6 offsets of one slot from a ``pclk`` edge, which cover
+       a ``pclk`` period (30 pairs)
+   * - ``tapload``
+     - Every ``TAP`` write after a ``COMMIT`` lands in the bank that the next ``COMMIT`` makes
+       active (:doc:`interface`, Loading taps)
+     - Sets of 64 ``TAP`` writes, each followed by ``COMMIT`` and at once by the next set, with
+       adaptation off while two blocks of samples alternate. Every output block must equal the
+       model's block of one complete set that can be in force for it, every set must be seen, and
+       the last set must read back from ``TAP``
+     - A ``COMMIT`` followed at once by ``TAP`` writes at each of the 64 positions of a block
+   * - ``count1``
+     - A count ends with an update at its first block whose position in the count is at least
+       ``COUNT`` (specification, Counts and updates)
+     - ``COUNT`` lowered from 15 to 1 at training block 24 of one window. The first ``UPDATE``
+       must come within 558 ns of the write, four more must follow 1.5 to 2.5 blocks apart, and no
+       gradient sum may be saturated after the window
+     - One change, at position 9 of a count. The rule has no narrow window
+   * - ``reset_compute``
+     - The initialization pass uses the configuration as it stands when ``rst_n`` rises
+       (specification, Clocks, resets and modes)
+     - ``FLOOR`` of 847 in the compute domain, then ``rst_n`` for 30 cycles and a new ``FLOOR``
+       written inside them. Every ``POWER`` word must read the new floor once ``RUNNING`` is set
+     - The write taken 10.5, 17.0, 21.0, 23.5, 25.0, 26.0, 27.0 and 27.7 ns into the 28.2 ns
+       reset
+   * - ``fullscale``
+     - A block is shifted by one ``SHIFT`` (:doc:`interface`, Ordering and collisions)
+     - ``SHIFT`` written from 4 to 6 after a lock on one block of samples of 300 to 2,000. The 32
+       outputs of block 0 must all be at ``SHIFT`` 4 or all four times that
+     - The write's time after lock bisected to under 0.9 ``clk`` cycles, then 11 writes 0.4
+       cycles apart across that point
+
+The phase errors slide over a ``pclk`` period because the APB side sees each event through a
+synchronizer in ``pclk``, and two events that fall in one period are the case to catch.
+
+The position of a ``COMMIT`` is the ``clk`` cycle of its setup cycle, counted from lock, modulo
+64. Up to 11 ``STATUS`` reads of two ``pclk`` cycles each, which must read ``BUSY`` as 0, stand
+between a set's last ``TAP`` write and its ``COMMIT``, and move the ``COMMIT`` to a position that
+no earlier one has taken. The chain ends once all 64 positions are taken, and fails if 150 sets do
+not take them. A set's output blocks are checked from the first block whose products start after
+its ``COMMIT`` ended (63 cycles after position 0) until a later ``COMMIT`` is set up before the
+block's first output (166 cycles). ``model/gen_cases.py`` writes the sets and their output blocks
+to ``tests/cases/tap_chain.*.hex``, and draws a bin again while a word of the set before or a unit
+tap in its place would leave both output blocks unchanged, so that a word from another bank shows
+at the output.
+
+The ``COUNT`` check streams a tone at bin 4 of amplitude 1,500 against zero training words, so
+that every error is a clipped copy of the output and the gradient sum of bin 4 grows by about
+0.45 M a block (the model gives -444,975 for one block). A count of 19 blocks or more would
+saturate it. The bound of 558 ns adds the
+configuration transfer (64 ``clk`` cycles plus 8 ``pclk`` cycles), the wait for the input stage's
+next block start (64 cycles), the 336 cycles from position 0 of an update's block to its taps
+being active, 2 cycles of margin and 4 ``pclk`` cycles to the status bit.
+
+A local register takes a write at the end of its setup cycle, and the ``FLOOR`` check counts that
+edge as the time of the write. The reset of 30 cycles (28.2 ns) is shorter than three ``pclk``
+cycles, so the transfers of the later rounds end after ``rst_n`` rises. Each round writes its own
+floor (7320 plus the round), so that the words of an earlier pass cannot pass for this one.
+
+The ``SHIFT`` check pulses ``rst_n`` before every write, so that each write meets the first block
+after a lock, and picks among 150 lock slots and both neighbouring ``pclk`` edges the pair that
+comes closest to the planned time. The bisection keeps a write that reached all of block 0 and one
+that reached none of it. When they are less than a ``clk`` cycle apart, no arrival cycle between
+them has gone untried.
+
 Results
 -------
 
-``signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`` passed with the RTL of
-this commit, and every one of the twelve runs ended with ``BENCH PASS``. Together the runs take
-about 2.5 s of simulator wall time, of which the workload run takes 0.2 s.
+``signoff run signoff/fde.toml --only lock,design,bench`` fails with the RTL of this commit. The
+seven runs without a timing-window check end with ``BENCH PASS``, and the other five end with
+``BENCH FAIL`` on those checks alone. Run to their end with ``+error_limit=100000``, they report no
+other error. These are the RTL's misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failure
+   * - ``gaps``
+     - 15 of the 30 pairs of phase errors leave ``PHASE`` at 0, among them every pair 1 slot apart
+       but the one 3 slots after a ``pclk`` edge
+   * - ``tapload``
+     - The ``COMMIT`` at block position 52 and the one at 53 each leave a set that no output block
+       matches
+   * - ``count1``
+     - No ``UPDATE`` within 558 ns of the ``COUNT`` write, and ``GRAD_I[4]`` at -8,388,608 after
+       the window
+   * - ``reset_compute``
+     - The four writes taken from 25.0 ns into the reset leave 56 to 58 ``POWER`` words at 847
+   * - ``fullscale``
+     - Three writes 128.9 to 129.4 ns after lock leave output 0 of block 0 at ``SHIFT`` 4 and
+       outputs 1 to 31 at ``SHIFT`` 6
+
+Run to their end, the twelve runs take about 8 s of simulator wall time, of which the tapload run
+takes 2.4 s, most of it for the 300 us of its tap chain. The coverage and mutant figures below
+were taken before the timing-window checks were added. The mutants check needs every run to pass
+without a mutant, so neither it nor coverage has been run since.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +456,21 @@ What is not covered
 * The clock-gate enables are checked by assertions inside ``fde_adapt`` only. The testbench
   cannot see them.
 * Tap reads during training are checked for format and timing, not value.
-* A configuration change during a stream is tested only for ``SHIFT``.
+* A configuration change during a stream is tested only for ``SHIFT`` and ``COUNT``.
+* The phase-error pairs are read two blocks and 8 ``pclk`` cycles after the second error, so how
+  soon ``PHASE`` is set is not checked.
+* In the tap chain, the ``STATUS`` reads that place a ``COMMIT`` stand between a set's last
+  ``TAP`` write and its ``COMMIT``. A position counts the setup cycle of the ``COMMIT`` transfer,
+  not the cycle in which the compute domain serves it. Only the last set is read back from
+  ``TAP``, and the others are checked at the output.
+* ``COUNT`` is changed once, from 15 to 1 at position 9 of a count. The gradient sums are read
+  after the window, so they are those of its last count. A first update that applied a long sum
+  shows only through a missing or late ``UPDATE``.
+* The ``FLOOR`` check writes while ``rst_n`` is asserted. A write after ``rst_n`` rises and before
+  ``RUNNING`` rises is not checked, and no other configuration register is written during the
+  reset.
+* Only ``SHIFT`` is swept around the first block after lock. The other registers that a unit
+  takes at once until its first block are not.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in
   continuous integration.
 

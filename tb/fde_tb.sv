@@ -500,6 +500,8 @@ module fde_tb;
   int pending_slots [$];
   int pending_cycles [$];
   bit phase_error_request;
+  int slot_starts;
+  real slot_start_time;
 
   function automatic void queue_slot(logic [25:0] word, int tag, int slot);
     queued_words.push_back(word);
@@ -541,6 +543,8 @@ module fde_tb;
         driven_tags.push_back(tag);
         driven_slots.push_back(slot);
       end
+      slot_starts++;
+      slot_start_time = $realtime;
 
       // Second cycle of the slot
       @(posedge clk);
@@ -714,6 +718,13 @@ module fde_tb;
 
   task automatic wait_blocks(int blocks);
     repeat (blocks * BLOCK_CYCLES) @(posedge clk);
+  endtask
+
+  // Return in the first cycle of a slot, after the driver has set it up
+  task automatic wait_slots(int count);
+    int target;
+    target = slot_starts + count;
+    wait (slot_starts >= target);
   endtask
 
   // APB master
@@ -891,14 +902,14 @@ module fde_tb;
   real last_compute_reset;
   bit compute_reset_seen;
 
-  task automatic assert_compute_reset();
+  task automatic assert_compute_reset(int cycles = RESET_CYCLES);
     rst_n = 1'b0;
     -> compute_reset_asserted;
     ignore_inputs = 1'b1;
     flush_cycle = cycle + RESET_GRACE;
     last_compute_reset = $realtime;
     compute_reset_seen = 1'b1;
-    #(RESET_CYCLES * clk_period);
+    #(cycles * clk_period);
     rst_n = 1'b1;
   endtask
 
@@ -1282,6 +1293,178 @@ module fde_tb;
     apb_write_check(REG_SHIFT, 32'h7, 1'b0);
   endtask
 
+  // SHIFT written around the first block after lock
+  localparam int SHIFT_OLD = 4;
+  localparam int SHIFT_NEW = 6;
+  localparam int FIRST_ALL_NEW = 0;
+  localparam int FIRST_ALL_OLD = 1;
+  localparam int FIRST_SPLIT = 2;
+  localparam int FIRST_UNKNOWN = 3;
+
+  logic [23:0] first_block_input [32];
+  logic [31:0] first_block_old [32];
+
+  function automatic logic [15:0] quadrupled_part(logic [15:0] value);
+    return doubled_part(doubled_part(value));
+  endfunction
+
+  // Lock on block 0 and write SHIFT so that its setup edge comes about offset ns after the lock edge,
+  // strictly between low and high where it can, or not at all for a negative offset. Returns how
+  // block 0 was shifted and the offset achieved.
+  task automatic first_block_trial(real offset, real low, real high, output int outcome, output real achieved);
+    real pclk_edge;
+    real lock_edge;
+    real write_edge;
+    real best_error;
+    real candidate;
+    real error;
+    int best_slot;
+    int old_count;
+    int new_count;
+    logic [31:0] seen;
+    pulse_compute_reset();
+    wait_running();
+    captured_outputs.delete();
+    captured_cycles.delete();
+    ignore_inputs = 1'b0;
+
+    // Pick the lock slot and pclk edge that come closest to the offset
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    wait_slots(1);
+    best_slot = 1;
+    best_error = NEVER;
+    write_edge = NEVER;
+    if (offset >= 0.0) begin
+      for (int slot = 1; slot <= 150; slot++) begin
+        lock_edge = slot_start_time + (2 * slot + 1) * clk_period;
+        for (int side = 0; side < 2; side++) begin
+          candidate = pclk_edge + ($floor((lock_edge + offset - pclk_edge) / pclk_period) + side) * pclk_period;
+          error = candidate - lock_edge - offset;
+          error = error < 0.0 ? -error : error;
+          if (candidate - lock_edge <= low || candidate - lock_edge >= high)
+            error += 1000.0;
+          if (candidate > $realtime + clk_period && error < best_error) begin
+            best_error = error;
+            best_slot = slot;
+            write_edge = candidate;
+          end
+        end
+      end
+    end
+    for (int slot = 1; slot < best_slot; slot++)
+      queue_slot({2'b00, 24'h0}, TAG_IGNORED, -1);
+    foreach (first_block_input[position])
+      queue_slot({2'b10, first_block_input[position]}, TAG_CAPTURED, position);
+
+    // Write SHIFT at the chosen edge
+    achieved = NEVER;
+    if (offset >= 0.0) begin
+      #(write_edge - $realtime - 0.25 * clk_period);
+      apb_write_check(REG_SHIFT, SHIFT_NEW, 1'b0);
+      achieved = apb_setup_time - lock_time;
+      if (awaiting_lock || apb_setup_time - write_edge > 0.001 || write_edge - apb_setup_time > 0.001)
+        stop_failed($sformatf("SHIFT write set up at %0.3f ns, planned %0.3f ns", apb_setup_time, write_edge));
+    end
+    wait_idle(4 * LATENCY_LIMIT);
+
+    // Compare block 0 with SHIFT 4 and with SHIFT 6
+    old_count = 0;
+    new_count = 0;
+    if (captured_outputs.size() != 32)
+      fail($sformatf("first block after lock: %0d of 32 outputs", captured_outputs.size()));
+    for (int position = 0; position < 32 && position < captured_outputs.size(); position++) begin
+      seen = captured_outputs[position];
+      if (seen == first_block_old[position])
+        old_count++;
+      else if (seen == {quadrupled_part(first_block_old[position][31:16]), quadrupled_part(first_block_old[position][15:0])})
+        new_count++;
+    end
+    if (old_count == 32)
+      outcome = FIRST_ALL_OLD;
+    else if (new_count == 32)
+      outcome = FIRST_ALL_NEW;
+    else if (old_count + new_count == 32)
+      outcome = FIRST_SPLIT;
+    else
+      outcome = FIRST_UNKNOWN;
+    if (outcome == FIRST_SPLIT)
+      fail($sformatf("SHIFT written %0.2f ns after lock: block 0 has %0d outputs at SHIFT %0d and %0d at SHIFT %0d; a new SHIFT applies from the output stage's next block start, so a block is shifted by one value",
+                     achieved, old_count, SHIFT_OLD, new_count, SHIFT_NEW));
+    else if (outcome == FIRST_UNKNOWN && offset >= 0.0)
+      fail($sformatf("SHIFT written %0.2f ns after lock: %0d outputs of block 0 match neither SHIFT %0d nor SHIFT %0d", achieved,
+                     32 - old_count - new_count, SHIFT_OLD, SHIFT_NEW));
+    apb_write_check(REG_SHIFT, SHIFT_OLD, 1'b0);
+    apb_idle(20);
+  endtask
+
+  // Sweep the SHIFT write over the first block after lock. A bisection between a write that reaches
+  // all of block 0 and one that reaches none of it ends with the two less than a clk cycle apart, so
+  // no arrival cycle between them goes untried, and a fine sweep then steps across that point.
+  task automatic shift_first_block_check();
+    int outcome;
+    real achieved;
+    real early;
+    real late;
+    real middle;
+    int trials;
+    int splits;
+    note($sformatf("SHIFT %0d to %0d around the first block after lock", SHIFT_OLD, SHIFT_NEW));
+    foreach (first_block_input[position])
+      first_block_input[position] = {12'($urandom_range(300, 2000)) ^ {12{position[0]}}, 12'($urandom_range(300, 2000)) ^ {12{position[1]}}};
+    apb_write_check(REG_SHIFT, SHIFT_OLD, 1'b0);
+    apb_idle(20);
+
+    // Take block 0 at SHIFT 4, and check it at SHIFT 6
+    first_block_old = '{default: 32'h0};
+    first_block_trial(-1.0, 0.0, 0.0, outcome, achieved);
+    foreach (first_block_old[position])
+      first_block_old[position] = position < captured_outputs.size() ? captured_outputs[position] : 32'h0;
+    apb_write_check(REG_SHIFT, SHIFT_NEW, 1'b0);
+    apb_idle(20);
+    first_block_trial(-1.0, 0.0, 0.0, outcome, achieved);
+    if (outcome != FIRST_ALL_NEW)
+      fail("first block after lock at SHIFT 6 is not 4 times the block at SHIFT 4");
+
+    // Bracket the point at which the write stops reaching block 0
+    first_block_trial(0.0, -NEVER, NEVER, outcome, early);
+    if (outcome != FIRST_ALL_NEW)
+      fail($sformatf("SHIFT written at lock does not reach block 0 (outcome %0d)", outcome));
+    first_block_trial(300.0 * clk_period, -NEVER, NEVER, outcome, late);
+    if (outcome != FIRST_ALL_OLD)
+      fail($sformatf("SHIFT written 300 cycles after lock reaches block 0 (outcome %0d)", outcome));
+    trials = 4;
+    splits = 0;
+    while (late - early >= 0.9 * clk_period && trials < 30) begin
+      first_block_trial((early + late) / 2.0, early, late, outcome, achieved);
+      trials++;
+      if (achieved <= early || achieved >= late)
+        continue;
+      if (outcome == FIRST_ALL_NEW)
+        early = achieved;
+      else if (outcome == FIRST_ALL_OLD)
+        late = achieved;
+      else begin
+        splits++;
+        break;
+      end
+    end
+    if (splits == 0 && late - early >= clk_period)
+      fail($sformatf("SHIFT sweep left %0.2f ns between the last write that reached block 0 and the first that did not",
+                     late - early));
+    note($sformatf("SHIFT reaches block 0 when written up to %0.2f ns after lock, and not from %0.2f ns", early, late));
+
+    // Step across that point
+    middle = (early + late) / 2.0;
+    for (int point = -5; point <= 5; point++) begin
+      first_block_trial(middle + 0.4 * point * clk_period, -NEVER, NEVER, outcome, achieved);
+      trials++;
+      if (outcome == FIRST_SPLIT)
+        splits++;
+    end
+    note($sformatf("SHIFT written at %0d points around the first block after lock, %0d split the block", trials, splits));
+  endtask
+
   // Unchecked traffic: a lead-in of inactive samples, then one training window
   task automatic queue_window(int lead, int length, int tag);
     for (int slot = 0; slot < lead; slot++)
@@ -1405,6 +1588,110 @@ module fde_tb;
     note($sformatf("at most %0d wait states (limit %0d)", handshake_max_waits, handshake_wait_limit));
   endtask
 
+  // Time of the next irq rise, seen at falling pclk edges, or NEVER after the deadline
+  task automatic next_irq_rise(real deadline, output real rise);
+    rise = NEVER;
+    @(negedge pclk);
+    while (irq === 1'b1 && $realtime < deadline)
+      @(negedge pclk);
+    while (irq !== 1'b1 && $realtime < deadline)
+      @(negedge pclk);
+    if (irq === 1'b1)
+      rise = $realtime;
+  endtask
+
+  // Lower COUNT from 15 to 1 in the middle of a count, in one long training window of a tone at bin
+  // 4. Zero training words make every error a clipped copy of the output, so the gradient sum of
+  // bin 4 grows by about 0.45 M a block and would saturate in a count of 19 blocks.
+  task automatic count_change_check();
+    localparam int WINDOW_BLOCKS = 40;
+    localparam int CHANGE_BLOCK = 24;
+    localparam int INTERVALS = 4;
+    localparam real AMPLITUDE = 1500.0;
+    real rise;
+    real previous_rise;
+    real deadline;
+    real written;
+    real spacing;
+    real angle;
+    logic [31:0] data;
+    bit error;
+    int saturated;
+    note($sformatf("COUNT lowered from 15 to 1 at training block %0d of a window", CHANGE_BLOCK));
+    fresh_start();
+    wait_running();
+    apb_write_check(REG_DELAY, 32'd0, 1'b0);
+    apb_write_check(REG_COUNT, 32'd15, 1'b0);
+    apb_write_check(REG_STEP, 32'd4, 1'b0);
+    for (int address = 0; address < 256; address++)
+      apb_write_check(REG_TRAIN + 12'(4 * address), 32'h0, 1'b0);
+    apb_write_check(REG_IRQ_STATUS, 32'h1F, 1'b0);
+    apb_write_check(REG_IRQ_ENABLE, IRQ_UPDATE, 1'b0);
+    apb_write_check(REG_CTRL, 32'h1, 1'b0);
+    apb_idle(20);
+
+    // Lock on a block of inactive samples, then open the window at block 1
+    ignore_inputs = 1'b0;
+    for (int slot = 0; slot < 32 * (WINDOW_BLOCKS + 1); slot++) begin
+      angle = 2.0 * 3.14159265358979 * 4.0 * slot / 64.0;
+      queue_slot({1'b1, slot >= 32, 12'($rtoi(AMPLITUDE * $cos(angle) + (AMPLITUDE * $cos(angle) >= 0.0 ? 0.5 : -0.5))),
+                  12'($rtoi(AMPLITUDE * $sin(angle) + (AMPLITUDE * $sin(angle) >= 0.0 ? 0.5 : -0.5)))}, TAG_UNCHECKED, -1);
+    end
+    wait (!awaiting_lock);
+
+    // The update of training block 15 must become active before the change
+    next_irq_rise(lock_time + (CHANGE_BLOCK + 1) * BLOCK_CYCLES * clk_period, rise);
+    if (rise >= NEVER)
+      fail("COUNT 15: no UPDATE from training block 15 before training block 24");
+    apb_write_check(REG_IRQ_STATUS, IRQ_UPDATE, 1'b0);
+    while ($realtime < lock_time + (CHANGE_BLOCK + 1) * BLOCK_CYCLES * clk_period)
+      @(posedge clk);
+    apb_write_check(REG_COUNT, 32'd1, 1'b0);
+    written = apb_end_time;
+
+    // The transfer, the next block start and an update's 336 cycles bound the first UPDATE
+    deadline = written + (2 * BLOCK_CYCLES + 338) * clk_period + 12 * pclk_period;
+    next_irq_rise(deadline, rise);
+    if (rise >= NEVER) begin
+      fail($sformatf("COUNT lowered from 15 to 1 at training block %0d: no UPDATE within %0.0f ns of the write; a count must end with an update at its first block whose position in the count is at least COUNT",
+                     CHANGE_BLOCK, deadline - written));
+    end else begin
+      note($sformatf("first UPDATE at COUNT 1 %0.0f ns after the write", rise - written));
+
+      // Updates follow every second block
+      for (int interval = 0; interval < INTERVALS; interval++) begin
+        previous_rise = rise;
+        apb_write_check(REG_IRQ_STATUS, IRQ_UPDATE, 1'b0);
+        next_irq_rise(previous_rise + 3 * BLOCK_CYCLES * clk_period, rise);
+        spacing = (rise - previous_rise) / (BLOCK_CYCLES * clk_period);
+        if (rise >= NEVER || spacing < 1.5 || spacing > 2.5)
+          fail($sformatf("COUNT 1: UPDATE %0d came %0.2f blocks after the previous one, expected 2", interval + 1,
+                         rise >= NEVER ? 3.0 : spacing));
+        if (rise >= NEVER)
+          break;
+      end
+    end
+
+    // Read the sums of the window's last count
+    wait_idle(2 * queued_words.size() + 4 * LATENCY_LIMIT);
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    wait_not_busy(20);
+    saturated = 0;
+    for (int bin = 0; bin < 64; bin++) begin
+      for (int part = 0; part < 2; part++) begin
+        apb_read(part == 0 ? REG_GRAD_I + 12'(4 * bin) : REG_GRAD_Q + 12'(4 * bin), data, error);
+        if (error || data == 32'h007F_FFFF || data == 32'hFF80_0000) begin
+          saturated++;
+          fail($sformatf("after COUNT was lowered to 1: GRAD_%s[%0d] reads 0x%08h, a saturated gradient sum", part == 0 ? "I" : "Q",
+                         bin, data));
+        end
+      end
+    end
+    if (saturated == 0)
+      note("no gradient sum saturated after COUNT was lowered");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+  endtask
+
   // Find the busy part of the workload from its training blocks
   task automatic mark_busy_part();
     int training;
@@ -1473,6 +1760,207 @@ module fde_tb;
     wait_idle(40 * BLOCK_CYCLES);
   endtask
 
+  // Tap sets committed back to back while two blocks alternate at the input
+  localparam int CHAIN_SETS = 151;
+  localparam int CHAIN_FILLERS = 11;
+
+  logic [31:0] chain_taps [CHAIN_SETS * 64];
+  logic [31:0] chain_outputs [CHAIN_SETS * 64];
+  logic [31:0] chain_input [64];
+  real chain_setup [CHAIN_SETS];
+  real chain_end [CHAIN_SETS];
+  int chain_positions [CHAIN_SETS];
+  bit chain_reported [CHAIN_SETS];
+  int chain_commits;
+  int chain_blocks [CHAIN_SETS];
+  bit chain_feeding;
+  bit chain_checking;
+
+  function automatic bit chain_block_is(int set, int parity, int from);
+    for (int position = 0; position < 32; position++)
+      if (captured_outputs[from + position] != chain_outputs[64 * set + 32 * parity + position])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Keep the two blocks flowing
+  task automatic chain_feed();
+    int slot;
+    slot = 0;
+    while (chain_feeding) begin
+      if (queued_words.size() < 64) begin
+        for (int position = 0; position < 64; position++)
+          queue_slot(chain_input[position][25:0], TAG_CAPTURED, slot + position);
+        slot += 64;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Match each output block with the one tap set that can be active for it. A block's products are
+  // formed from 63 to 166 cycles after its position 0, so a commit that ended by the first is in force
+  // and one set up after the last is not.
+  task automatic chain_check();
+    int block;
+    int low;
+    int high;
+    int last;
+    int match;
+    real start;
+    block = 0;
+    last = 0;
+    while (chain_checking || captured_outputs.size() >= 32) begin
+      if (captured_outputs.size() < 32) begin
+        @(posedge clk);
+        continue;
+      end
+      if (captured_cycles[0] - latency - lock_cycle != block * BLOCK_CYCLES)
+        stop_failed($sformatf("tap chain: output block %0d starts at input cycle %0d after lock", block,
+                              captured_cycles[0] - latency - lock_cycle));
+
+      // The first block's window holds the zeros before lock
+      if (block > 0) begin
+        start = lock_time + block * BLOCK_CYCLES * clk_period;
+        low = 0;
+        high = 0;
+        for (int set = 1; set <= chain_commits; set++) begin
+          if (chain_end[set] <= start + PRODUCT_FIRST * clk_period)
+            low = set;
+          if (chain_setup[set] < start + PRODUCT_LAST * clk_period)
+            high = set;
+        end
+        if (last > low)
+          low = last;
+        match = -1;
+        for (int set = low; set <= high && match < 0; set++)
+          if (chain_block_is(set, block % 2, 0))
+            match = set;
+        // The first set not yet seen in force is the one that went wrong
+        if (match < 0) begin
+          if (last + 1 < CHAIN_SETS && !chain_reported[last + 1])
+            fail($sformatf("tap chain: block %0d matches none of tap sets %0d to %0d; set %0d was written at once after the COMMIT of set %0d at block position %0d, and every TAP write after a COMMIT must land in the bank that the next COMMIT makes active",
+                           block, low, high, last + 1, last, chain_positions[last]));
+          chain_reported[last + 1] = 1'b1;
+        end else begin
+          last = match;
+          chain_blocks[match]++;
+        end
+      end
+      repeat (32) begin
+        void'(captured_outputs.pop_front());
+        void'(captured_cycles.pop_front());
+      end
+      block++;
+    end
+  endtask
+
+  function automatic int chain_position(real at);
+    return int'($floor((at - lock_time) / clk_period)) % BLOCK_CYCLES;
+  endfunction
+
+  task automatic chain_write_set(int set);
+    for (int bin = 0; bin < 64; bin++)
+      apb_write_check(REG_TAP + 12'(4 * bin), chain_taps[64 * set + bin], 1'b0);
+  endtask
+
+  // Write a set and commit it, each COMMIT followed at once by the next set's TAP writes. STATUS reads
+  // of two pclk cycles each, placed before a COMMIT, move it to a block position not yet covered.
+  task automatic chain_run();
+    bit covered [BLOCK_CYCLES];
+    int count;
+    int fillers;
+    int position;
+    int set;
+    bit last_set;
+    covered = '{default: 1'b0};
+    count = 0;
+    set = 1;
+    last_set = 1'b0;
+    chain_write_set(set);
+    forever begin
+      fillers = 0;
+      if (!last_set) begin
+        for (int extra = CHAIN_FILLERS; extra >= 0; extra--)
+          if (!covered[chain_position($realtime + 2 * extra * pclk_period)])
+            fillers = extra;
+      end
+      repeat (fillers)
+        apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+      chain_setup[set] = $realtime;
+      apb_write_check(REG_COMMIT, 32'h0, 1'b0);
+      chain_end[set] = apb_end_time;
+      chain_commits = set;
+      if (last_set)
+        break;
+
+      // This COMMIT is followed at once by the next set
+      position = chain_position(chain_setup[set]);
+      chain_positions[set] = position;
+      if (!covered[position])
+        count++;
+      covered[position] = 1'b1;
+      if (count == BLOCK_CYCLES || set + 2 == CHAIN_SETS)
+        last_set = 1'b1;
+      set++;
+      chain_write_set(set);
+    end
+    note($sformatf("tap chain: %0d sets, COMMIT followed at once by TAP writes at %0d of 64 block positions", set, count));
+    if (count < BLOCK_CYCLES)
+      fail($sformatf("tap chain: COMMIT placed at only %0d of 64 block positions", count));
+  endtask
+
+  task automatic tap_chain_check();
+    int final_set;
+    note("tap sets committed back to back while samples flow");
+    for (int index = 0; index < CHAIN_SETS * 64; index++) begin
+      chain_taps[index] = 32'hX;
+      chain_outputs[index] = 32'hX;
+    end
+    $readmemh("tests/cases/tap_chain.in.hex", chain_input);
+    $readmemh("tests/cases/tap_chain.taps.hex", chain_taps);
+    $readmemh("tests/cases/tap_chain.blocks.hex", chain_outputs);
+    if ($isunknown(chain_input[63]) || $isunknown(chain_taps[CHAIN_SETS * 64 - 1]) || $isunknown(chain_outputs[CHAIN_SETS * 64 - 1]))
+      stop_failed("tests/cases/tap_chain.*.hex hold fewer words than the tap chain needs");
+    fresh_start();
+    wait_running();
+    captured_outputs.delete();
+    captured_cycles.delete();
+    chain_commits = 0;
+    foreach (chain_blocks[set]) begin
+      chain_blocks[set] = 0;
+      chain_positions[set] = -1;
+      chain_reported[set] = 1'b0;
+    end
+    ignore_inputs = 1'b0;
+    chain_feeding = 1'b1;
+    chain_checking = 1'b1;
+    fork
+      chain_feed();
+      chain_check();
+      begin
+        wait (!awaiting_lock);
+        wait_blocks(4);
+        apb_read_check(REG_STATUS, STATUS_RUNNING | STATUS_LOCKED, 32'hFFFF_FFFF, 1'b0);
+        chain_run();
+        final_set = chain_commits;
+
+        // Read the last set back once it is active
+        wait_blocks(4);
+        for (int bin = 0; bin < 64; bin++)
+          apb_read_check(REG_TAP + 12'(4 * bin), chain_taps[64 * final_set + bin], 32'hFFFF_FFFF, 1'b0);
+        wait_blocks(4);
+        chain_feeding = 1'b0;
+        wait_idle(4 * LATENCY_LIMIT);
+        chain_checking = 1'b0;
+      end
+    join
+    for (int set = 1; set <= final_set; set++)
+      if (chain_blocks[set] == 0)
+        fail($sformatf("tap chain: set %0d, written at once after the COMMIT of set %0d at block position %0d, was never seen active",
+                       set, set - 1, chain_positions[set - 1]));
+    note($sformatf("tap chain: %0d sets, each matched by its output blocks, the last read back", final_set));
+  endtask
+
   // Phase error after the stream
   task automatic phase_error_check();
     note("phase error on an idle input");
@@ -1499,6 +1987,49 @@ module fde_tb;
     ignore_inputs = 1'b0;
     queue_window(40, 0, TAG_UNCHECKED);
     wait_idle(100 + 4 * LATENCY_LIMIT);
+  endtask
+
+  // Pairs of phase errors on an idle input. Each toggle level must last two pclk cycles, so the pair
+  // slides over a pclk period in steps of one slot at every spacing.
+  task automatic phase_pair_check();
+    logic [31:0] data;
+    bit error;
+    int missed;
+    note("pairs of phase errors 1 to 5 slots apart, at 6 offsets from a pclk edge each");
+    apb_write_check(REG_IRQ_ENABLE, IRQ_PHASE, 1'b0);
+    apb_write_check(REG_IRQ_STATUS, 32'h1F, 1'b0);
+    missed = 0;
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        apb_read(REG_IRQ_STATUS, data, error);
+        if (error || data[1])
+          fail($sformatf("IRQ_STATUS reads 0x%02h before a pair of phase errors, PHASE should be clear", data));
+        expect_irq(1'b0, "PHASE clear and enabled");
+
+        // Place both errors
+        @(posedge pclk);
+        wait_slots(1 + offset);
+        phase_error_request = 1'b1;
+        wait_slots(spacing);
+        phase_error_request = 1'b1;
+
+        // Give the report two blocks and the synchronizers
+        repeat (2 * BLOCK_CYCLES + 4) @(posedge clk);
+        apb_idle(8);
+        apb_read(REG_IRQ_STATUS, data, error);
+        if (error || !data[1]) begin
+          missed++;
+          fail($sformatf("phase errors %0d slots apart, %0d slots after a pclk edge: IRQ_STATUS reads 0x%02h; in_valid high in the second cycle of a slot must set PHASE, however often it happens",
+                         spacing, offset, data));
+        end
+        expect_irq(data[1], "PHASE after a pair of phase errors");
+        apb_write_check(REG_IRQ_STATUS, IRQ_PHASE, 1'b0);
+      end
+    end
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    expect_irq(1'b0, "PHASE cleared after the pairs");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+    note($sformatf("PHASE set by %0d of 30 pairs of phase errors", 30 - missed));
   endtask
 
   // A compute reset at one point of a job to the training RAM
@@ -1658,6 +2189,70 @@ module fde_tb;
     pulse_compute_reset();
     wait_running();
     run_case("reset_post");
+  endtask
+
+  // FLOOR written while rst_n is asserted. A local register takes a write at the end of the setup
+  // cycle, and the rounds place that edge from a third of the way into the reset to 0.5 ns before its
+  // end, closer together towards the end, so the transfer of the later rounds ends after rst_n rises.
+  // Each round has its own floor, so that the words of an earlier pass cannot pass for this one.
+  task automatic floor_during_reset_check();
+    localparam int HELD_CYCLES = 30;
+    localparam real INTO [8] = '{10.5, 17.0, 21.0, 23.5, 25.0, 26.0, 27.0, 27.7};
+    logic [31:0] data;
+    logic [15:0] floor;
+    logic [15:0] first_value;
+    bit error;
+    int wrong;
+    int first_wrong;
+    real fall;
+    real into;
+    real setup_edge;
+    note($sformatf("FLOOR written while rst_n is asserted for %0d cycles", HELD_CYCLES));
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    foreach (INTO[round]) begin
+      floor = 16'(7320 + round);
+      apb_write_check(REG_FLOOR, 32'd847, 1'b0);
+      apb_idle(20);
+
+      // Assert rst_n so that the write's setup cycle ends the planned time into the reset
+      into = INTO[round];
+      @(posedge pclk);
+      setup_edge = $realtime + $ceil((into - pclk_period) / pclk_period + 1.0e-6) * pclk_period;
+      #(setup_edge + pclk_period - into - $realtime);
+      fall = $realtime;
+      fork
+        assert_compute_reset(HELD_CYCLES);
+        begin
+          #(setup_edge - $realtime - 0.1);
+          apb_write_check(REG_FLOOR, 32'(floor), 1'b0);
+          into = apb_setup_time + pclk_period - fall;
+          if (into <= 0.0 || into >= HELD_CYCLES * clk_period)
+            stop_failed($sformatf("FLOOR write taken %0.2f ns after rst_n fell, outside the reset", into));
+          apb_read_check(REG_FLOOR, 32'(floor), 32'hFFFF_FFFF, 1'b0);
+        end
+      join
+      wait_running();
+
+      // Every bin holds the floor of the pass
+      wrong = 0;
+      first_wrong = -1;
+      first_value = 16'h0;
+      for (int bin = 0; bin < 64; bin++) begin
+        apb_read(REG_POWER + 12'(4 * bin), data, error);
+        if (error || data[15:0] != floor) begin
+          if (first_wrong < 0) begin
+            first_wrong = bin;
+            first_value = data[15:0];
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("FLOOR %0d over 847, written %0.1f ns into a %0d-cycle rst_n: %0d POWER words differ, POWER[%0d] reads %0d; the initialization pass must use the configuration as it stands when rst_n rises",
+                       floor, into, HELD_CYCLES, wrong, first_wrong, first_value));
+      else
+        note($sformatf("FLOOR %0d written %0.1f ns into rst_n: all 64 POWER words read %0d", floor, into, floor));
+    end
   endtask
 
   // APB reset at one point of a job
@@ -2445,6 +3040,8 @@ module fde_tb;
     busy_start_time = 0.0;
     busy_end_time = 0.0;
     phase_error_request = 1'b0;
+    slot_starts = 0;
+    slot_start_time = 0.0;
     apb_end_time = -1.0;
     apb_setup_time = 0.0;
     handshake_max_waits = 0;
@@ -2511,7 +3108,7 @@ module fde_tb;
     pclk_high = pclk_period - pclk_low;
     pclk_phase = 3.217 + 0.113 * run_number;
     handshake_wait_limit = int'($ceil((64 + 8) * clk_period / pclk_period)) + 6;
-    watchdog_ns = 400.0e3;
+    watchdog_ns = 1000.0e3;
 
     // A saturation is readable at most 65 clk and 4 pclk cycles after its block's last saturated part
     saturation_bound = 65 * clk_period + 4 * pclk_period;
@@ -2552,6 +3149,8 @@ module fde_tb;
         shift_step_check();
         fresh_start();
         shift15_run();
+        fresh_start();
+        shift_first_block_check();
       end
       "windows": begin
         run_case("windows_c8");
@@ -2586,10 +3185,12 @@ module fde_tb;
         case_finish();
         fresh_start();
         run_case("count2");
+        count_change_check();
       end
       "gaps": begin
         run_case("gaps");
         phase_error_check();
+        phase_pair_check();
         positions_run();
         first_block_run();
       end
@@ -2601,10 +3202,12 @@ module fde_tb;
       "tapload": begin
         run_case("tapload");
         disable_mid_window();
+        tap_chain_check();
       end
       "reset_compute": begin
         compute_reset_run();
         compute_reset_saturation();
+        floor_during_reset_check();
       end
       "reset_apb": begin
         apb_reset_run("fullscale");

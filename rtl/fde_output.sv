@@ -44,8 +44,8 @@ module fde_output #(
   logic [3:0]  top_im;
   logic        overflow_re;
   logic        overflow_im;
-  logic        sign_re;
-  logic        sign_im;
+  logic [1:0]  high_re;
+  logic [1:0]  high_im;
 
   logic [15:0] write_next;
   logic [15:0] write_copy [4];
@@ -143,11 +143,11 @@ module fde_output #(
     end
   end
 
-  // Copy the sign bits for the rate buffer, because the error unit also loads equalized_re and equalized_im
+  // Copy the top two bits for the rate buffer, because the error unit also loads equalized_re and equalized_im
   (* keep *)
   always_ff @(posedge clk) begin
-    sign_re <= overflow_re ? inverse_re[15] : shifted_re[15];
-    sign_im <= overflow_im ? inverse_im[15] : shifted_im[15];
+    high_re <= overflow_re ? {inverse_re[15], ~inverse_re[15]} : shifted_re[15:14];
+    high_im <= overflow_im ? {inverse_im[15], ~inverse_im[15]} : shifted_im[15:14];
   end
 
   // Write the 32 samples into the rate buffer, one a cycle
@@ -172,13 +172,13 @@ module fde_output #(
         buffer[entry][7:0] <= equalized_re[7:0];
       end
       if (write_copy[1][entry]) begin
-        buffer[entry][15:8] <= {sign_re, equalized_re[14:8]};
+        buffer[entry][15:8] <= {high_re, equalized_re[13:8]};
       end
       if (write_copy[2][entry]) begin
         buffer[entry][23:16] <= equalized_im[7:0];
       end
       if (write_copy[3][entry]) begin
-        buffer[entry][31:24] <= {sign_im, equalized_im[14:8]};
+        buffer[entry][31:24] <= {high_im, equalized_im[13:8]};
       end
     end
   end

@@ -478,15 +478,12 @@ What is not covered
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in
   continuous integration.
 
-Saturation status, release 1.2
-------------------------------
+Saturation status
+-----------------
 
-Release 1.2 adds ``IRQ_STATUS.OUT_SAT`` (bit 3) and ``IRQ_STATUS.TAP_SAT`` (bit 4), with their
-enables in ``IRQ_ENABLE`` (:doc:`interface`, section Saturation status). Its testbench is
-``tb/fde_tb.sv`` with ``eco/tb.patch`` applied. ``make eco-src`` writes it, with the patched RTL,
-to ``build/eco/src``, and you run its twelve runs with::
-
-    signoff run signoff/fde_eco1.toml --only design,bench
+From release 1.2 the block has ``IRQ_STATUS.OUT_SAT`` (bit 3) and ``IRQ_STATUS.TAP_SAT`` (bit 4),
+with their enables in ``IRQ_ENABLE`` (:doc:`interface`, section Saturation status). Their cases
+are in ``tests/cases/sat`` and run in the twelve runs of the testbench.
 
 The runs are those of release 1.1, and the new cases are folded into them. Every check of release
 1.1 stays, with two changes that the new bits force: ``IRQ_ENABLE`` reads back 0x1F after a write
@@ -499,8 +496,8 @@ Events
 For each block of a case the model records whether a sent output part is 0x7FFF or 0x8000, and
 whether a tap product part is +16,383 or −16,383, clipped or not. It also records the block after
 the stream, which holds the stream's last samples and zeros and is still multiplied.
-``model/gen_cases.py`` writes these flags, one word a block, to ``tests/cases/eco/NAME.sat.hex``
-for every case, and writes the vectors of the new cases to ``tests/cases/eco``. The files of
+``model/gen_cases.py`` writes these flags, one word a block, to ``tests/cases/sat/NAME.sat.hex``
+for every case, and writes the vectors of the new cases to ``tests/cases/sat``. The files of
 release 1.1 in ``tests/cases`` come out of the generator byte-identical.
 
 The testbench takes ``OUT_SAT`` events at the ports. An ``out_valid`` cycle with a part at a clip
@@ -597,13 +594,13 @@ Runs
      - The model finds no saturation in the run. Bits 3 and 4 read 00 every 8 blocks of the
        stream (27 reads) and after it, and a release probe with neither bit set leaves ``irq`` low
    * - ``edges``
-     - ``eco/single``
+     - ``sat/single``
      - Clean traffic with one output at a clip level in block 8 and one tap product at +16,383 in
        block 24. ``OUT_SAT`` sets while only ``TAP_SAT`` is enabled and ``irq`` stays low, then
        ``irq`` follows the ``OUT_SAT`` enable both ways. Once cleared, ``OUT_SAT`` stays clear.
        ``TAP_SAT`` sets and raises ``irq``. Release probes run with each bit set alone
    * - ``fullscale``
-     - ``eco/shift15``
+     - ``sat/shift15``
      - ``CTRL.ADAPT_EN`` at 0 and ``SHIFT`` at 15 with full-scale random input, then a full-scale
        tone, so that every block saturates the output and every block of the tone the tap
        product. ``OUT_SAT`` sets with adaptation off (E2). About 60 clears of each bit slide over
@@ -611,19 +608,19 @@ Runs
        stays high, so the set won. After the stream the last output stays on the port at a clip
        level and sets nothing
    * - ``gaps``
-     - ``eco/positions``, ``eco/first_block``
+     - ``sat/positions``, ``sat/first_block``
      - Loud constant input cut by both resets, of which nothing is reported. One output at a
        clip level in each of the 32 positions of a block, three blocks apart, each of which sets
        ``OUT_SAT`` before it is cleared. A constant window whose only saturated product is the
        first of its block, and, with a tap of −2.0 at bin 0, a saturated first product of the
        first block after lock
    * - ``reset_apb``
-     - ``eco/apb_reset``
+     - ``sat/apb_reset``
      - ``presetn`` alone in block 27 of clean traffic, with both toggles at 1 after one saturated
        block each. Both bits read 0 at the first access after the reset and 8 times more, then
        the saturated blocks 44 and 50 set both again
    * - ``reset_compute``
-     - ``eco/compute_reset_pre``, ``eco/compute_reset_post``
+     - ``sat/compute_reset_pre``, ``sat/compute_reset_post``
      - ``rst_n`` alone in quiet traffic, with both toggles at 1 after one saturated block each.
        Both bits read 0 at the first access after the reset and through 12 reads of clean blocks
        after the next lock, then saturation sets both again. ``rst_n`` about 2 cycles after an
@@ -642,9 +639,10 @@ passes 16,383 while its samples stay below the output clip levels.
 Results
 ~~~~~~~
 
-In run ``eco1-bench`` (``runs/eco1-bench.rst``),
-``signoff run signoff/fde_eco1.toml --only design,bench,coverage,mutants`` passed with the
-patched RTL, and all twelve runs ended with ``BENCH PASS``.
+In run ``eco1-bench`` (``runs/eco1-bench.rst``), on the RTL and testbench of that time with the
+status bits applied as a patch, ``signoff run signoff/fde_eco1.toml --only
+design,bench,coverage,mutants`` passed, and all twelve runs ended with ``BENCH PASS``. The table
+gives its figures.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +670,7 @@ patched RTL, and all twelve runs ended with ``BENCH PASS``.
      - At least 26 and 14
 
 The least margins are measured with reads every 2 ``pclk`` cycles, so a set may have come up to
-20 ns earlier. The ``OUT_SAT`` margin is smallest in ``eco/positions``, where one position falls in
+20 ns earlier. The ``OUT_SAT`` margin is smallest in ``sat/positions``, where one position falls in
 the boundary cycle of the output stage and waits a whole block, the worst case of the
 specification.
 

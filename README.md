@@ -211,15 +211,13 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the release 1.2 bench and coverage on the patched copies, the flow through placement, the placement check and the goals (frozen outline included) on the placed database, `signoff --early` on it, the floorplan, fanout and SLVT checks, and `make check-bad` |
+| `make ci` | The test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the flow through placement, the placement check and the goals (frozen outline included) on the placed database, `signoff --early` on it, the floorplan, fanout and SLVT checks, and `make check-bad` |
 | `make check-bad` | Each of the project's own checks on its bad input from `tests/cases`, each required to fail |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` |
-| `make views` | Hand-off views of release 1.2 in `build/views`, from the ECO's database: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.2 by default) |
-| `make views-1.1` | The same views of release 1.1, from the frozen flow's database, in `build/views-1.1` |
-| `make eco-src`, `make eco-synth`, `make eco1`, `make eco1-final` | Release 1.2: the patched RTL and testbench in `build/eco/src`, their synthesis, the ECO on release 1.1's final database, and its final report and GDS, in `build/eco` |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both releases, then `signoff run` and the project's own checks for `fde` (release 1.1) and for `fde_eco1` (release 1.2, with the check that no ECO cell stands on a supply stack column), the views check and the hand-off port slack check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release runs did) |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | The flow up to each stage, in `build/flow` (`make eco` is the flow's timing repair on the routed database) |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, SS and FF Liberty of each mode, netlist, SPEF, and the SDC of each mode with its port budgets as figures at SS and at FF, each named for the release (`FDE_RELEASE`, 1.2 by default) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the project's own checks, the views check and the hand-off port slack check among them (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the release bars and the record check, as the release runs did) |
 | `make ir-picture` | After `make signoff`: the static drop of both nets at the workload's power, solved again on the final layout, drawn into `doc/ir_drop.png` with the worst nodes listed |
 
 `build/` is the only output folder. Every result is rebuilt from committed files.
@@ -231,8 +229,8 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scri
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | Simulation models of the SRAM macros |
 | `model/` | Bit-exact reference model and vector generator |
-| `tb/`, `tests/cases/` | Top-level testbench and its vectors (`tests/cases/eco`: those of release 1.2) |
-| `eco/` | Release 1.2: the RTL and testbench patches, the flow settings on the patched copy, its make rules |
+| `tb/`, `tests/cases/` | Top-level testbench and its vectors (`tests/cases/sat`: the saturation status cases) |
+| `eco/` | The functional ECO that first added the saturation status to release 1.1's routed database, with `flow/eco1*.tcl` and `signoff/fde_eco1.toml`. Outside the build and CI; it runs at commit `a0a9136` |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's own |
 | `flow/` | Tcl flow on OpenROAD-flow-scripts, by stage |
 | `scripts/` | The project's own checks, the layout picture and drop map, the sizing, unit power and port table generators, the worst-path summary, the DRC window count |

@@ -8,6 +8,11 @@ module fde_tb;
   localparam int LATENCY_LIMIT = 240;
   localparam int BLOCK_CYCLES = 64;
   localparam int APB_WAIT_LIMIT = 400;
+
+  // Handshake wait states of a compute access at the nominal clocks, late synchronizers included
+  localparam int HANDSHAKE_IDLE_LIMIT = 12;
+  localparam int HANDSHAKE_CONFIG_LIMIT = 24;
+
   localparam int RESET_GRACE = 8;
   localparam int RESET_CYCLES = 4;
   localparam int PRESET_CYCLES = 3;
@@ -113,7 +118,6 @@ module fde_tb;
   real pclk_phase;
   real watchdog_ns;
   bit clocks_ready;
-  int handshake_wait_limit;
 
   // Clocks
   initial begin : compute_clock
@@ -732,10 +736,41 @@ module fde_tb;
   real apb_end_time;
   real last_apb_reset_end;
   real apb_setup_time;
-  int handshake_max_waits;
+  real last_config_write;
+  int handshake_max_waits [2];
+  int handshake_run_max [2];
+  int handshake_accesses [2];
 
   function automatic bit is_local(logic [11:0] address);
     return address[11:2] <= 10'd9;
+  endfunction
+
+  function automatic bit is_config(logic [11:0] address);
+    return address[1:0] == 2'b00 && address[11:2] >= 10'd1 && address[11:2] <= 10'd6;
+  endfunction
+
+  // Tell whether a configuration transfer can still be ahead of the transfer being set up
+  // A configuration write and the end of presetn each queue one. An access set up within 4 cycles
+  // of either ends within HANDSHAKE_CONFIG_LIMIT wait states and is sent only after that transfer,
+  // so the transfer is through 6 cycles beyond the limit.
+  function automatic bit config_transfer_ahead();
+    real queued;
+    queued = last_config_write > last_apb_reset_end ? last_config_write : last_apb_reset_end;
+    return apb_setup_time - queued < (HANDSHAKE_CONFIG_LIMIT + 6) * pclk_period;
+  endfunction
+
+  function automatic string handshake_summary();
+    string text;
+    text = $sformatf("at most %0d wait states with no configuration transfer ahead (limit %0d)", handshake_max_waits[0],
+                     HANDSHAKE_IDLE_LIMIT);
+    if (handshake_max_waits[1] >= 0)
+      text = {text, $sformatf(", at most %0d behind one (limit %0d)", handshake_max_waits[1], HANDSHAKE_CONFIG_LIMIT)};
+    return text;
+  endfunction
+
+  function automatic void clear_handshake_maxima();
+    handshake_max_waits[0] = 0;
+    handshake_max_waits[1] = -1;
   endfunction
 
   function automatic bit is_unmapped(logic [11:0] address);
@@ -761,6 +796,9 @@ module fde_tb;
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
                               output bit error, output bit aborted, output int waits);
     bit local_register;
+    bit behind_config;
+    int limit;
+    string place;
     local_register = is_local(address);
     aborted = 1'b0;
     error = 1'b0;
@@ -779,6 +817,9 @@ module fde_tb;
     apb_wdata <= write ? data : $urandom;
     apb_setup_time = $realtime;
     apb_setups++;
+    behind_config = config_transfer_ahead();
+    if (write && is_config(address))
+      last_config_write = apb_setup_time;
 
     // Access phase
     @(posedge pclk);
@@ -817,12 +858,21 @@ module fde_tb;
     if (error && read_data != 32'h0)
       fail($sformatf("transfer to 0x%03h answered PSLVERR with read data 0x%08h", address, read_data));
 
-    // Wait states
+    // Wait states, by whether a configuration transfer can be ahead
     if (!is_unmapped(address) && !local_register) begin
-      if (waits > handshake_max_waits)
-        handshake_max_waits = waits;
-      if (waits > handshake_wait_limit)
-        fail($sformatf("APB access to 0x%03h took %0d wait states, over %0d", address, waits, handshake_wait_limit));
+      limit = HANDSHAKE_IDLE_LIMIT;
+      place = "with no configuration transfer ahead";
+      if (behind_config) begin
+        limit = HANDSHAKE_CONFIG_LIMIT;
+        place = "behind a configuration transfer";
+      end
+      handshake_accesses[behind_config]++;
+      if (waits > handshake_max_waits[behind_config])
+        handshake_max_waits[behind_config] = waits;
+      if (waits > handshake_run_max[behind_config])
+        handshake_run_max[behind_config] = waits;
+      if (waits > limit)
+        fail($sformatf("APB access to 0x%03h took %0d wait states, over %0d %s", address, waits, limit, place));
     end
 
     // Shadows follow accepted writes
@@ -1511,15 +1561,14 @@ module fde_tb;
     bit error;
     int reads;
     reads = 0;
-    handshake_max_waits = 0;
+    clear_handshake_maxima();
     while (queued_words.size() > 0) begin
       apb_read(REG_TAP + 12'(4 * $urandom_range(0, 63)), data, error);
       if (error)
         fail("TAP read during training answered PSLVERR");
       reads++;
     end
-    note($sformatf("%0d TAP reads during the stream, at most %0d wait states (limit %0d)", reads, handshake_max_waits,
-                   handshake_wait_limit));
+    note($sformatf("%0d TAP reads during the stream, %s", reads, handshake_summary()));
   endtask
 
   // Harmless reads while the case streams
@@ -1534,7 +1583,7 @@ module fde_tb;
     bit error;
     local_index = '{0, 1, 2, 3, 4, 5, 6, 9};
     counts = '{0, 0, 0, 0, 0, 0};
-    handshake_max_waits = 0;
+    clear_handshake_maxima();
 
     // Wait until lock has reached STATUS
     while (case_compared == 0 && queued_words.size() > 0)
@@ -1585,7 +1634,7 @@ module fde_tb;
     note($sformatf("reads during the stream: %0d STATUS, %0d TRAIN, %0d TAP, %0d local, %0d refused GRAD or POWER, %0d IRQ_STATUS",
                    counts[0], counts[1], counts[2], counts[3], counts[4], counts[5]));
     note($sformatf("%0d clears of both saturation bits during the stream", rounds));
-    note($sformatf("at most %0d wait states (limit %0d)", handshake_max_waits, handshake_wait_limit));
+    note({"handshake jobs during the stream: ", handshake_summary()});
   endtask
 
   // Time of the next irq rise, seen at falling pclk edges, or NEVER after the deadline
@@ -2968,6 +3017,10 @@ module fde_tb;
     if (queued_words.size() > 0 || pending_tags.size() > 0)
       fail($sformatf("run ended with %0d slots queued and %0d samples in flight", queued_words.size(), pending_tags.size()));
     note($sformatf("run %s: %0d outputs in all", test_name, outputs_seen));
+    note($sformatf("%0d compute accesses with no configuration transfer ahead, at most %0d wait states (limit %0d)",
+                   handshake_accesses[0], handshake_run_max[0], HANDSHAKE_IDLE_LIMIT));
+    note($sformatf("%0d compute accesses behind a configuration transfer, at most %0d wait states (limit %0d)",
+                   handshake_accesses[1], handshake_run_max[1], HANDSHAKE_CONFIG_LIMIT));
     if (latency >= 0)
       $display("FIGURE latency_cycles %0d", latency);
     if (update_blocks_figure >= 0)
@@ -3044,9 +3097,14 @@ module fde_tb;
     slot_start_time = 0.0;
     apb_end_time = -1.0;
     apb_setup_time = 0.0;
-    handshake_max_waits = 0;
     last_compute_reset = 0.0;
     last_apb_reset_end = 0.0;
+    last_config_write = -NEVER;
+    clear_handshake_maxima();
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      handshake_run_max[class_index] = 0;
+      handshake_accesses[class_index] = 0;
+    end
     apb_setups = 0;
     compute_reset_seen = 1'b1;
     update_blocks_figure = -1;
@@ -3107,14 +3165,13 @@ module fde_tb;
     pclk_low = $floor(pclk_period * 500.0) / 1000.0;
     pclk_high = pclk_period - pclk_low;
     pclk_phase = 3.217 + 0.113 * run_number;
-    handshake_wait_limit = int'($ceil((64 + 8) * clk_period / pclk_period)) + 6;
     watchdog_ns = 1000.0e3;
 
     // A saturation is readable at most 65 clk and 4 pclk cycles after its block's last saturated part
     saturation_bound = 65 * clk_period + 4 * pclk_period;
     clocks_ready = 1'b1;
-    note($sformatf("run %s: clk %0.4f ns, pclk %0.4f ns, handshake limit %0d wait states", test_name, clk_period, pclk_period,
-                   handshake_wait_limit));
+    note($sformatf("run %s: clk %0.4f ns, pclk %0.4f ns, handshake limit %0d wait states, %0d behind configuration transfers",
+                   test_name, clk_period, pclk_period, HANDSHAKE_IDLE_LIMIT, HANDSHAKE_CONFIG_LIMIT));
     if (run_number < 0)
       stop_failed({"unknown test ", test_name});
 

@@ -2371,6 +2371,57 @@ module fde_tb;
     end
   endtask
 
+  // Read a unit tap and return the wait states
+  task automatic unit_tap_read(int bin, output int waits);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    apb_transfer(1'b0, REG_TAP + 12'(4 * bin), 32'h0, data, error, aborted, waits);
+    if (aborted)
+      fail($sformatf("TAP[%0d] read behind a configuration transfer was aborted", bin));
+    else if (error || data != UNIT_TAP)
+      fail($sformatf("TAP[%0d] read behind a configuration transfer answered %s with 0x%08h", bin, error ? "PSLVERR" : "OKAY",
+                     data));
+  endtask
+
+  // TAP reads right behind one and two configuration transfers
+  // Each write gives its register the value that it holds, so the stream does not change. The bins
+  // and the presetn phases are spread so that the reads meet the tap multiply in different cycles.
+  task automatic config_ahead_check(int rounds);
+    int most [3];
+    int waits;
+    int bin;
+    most = '{0, 0, 0};
+    note($sformatf("TAP reads right behind configuration transfers, %0d rounds of three", rounds));
+    for (int round = 0; round < rounds; round++) begin
+      bin = (round * 23 + 5) % 64;
+
+      // One write ahead
+      apb_write_check(REG_SHIFT, register_shadow[2], 1'b0);
+      unit_tap_read(bin, waits);
+      if (waits > most[0])
+        most[0] = waits;
+
+      // Two writes ahead, one transfer in flight and one queued
+      apb_write_check(REG_SHIFT, register_shadow[2], 1'b0);
+      apb_write_check(REG_STEP, register_shadow[3], 1'b0);
+      unit_tap_read((bin + 21) % 64, waits);
+      if (waits > most[1])
+        most[1] = waits;
+
+      // The end of presetn and a write as the first transfer after it
+      apb_idle(1);
+      #((0.05 + 0.12 * round) * pclk_period);
+      assert_apb_reset();
+      apb_write_check(REG_STEP, register_shadow[3], 1'b0);
+      unit_tap_read((bin + 42) % 64, waits);
+      if (waits > most[2])
+        most[2] = waits;
+    end
+    note($sformatf("TAP reads behind one write at most %0d wait states, behind two %0d, behind presetn and a write %0d (limit %0d)",
+                   most[0], most[1], most[2], HANDSHAKE_CONFIG_LIMIT));
+  endtask
+
   task automatic apb_reset_run(string name);
     logic [31:0] data;
     bit error;
@@ -2384,8 +2435,8 @@ module fde_tb;
         stop_failed($sformatf("case %s changes register 0x%03h, so presetn would change its stream", name, 4 * index));
     case_stream();
 
-    // Keep traffic going for the whole storm
-    for (int slot = 0; slot < 3000; slot++)
+    // Keep traffic going for the whole storm and the reads behind configuration transfers
+    for (int slot = 0; slot < 6000; slot++)
       queue_slot({2'b10, 24'($urandom)}, TAG_UNCHECKED, case_slots + slot);
 
     // Measure one undisturbed job
@@ -2399,6 +2450,7 @@ module fde_tb;
       apb_reset_in_job(offset);
     note($sformatf("presetn storm done: %0d jobs abandoned, %0d ended before presetn, %0d slots still queued",
                    apb_reset_jobs_abandoned, apb_reset_jobs_completed, queued_words.size()));
+    config_ahead_check(8);
 
     // The case's own closing reads expect READY, which presetn has cleared
     case_finish(1'b0);

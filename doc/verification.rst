@@ -61,7 +61,8 @@ Runs
        ``FLOOR`` written while ``rst_n`` is asserted
    * - ``reset_apb``
      - fullscale
-     - ``presetn`` at its minimum length in every cycle of a job (R4)
+     - ``presetn`` at its minimum length in every cycle of a job (R4), then ``TAP`` reads right
+       behind one and two configuration transfers
    * - ``resets_both``
      - edges
      - Both resets together from a random state, register reset values, field widths, unmapped
@@ -294,38 +295,100 @@ comes closest to the planned time. The bisection keeps a write that reached all 
 that reached none of it. When they are less than a ``clk`` cycle apart, no arrival cycle between
 them has gone untried.
 
+Handshake wait states
+~~~~~~~~~~~~~~~~~~~~~
+
+An access to a tap, gradient, power, training or commit register (a compute access) goes through
+the handshake. The testbench holds it to 12 wait states when no configuration transfer can be
+ahead of it, and to 24 when one can. These are the figures of :doc:`interface` (APB interface)
+for synchronizers that take their input one edge late, at the nominal clocks, and the testbench
+takes them as constants.
+
+A configuration write (``CTRL`` to ``FLOOR``) and the end of ``presetn`` each queue a
+configuration transfer. The testbench cannot see the handshake, so it counts an access as behind
+a configuration transfer when its setup cycle begins less than 30 ``pclk`` cycles after the setup
+cycle of such a write or after ``presetn`` rises. An access set up within 4 cycles of either ends
+within 24 wait states, and its request is sent only after that transfer, so the transfer is
+through by then.
+
+The ``reset_apb`` run places ``TAP`` reads right behind configuration transfers after its
+``presetn`` storm, while its traffic keeps the tap multiply reading, so that each read also waits
+for the tap multiply to reach its word. Each of eight rounds sets up three reads, each at once
+after the last APB transfer of one of these:
+
+* one configuration write;
+* two configuration writes back to back, so that one transfer is in flight and one is queued;
+* ``presetn`` and then a configuration write as the first transfer, the interface's worst case.
+
+The writes give ``SHIFT`` and ``STEP`` the values that they hold, so the stream does not change,
+and every read must return the unit tap. The bins and the phase of ``presetn`` change from round
+to round. Every run prints the number of compute accesses of each class and the most wait states
+that each took.
+
 Results
 -------
 
-``signoff run signoff/fde.toml --only lock,design,bench`` fails with the RTL of this commit. The
-seven runs without a timing-window check end with ``BENCH PASS``, and the other five end with
-``BENCH FAIL`` on those checks alone. Run to their end with ``+error_limit=100000``, they report no
-other error. These are the RTL's misses:
+``signoff run signoff/fde.toml --only lock,design,bench,coverage -j 4`` passes on the RTL of
+this commit, and all twelve runs end with ``BENCH PASS``. The timing-window checks print these
+lines:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Failure
+     - Log lines
    * - ``gaps``
-     - 15 of the 30 pairs of phase errors leave ``PHASE`` at 0, among them every pair 1 slot apart
-       but the one 3 slots after a ``pclk`` edge
+     - ``PHASE set by 30 of 30 pairs of phase errors``
    * - ``tapload``
-     - The ``COMMIT`` at block position 52 and the one at 53 each leave a set that no output block
-       matches
+     - ``tap chain: 65 sets, COMMIT followed at once by TAP writes at 64 of 64 block positions``
+       and ``tap chain: 65 sets, each matched by its output blocks, the last read back``
    * - ``count1``
-     - No ``UPDATE`` within 558 ns of the ``COUNT`` write, and ``GRAD_I[4]`` at -8,388,608 after
-       the window
+     - ``first UPDATE at COUNT 1 393 ns after the write`` (the bound is 558 ns) and ``no gradient
+       sum saturated after COUNT was lowered``
    * - ``reset_compute``
-     - The four writes taken from 25.0 ns into the reset leave 56 to 58 ``POWER`` words at 847
+     - ``FLOOR 7320 written 10.5 ns into rst_n: all 64 POWER words read 7320``, and the same for
+       each of the other seven writes, 17.0 to 27.7 ns into the reset
    * - ``fullscale``
-     - Three writes 128.9 to 129.4 ns after lock leave output 0 of block 0 at ``SHIFT`` 4 and
-       outputs 1 to 31 at ``SHIFT`` 6
+     - ``SHIFT reaches block 0 when written up to 128.53 ns after lock, and not from 128.66 ns``
+       and ``SHIFT written at 30 points around the first block after lock, 0 split the block``
 
-Run to their end, the twelve runs take about 8 s of simulator wall time, of which the tapload run
-takes 2.4 s, most of it for the 300 us of its tap chain. The coverage and mutant figures below
-were taken before the timing-window checks were added. The mutants check needs every run to pass
-without a mutant, so neither it nor coverage has been run since.
+The compute accesses of the twelve runs took these wait states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compute access
+     - Accesses
+     - Most wait states
+     - Limit
+   * - No configuration transfer ahead
+     - 9,884
+     - 10
+     - 12
+   * - Behind a configuration transfer
+     - 179
+     - 19 in ``reset_apb``, at most 12 in the other runs
+     - 24
+   * - ``reset_apb``, right behind one write
+     - 8
+     - 13
+     - 24
+   * - ``reset_apb``, right behind two writes
+     - 8
+     - 18
+     - 24
+   * - ``reset_apb``, right behind ``presetn`` and a write
+     - 8
+     - 19
+     - 24
+
+The reads of the last three rows are counted in the second row as well. A read right behind one
+write already takes more than the 12 wait states allowed with no transfer ahead, and the worst
+case reaches the interface's 19.
+
+The twelve runs take 6 to 8 s of simulator wall time, of which the tapload run takes about 2 s,
+most of it for the 300 us of its tap chain. The mutants check has not been run on this RTL and
+testbench, so its figure below was taken before the timing-window checks were added.
 
 .. list-table::
    :header-rows: 1
@@ -346,16 +409,16 @@ without a mutant, so neither it nor coverage has been run since.
      - 16,325 to 23,791 ns
      - None (the power window)
    * - Line and branch coverage
-     - 99.1% and 98.4%
+     - 99.3% and 98.5% (1,409 of 1,419 lines, 636 of 646 branches)
      - At least 90%
-   * - Mutants caught
+   * - Mutants caught, before the timing-window checks
      - 28 of 30 general, 17 of 20 control
      - At least 26 and 14
 
 In the converge run the residual error power falls from 310,638,209 to 1,222,912 (24.0 dB), the
-same as the model's. In the workload run the testbench made 119 ``STATUS``, 30 training, 30 tap,
-29 local and 29 refused gradient or power reads beside the stream, with at most 10 wait states
-(limit 13).
+same as the model's. In the workload run the testbench made 80 ``STATUS``, 27 training, 27 tap,
+26 local and 26 refused gradient or power reads beside the stream, and the compute accesses among
+them took at most 10 wait states.
 
 In the whole sign-off runs ``signoff-3`` and ``signoff-5``, the bench also passed on the synthesized and final
 netlists from three random starts and from all ones (``gatesim``), and the final netlist was
@@ -368,7 +431,9 @@ reset.
 
 Those two runs used the earlier workload. With the present workload and ``windows_long``,
 ``gatesim`` passed on both netlists in run ``traffic-1``, and the bench, ``gatesim``, coverage and
-mutants in the whole runs ``signoff-6`` and ``release-1.1``.
+mutants in the whole runs ``signoff-6`` and ``release-1.1``. All these runs had an earlier RTL
+and testbench. ``gatesim`` and the mutants check have not been run on the RTL and testbench of this
+commit.
 
 Own checks on bad inputs
 ------------------------
@@ -477,6 +542,15 @@ What is not covered
   takes at once until its first block are not.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in
   continuous integration.
+* The wait-state limits are the interface's figures for the nominal clocks. The runs move
+  ``pclk`` by up to 0.9% from 10 ns, and the limits are not scaled for that.
+* RTL simulation cannot make a synchronizer take its input one edge late, so the cases behind
+  the limits of 12 and 24 are not simulated. The runs reach 10 and 19, the interface's figures
+  without late synchronizers.
+* The interface gives one figure for an access behind one or two configuration transfers, so an
+  access behind one is held to 24 as well.
+* An access set up late in the 30-cycle window after a configuration write or ``presetn`` is held
+  to 24 wait states even when no transfer is left ahead of it.
 
 Saturation status, release 1.2
 ------------------------------

@@ -48,3 +48,5 @@ signoff-6,2026-12-26,sign-off at the busiest traffic (GDS; SIGNOFF PASS; own che
 release-1.1,2026-12-26,release sign-off of 6d333e7 (GDS; --release; SIGNOFF PASS; record check against signoff-6; own checks pass; DRC seeds 1 to 6 pass),50.9,0.0,5.7,0,0,12018.8
 eco1-bench,2026-12-26,release 1.2 testbench on the patched RTL (design bench coverage and mutants pass; 28 of 30 hand mutants of the new logic caught),,,,,,
 eco1-route,2026-12-26,ECO route attempts on release 1.1's final database (attempt 19: 237 nets rerouted none outside; fde_eco1 28 checks pass; cancel-net slew and three M2 shorts fail; attempt 20 cures the slew; two shorts remain),50.9,0.0,5.7,,,12036.7
+fold-1,2026-12-27,layout of the RTL with the saturation status folded in (before the fixes; 18 layout and timing checks pass; synthesized fanout 26 misses),22.9,0.0,7.8,0,0,12023.3
+mends-1,2026-12-27,layout of release 1.2's RTL (SIGNOFF PASS; own checks pass but fanout 25 at output_stage.equalized_re[14]),24.0,0.0,5.7,0,0,12009.6

@@ -490,9 +490,11 @@ taken for one that caught the fault.
 Surviving mutants
 -----------------
 
-Five mutants of the draw survive, the same five with the earlier and the present workload. Each
-was run against all twelve runs with the earlier workload, and a per-cycle hash of every output
-port was compared with the unmutated design's. That is evidence from simulation, not a proof.
+Six mutants of the draw survive in run ``signoff-7``. The five below the first were also drawn
+and survived in release 1.1, where each was run against all twelve runs with the earlier workload
+and a per-cycle hash of every output port was compared with the unmutated design's. That is
+evidence from simulation, not a proof. The first is new in the draw of release 1.2's RTL and has
+no such comparison.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +502,14 @@ port was compared with the unmutated design's. That is evidence from simulation,
    * - Place
      - Change
      - Why no run fails
+   * - ``fde_error``, ``training_block``
+     - Stuck at 1
+     - Not settled; from reading the RTL, not from a run. The error unit then starts and reads the
+       training words in every block. The error transform and the gradient unit are clock-gated
+       outside training, so the stream and the taps do not change. What can change is the service of a training access that meets
+       the read window (cycles 162 to 193) of a block that is not a training block, which then
+       waits for it, a few wait states within the interface's bound. No test checks that timing
+       yet, so this mutant is an open weakness of the testbench
    * - ``fde_tapmul``, ``host_reading``
      - Reset value inverted
      - A host read answered during the initialization pass is ignored, because no job can be

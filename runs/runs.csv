@@ -50,3 +50,4 @@ eco1-bench,2026-12-26,release 1.2 testbench on the patched RTL (design bench cov
 eco1-route,2026-12-26,ECO route attempts on release 1.1's final database (attempt 19: 237 nets rerouted none outside; fde_eco1 28 checks pass; cancel-net slew and three M2 shorts fail; attempt 20 cures the slew; two shorts remain),50.9,0.0,5.7,,,12036.7
 fold-1,2026-12-27,layout of the RTL with the saturation status folded in (before the fixes; 18 layout and timing checks pass; synthesized fanout 26 misses),22.9,0.0,7.8,0,0,12023.3
 mends-1,2026-12-27,layout of release 1.2's RTL (SIGNOFF PASS; own checks pass but fanout 25 at output_stage.equalized_re[14]),24.0,0.0,5.7,0,0,12009.6
+signoff-7,2026-12-27,sign-off of release 1.2's layout (GDS; SIGNOFF PASS; own checks pass; renews runs/signoff.csv; six mutants survive),21.1,0.0,10.3,0,0,12008.0

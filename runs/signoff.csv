@@ -8,17 +8,17 @@ fde,bench_residual_before,3.10638e+08
 fde,bench_stream_end_ns,24429
 fde,bench_stream_start_ns,15842
 fde,bench_update_blocks,4
-fde,cell_area_um2,12018.8
-fde,core_area_um2,23083.5
-fde,die_area_um2,23977.5
-fde,excepted_endpoints,580
+fde,cell_area_um2,12008
+fde,core_area_um2,23036.5
+fde,die_area_um2,23928.9
+fde,excepted_endpoints,588
 fde,exceptions,17
-fde,hold_slack_ns,0.005674
+fde,hold_slack_ns,0.01026
 fde,latency_spread_cycles,0
 fde,max_delays_ns,0.941
 fde,period_ns,0.941
-fde,power_mw,121.543
-fde,setup_slack_ns,0.050924
-fde,synth_cells,72655
-fde,timed_endpoints,55256
-fde,wire_length_um,310546
+fde,power_mw,121.686
+fde,setup_slack_ns,0.021096
+fde,synth_cells,72460
+fde,timed_endpoints,55336
+fde,wire_length_um,313650

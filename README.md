@@ -9,33 +9,33 @@ macros.
 
 ![Layout of fde](doc/layout.png)
 
-The picture shows the final layout of release 1.1, drawn by `scripts/layout_picture.py` from the
-GDS of run `release-1.1` (`runs/release-1.1.rst`), with M2 to M7 in solid colours and the M8 and
-M9 straps hatched over them. The eight macros stand upright against the north and south edges
-and appear as their pin abstracts. The layout is the one of release 1.0.
+The picture shows the final layout of release 1.2, drawn by `scripts/layout_picture.py` from the
+GDS of run `signoff-7` (`runs/signoff-7.rst`), with M2 to M7 in solid colours and the M8 and M9
+straps hatched over them. The eight macros stand upright against the north and south edges and
+appear as their pin abstracts.
 
-The targets, as run `release-1.1` measured them (the `check_*` entries are the project's own
-checks in the same run):
+The targets, as run `signoff-7` measured them on commit `4fa7e6f` (the `check_*` entries are the
+project's own checks in the same run). Release 1.2 has no release run yet (see Releases):
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +50.9 ps (extracted) | release-1.1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.7 ps in func and in shift (extracted) | release-1.1 |
-| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 17.0 ps beyond the uncertainty in func and in shift | release-1.1 `check_sram_hold` |
+| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +21.1 ps (extracted) | signoff-7 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +10.3 ps in func and in shift (extracted) | signoff-7 |
+| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 16.3 ps beyond the uncertainty in func and in shift | signoff-7 `check_sram_hold` |
 | Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
 | Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
 | Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench, all runs |
-| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | release-1.1 `check_fanout` |
-| Stage slack spread | within 90 ps | 21.5 ps with extracted parasitics | release-1.1 `check_spread` |
-| SLVT share | at most 35% | 9.0% synthesized (`make ci`), 5.5% final | release-1.1 `check_slvt` |
-| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.02:1 | release-1.1 `check_floorplan` |
-| Static IR drop | 2% per rail | VDD 1.27%, VSS 1.12% at the busiest sustained traffic (the workload run: a sample in every slot, random full-scale input, an update in every block; macros at 55.62 mW, their Liberty power plus the 11.5 mW of the limits) | release-1.1 |
-| Clock slew at TT, register clock pins | at most 60 ps | 50.3 ps | release-1.1 |
-| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 69.1 ps at SS, 64.1 at TT, 64.3 at FF | release-1.1 `check_clock_slew` |
-| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | release-1.1 `check_floorplan` |
-| Detailed routing | no markers | 0 markers at iteration 4, no limit, 18.5 GB | release-1.1 |
-| Power | (no target) | 121.54 mW at TT at the busiest traffic, 65.93 mW of it in the cells and 55.62 mW in the macros (an estimate: 44.12 mW from their Liberty views plus 11.5 mW from the sign-off limits) | release-1.1 |
-| Cells | about 50,000 (ceiling 100,000) | 72,655 synthesized, 79,593 placed (by unit in the specification's sizing section) | release-1.1 |
+| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | signoff-7 `check_fanout` |
+| Stage slack spread | within 90 ps | 32.8 ps with extracted parasitics | signoff-7 `check_spread` |
+| SLVT share | at most 35% | 5.3% final | signoff-7 `check_slvt` |
+| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.01:1 (346.194 x 69.120 um) | signoff-7 `check_floorplan` |
+| Static IR drop | 2% per rail | VDD 1.22%, VSS 1.16% at the busiest sustained traffic (the workload run: a sample in every slot, random full-scale input, an update in every block; macros at 55.62 mW, their Liberty power plus the 11.5 mW of the limits) | signoff-7 |
+| Clock slew at TT, register clock pins | at most 60 ps | 40.2 ps | signoff-7 |
+| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 66.3 ps at SS, 63.9 at TT, 64.7 at FF | signoff-7 `check_clock_slew` |
+| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | signoff-7 `check_floorplan` |
+| Detailed routing | no markers | 0 markers at iteration 7, no limit, 19.8 GB at peak | signoff-7 |
+| Power | (no target) | 121.69 mW at TT at the busiest traffic, 66.07 mW of it in the cells and 55.62 mW in the macros (an estimate: 44.12 mW from their Liberty views plus 11.5 mW from the sign-off limits) | signoff-7 |
+| Cells | about 50,000 (ceiling 100,000) | 72,460 synthesized, 79,549 placed | signoff-7 |
 
 ## Releases
 
@@ -47,52 +47,112 @@ with an empty `build/`:
 | 1.1 | `6d333e7` | `release-1.1` (`runs/release-1.1.rst`) | 2026-12-26 |
 | 1.0 | `e299f58` | `release-1.0` (`runs/release-1.0.rst`) | 2026-12-25 |
 
+Release 1.2 is signed off by the whole run `signoff-7` (`make signoff SIGNOFF_ARGS=--record`, the
+command and every own check) on commit `4fa7e6f`, with the flow built from the same flow inputs
+on a fresh clone. Its release run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone with an
+empty `build/`, has not been made yet, so 1.2 is not in the table, and 1.1 stays the last
+released layout.
+
 To rebuild a release, clone the repository, run `git checkout COMMIT`, make `build/` empty, and run
 `make signoff` (`make signoff SIGNOFF_ARGS=--release` holds the release bars and the record check,
-as the release run did). The views name the release that `FDE_RELEASE` gives, 1.1 by default from
-release 1.1 on.
+as the release run did). The views name the release that `FDE_RELEASE` gives, 1.2 by default.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds two sticky status bits, `IRQ_STATUS.OUT_SAT` and `IRQ_STATUS.TAP_SAT`, with their
 enables in `IRQ_ENABLE[4:3]`, so that software can see when the output or the tap product reaches
-full scale and lower the capture gain or `SHIFT` (`doc/interface.rst`, section Saturation status).
-It is made as a functional ECO on release 1.1's routed database. The frozen RTL, testbench and
-flow scripts stay as they are, and `make` rebuilds release 1.1's database from them first.
+full scale and lower the capture gain or `SHIFT` (`doc/interface.rst`, section Saturation
+status). It also mends five defects that a user meets at the ports, and gives chip integration
+timing models of the scan shift mode:
 
-| Part | Where | State |
+| Defect in release 1.1 | Release 1.2 | Testbench check |
 |---|---|---|
-| RTL change | `eco/rtl.patch`, applied to a copy in `build/eco/src` | Done; resynthesized with release 1.1's settings for equivalence (`make eco-synth`) |
-| Testbench and model | `eco/tb.patch`, `model/`, `tests/cases/eco` | Done; the twelve runs of the patched bench pass, coverage 99.3% lines and 98.6% branches, the same five drawn mutants survive, 28 of 30 hand mutants of the new logic caught |
-| ECO placement | `flow/eco1.tcl` (`make eco1-place`) | Adds 126 cells by query on release 1.1's register names, places them on fill sites outside the supply stack columns and clear of the held wires, stitches the 15 new flops into the chains, and repairs the new nets (setup, hold, slew) with every other net and cell don't-touch |
-| ECO route | `flow/eco1_route.tcl` (`make eco1`) | Routes only the new and changed nets, every other wire held FIXED, then compares every net's wires with release 1.1's; clean in attempts 12, 15, 16, 19 and 20, no other net touched |
-| Hold stage | `flow/eco1_hold.tcl`, then `flow/eco1_route.tcl` again | A buffer before each endpoint under 3 ps of hold at FF on the extracted routed database, then a route of only the nets it splits, every other wire held |
-| Sign-off | `signoff/fde_eco1.toml`, `make signoff` | Not passed: M2 shorts at one new gate remain (see below) |
+| Two phase errors 1 to 4 slots apart flipped the event toggle twice within one `pclk` period, and `IRQ_STATUS.PHASE` stayed clear | Phase errors set a block flag, and the toggle flips once per block, as for the saturation bits (specification, Block events) | `gaps` run: pairs 1 to 5 slots apart |
+| A `TAP` write served after a `COMMIT` and before its block start went to a third bank, so one word of the next set was stale | A `TAP` write or `COMMIT` waits while a commit waits for its block start (specification, Tap banks) | `tapload` run: back-to-back sets with the `COMMIT` at all 64 block positions |
+| Lowering `COUNT` in mid-count stopped the updates until an 8-bit counter wrapped | A count ends with an update at its first block whose position is at least C − 1 (specification, Counts and updates) | `count1` run: `COUNT` 15 to 1 at training block 24 |
+| A `FLOOR` written while `rst_n` was asserted missed the initialization pass | The compute domain asks for the configuration after `rst_n` rises, and only that transfer starts the pass (specification, Clocks, resets and modes) | `reset_compute` run: eight write times within the reset |
+| A `SHIFT` transfer arriving as block 0's first sample passed the shifter split block 0 | `SHIFT` is held from that cycle, so the 32 outputs of a block share one value | `fullscale` run: arrival swept across the cycle |
+| The hand-off timing models had no arc at any scan port | Timing models of mode `shift` at SS and FF beside the functional ones; the views check requires setup and hold at `scan_in` and clock to output at `scan_out` | views check, and its bad input (a functional model given as a shift model) |
 
-Where it stands: `make eco1-final` with the scripts of route attempt 19 gave a database with
-setup +50.9 ps at SS and hold +5.7 ps at FF, as release 1.1, 135 added cells and 237 rerouted
-nets, all of them new or changed. The full `fde_eco1` run on it (not recorded in
-`runs/signoff.csv`) ended `SIGNOFF FAIL` with 28 checks passed, among them equivalence against
-the resynthesized patched RTL, the gate-level bench, coverage, mutants, frozen, slack, clocks,
-power (121.57 mW), IR drop (1.27%), DRC on its draw and the goals, and three failed:
+The interface and the specification also give what a verifier from the ports needs: the wait
+states of a compute access with the handshake idle and behind queued configuration transfers,
+the cycle of a block up to which each configuration register applies, when `STATUS.BUSY` is set,
+the bank that initialization makes active, and the training-write window. The testbench holds
+each compute access to the wait-state bound of its class.
 
-- `electrical`: up to 540 ps of slew at SS on two new gates of the output stage, fed by release
-  1.1's cancel net over 200 um; the placement stage buffers only new nets.
-- `routing` and `lvs`: three M2 shorts at (88.6 to 88.8, 28.2 to 28.3) between held wires and the
-  address nets at the inputs of the new OR4 `eco1_apb_middle`, which the router did not report at
-  its end.
+Release 1.2 is laid out by a new run of the flow from this RTL, not by an ECO on release 1.1's
+database. The functional ECO that first added the status bits (`eco/`, `flow/eco1*.tcl`,
+`signoff/fde_eco1.toml`, `runs/eco1-route.rst`) stays in the tree, outside the build and CI, and
+runs at commit `a0a9136`. The outline follows the synthesized area at 52% starting utilization,
+so it is 346.194 x 69.120 um, 0.702 um narrower than release 1.1's: every view changes, and the
+top must take the new LEF. The first layout of this RTL (run `mends-1`) signed off but drove 25
+loads from one output-stage register, so the rate buffer now takes bits 15 and 14 from a copy
+register.
 
-The committed scripts (attempt 20) take the cancel to each group through a buffer of the ECO's
-own placed at the cancel register. On their database, run stage by stage, electrical, slack,
-clocks, frozen and equiv passed, and routing and lvs still failed on two of the three shorts; the
-other checks were not run on it.
+| Figure | Release 1.1 (`release-1.1`) | Release 1.2 (`signoff-7`) |
+|---|---|---|
+| Setup at SS, hold at FF | +50.9 ps, +5.7 ps | +21.1 ps, +10.3 ps |
+| SRAM input hold at FF, beyond the uncertainty | 17.0 ps | 16.3 ps |
+| Power at TT, busiest traffic | 121.54 mW (cells 65.93 mW) | 121.69 mW (cells 66.07 mW) |
+| Static drop, VDD and VSS | 1.27%, 1.12% | 1.22%, 1.16% |
+| Clock skew, clock slew at TT | 62.0 ps, 50.3 ps | 46.6 ps, 40.2 ps |
+| Cells synthesized, placed | 72,655, 79,593 | 72,460, 79,549 |
+| Wire, vias | 310,546 um, 718,117 | 313,650 um, 719,874 |
+| Die | 346.896 x 69.120 um | 346.194 x 69.120 um |
 
-The record check has no row for `fde_eco1` yet, so `make signoff` ends with `signoff: FAIL` until
-those are closed. Of the project's own checks, the stack column check, the floorplan check and
-the scan flush through all eight chains passed on that database, run by hand; the others, the
-views of 1.2, the record run and the release run have not run. Every attempt and the next steps
-are in `runs/eco1-route.rst`. Release 1.1 stays the signed-off release until `fde_eco1` signs
-off.
+Closed in this release: every check of the sign-off command (`SIGNOFF PASS` in run `signoff-7`,
+which renewed `runs/signoff.csv`); every target in the table at the top; every own check (scan
+flush through all eight chains, four-state reset simulation, fanout, spread, SLVT, floorplan and
+chain balance, clock slew, SRAM hold, views, hand-off port slack), each also seen to fail on its
+bad input in the same run.
+
+Open:
+
+- The release run of 1.2 (`make signoff SIGNOFF_ARGS=--release` on a fresh clone with an empty
+  `build/`) has not been made. Run `signoff-7` used the flow of a fresh clone of commit
+  `ec4c0fe`, whose flow inputs equal those of `4fa7e6f`, and ran the command and the own checks
+  at `4fa7e6f`.
+- The DRC deck drew its default 49 of the die's 245 windows on the GDS of `signoff-7`. No other
+  seed has been drawn on release 1.2's layout, so about four fifths of the windows are unchecked.
+- Hold at FF has 10.3 ps of margin, and the timing ECO repairs only to 3 ps. The worst hold path
+  is a short register-to-register hop in the forward transform's delay line.
+- Figures that involve the SRAMs rest on their typical-only views, and the macros' power on their
+  Liberty views plus the 11.5 mW of the limits.
+- The drop is static, at the power averaged over the workload's sustained part; dynamic drop was
+  not analysed.
+- In OpenSTA, shift mode leaves the registers behind the two clock gates untimed. Sign-off times
+  them itself. The shift timing models are written with `test_mode` left free so that these
+  registers stay in them, and the view script stops if `test_mode` reaches anything but a clock
+  gate's test enable.
+- Six mutants survive: the five of release 1.1, and `training_block` of the error unit stuck at
+  1, which is new in this draw. It changes only the service time of a training access in the
+  read window of a block that is not a training block, and no test checks that timing yet. The
+  Verification document gives each reason (Surviving mutants) and lists the testbench's
+  weaknesses (What is not covered).
+- The wait-state limits of the testbench are the document's late-synchronizer figures; no run
+  reaches them, since the simulation has no metastability.
+
+### Hand-off views
+
+`make views` builds them in `build/views` from the final layout (`make signoff` builds them as
+well, and checks them). `FDE_RELEASE` (1.2 by default) names the release in the LEF and netlist
+headers, the Liberty library names and the SDC headers. The sizes are those of run `signoff-7`:
+
+| File | Contents | Size |
+|---|---|---|
+| `fde.gds` | Layout; the macros are empty cells named after their masters | 95.1 MB |
+| `fde.lef` | Abstract: outline, pins on their edges, obstructions | 27.5 kB |
+| `fde.v` | Sign-off netlist | 14.4 MB |
+| `fde.spef` | Extracted parasitics of the final layout | 101.6 MB |
+| `fde_func_ss.lib`, `fde_func_ff.lib` | Timing models of the functional mode at SS and FF (libraries `fde_1_2_func_ss`, `fde_1_2_func_ff`) | 121.8 kB, 121.5 kB |
+| `fde_shift_ss.lib`, `fde_shift_ff.lib` | Timing models of the scan shift mode at SS and FF, with setup and hold at `scan_in` and clock to output at `scan_out` (libraries `fde_1_2_shift_ss`, `fde_1_2_shift_ff`) | 133.6 kB, 133.3 kB |
+| `fde_func.sdc`, `fde_shift.sdc` | Constraints of each mode at SS, port delays from the reference register's late and early arrivals | 4.8 kB, 3.9 kB |
+| `fde_func_ff.sdc`, `fde_shift_ff.sdc` | The same at FF | 4.8 kB, 3.9 kB |
+| `fde_scan_chains.txt` | Scan chains, flops in shift order | 0.8 MB |
+
+`doc/integration.rst` tells chip integration how to use them: the macros as black boxes, which
+timing model serves which mode, the port timing that the top sees, the share of the IR-drop limit
+left for the top, and the scan chains.
 
 ## Release 1.1
 
@@ -156,30 +216,6 @@ Open, and listed in the run records:
   them itself, and the hand-off shift constraints take their reference arrivals from mode func.
 - Five mutants survive; the Verification document gives the reason for each (Surviving mutants).
 
-### Hand-off views
-
-`make views` builds them in `build/views` from the final layout (`make signoff` builds them as
-well, and checks them). `FDE_RELEASE` (1.1 by default) names the release in the LEF and netlist
-headers, the Liberty library names and the SDC headers. The sizes are those of run `release-1.1`.
-The timing models of each mode are to be measured in the release run of 1.2, which is the first
-to write them:
-
-| File | Contents | Size |
-|---|---|---|
-| `fde.gds` | Layout; the macros are empty cells named after their masters | 95.0 MB |
-| `fde.lef` | Abstract: outline, pins on their edges, obstructions | 27.5 kB |
-| `fde.v` | Sign-off netlist | 14.5 MB |
-| `fde.spef` | Extracted parasitics of the final layout | 101.1 MB |
-| `fde_func_ss.lib`, `fde_func_ff.lib` | Timing models of the functional mode at SS and FF (libraries `fde_1_2_func_ss`, `fde_1_2_func_ff`) | to be measured |
-| `fde_shift_ss.lib`, `fde_shift_ff.lib` | Timing models of the scan shift mode at SS and FF, with setup and hold at `scan_in` and clock to output at `scan_out` (libraries `fde_1_2_shift_ss`, `fde_1_2_shift_ff`) | to be measured |
-| `fde_func.sdc`, `fde_shift.sdc` | Constraints of each mode at SS, port delays from the reference register's late and early arrivals | 4.9 kB, 4.0 kB |
-| `fde_func_ff.sdc`, `fde_shift_ff.sdc` | The same at FF | 4.8 kB, 3.9 kB |
-| `fde_scan_chains.txt` | Scan chains, flops in shift order | 0.8 MB |
-
-`doc/integration.rst` tells chip integration how to use them: the macros as black boxes, the
-port timing that the top sees, the share of the IR-drop limit left for the top, and the scan
-chains.
-
 ## Release 1.0
 
 Release 1.0 is commit `e299f58`. Its release run `release-1.0` was one
@@ -192,15 +228,17 @@ replaces both.
 ## History
 
 Run `signoff-5`, on commit `eb2ef32`, was the first whole run in which the sign-off command and
-all of the project's own checks passed, and it wrote `runs/signoff.csv`. The RTL is frozen at
-commit `5bcc858`, with the die outline 346.896 x 69.120 um (die_area_um2 23,977.45) that 52%
-starting utilization gives at 5:1. The detailed router reaches zero markers by itself, with no
+all of the project's own checks passed, and it wrote `runs/signoff.csv`. Releases 1.0 and 1.1
+share the RTL of commit `5bcc858`, with the die outline 346.896 x 69.120 um (die_area_um2
+23,977.45) that 52% starting utilization gives at 5:1; release 1.2's RTL gives 346.194 x 69.120
+um by the same rule, within the locked outline goal. The detailed router reaches zero markers by itself, with no
 iteration limit, in 18.4 GB. A timing ECO stage repairs setup and hold on the routed database, in
 the routing session, and routes only the nets that it changed. Own checks hold every pin of both
 clock trees to 75 ps of slew at SS, TT and FF, and every SRAM input to 13 ps of hold slack beyond
 the 8 ps uncertainty at FF. Run `signoff-4` missed the slew limit at 11 leaf-buffer inputs (up to
 89.8 ps) on upper tree nets laid on M2 to M4, which now run on M5 to M7. Run `signoff-6` renewed
-`runs/signoff.csv` for the busiest-traffic workload of release 1.1. `runs/` holds every run's
+`runs/signoff.csv` for the busiest-traffic workload of release 1.1, and run `signoff-7` for
+release 1.2's layout. `runs/` holds every run's
 record and `runs/runs.csv` the table of runs.
 
 ## Using the repository

@@ -2,8 +2,7 @@ Integration notes
 =================
 
 ``fde`` is delivered as a hard block for the receiver top level. ``make views`` writes the views
-of release 1.2, from the database of its ECO, into ``build/views``, and ``make views-1.1`` writes
-those of release 1.1 into ``build/views-1.1``.
+of release 1.2, from the final layout of the flow, into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -376,24 +375,36 @@ Release 1.2
 -----------
 
 Release 1.2 adds two sticky status bits, ``OUT_SAT`` and ``TAP_SAT``, which tell software that the
-output or the tap product has reached full scale. They are added to release 1.1's routed database
-by a functional ECO. What changes for the top level:
+output or the tap product has reached full scale. It also corrects five behaviours of release 1.1
+at the ports and registers, as :doc:`interface` now describes them. It is a new layout, made by a
+run of the flow from its RTL, and it replaces release 1.1's layout. What changes for the top level:
 
 * ``IRQ_STATUS`` gains bits 3 (``OUT_SAT``) and 4 (``TAP_SAT``), and ``IRQ_ENABLE`` widens to
   [4:0]. ``ID`` does not change, so a driver that must tell the releases apart uses the probe in
   :doc:`interface`, section Saturation status, with ``irq`` masked.
 * ``irq`` can now also rise for a saturated block while traffic runs. It stays a level from a
   register in ``pclk``, one ``pclk`` cycle behind the status bits.
-* Chain 7 takes the ten new APB flops, and each of the five new ``clk`` flops joins one of the
-  shortest ``clk`` chains, so the lengths and the last column of the scan chain table change.
-  Take them from ``fde_scan_chains.txt`` of release 1.2.
-* The views are named 1.2. Each mode now has its own timing models: release 1.1's
-  ``fde_ss.lib`` and ``fde_ff.lib`` become ``fde_func_ss.lib`` and ``fde_func_ff.lib``
-  (``fde_1_2_func_ss``, ``fde_1_2_func_ff``), and ``fde_shift_ss.lib`` and ``fde_shift_ff.lib``
-  (``fde_1_2_shift_ss``, ``fde_1_2_shift_ff``) are new. Replace every view of release 1.1
-  together, GDS and SPEF included.
+* The outline is narrower, because the flow sizes it from the synthesized cells at 52% starting
+  utilization and a 5:1 aspect. The height does not change.
+* Every view changes, the GDS and SPEF included, so replace all views of release 1.1 together.
+  The views are named 1.2.
+* Each mode has its own timing models. Release 1.1's ``fde_ss.lib`` and ``fde_ff.lib`` become
+  ``fde_func_ss.lib`` and ``fde_func_ff.lib`` (``fde_1_2_func_ss``, ``fde_1_2_func_ff``), which
+  time the functional mode, and the new ``fde_shift_ss.lib`` and ``fde_shift_ff.lib``
+  (``fde_1_2_shift_ss``, ``fde_1_2_shift_ff``) time the scan shift mode, with ``scan_en`` and
+  ``test_mode`` high (section Timing at the ports).
+* The scan chains are stitched anew, so their lengths and the last column of the scan chain table
+  change. Take them from ``fde_scan_chains.txt`` of release 1.2.
 
-The ports, their pins and pin order, and the outline do not change. The LEF pins of release 1.2
-are those of release 1.1, so the top's floorplan and its connections to the block stay as they
-are. Clocks, resets and their minimum lengths, the supply pins and the scan ports are also
-unchanged.
+The ports, their directions and the edges, stretches and layers of their pins do not change. The
+pins are placed by the same flow script as release 1.1's (``flow/pins.tcl``), which spreads each
+group evenly over its stretch of the edge, with the ports of a group sorted by name and bus bits
+in index order. On the south edge ``in_i``, ``in_q``, ``in_train`` and ``in_valid`` run from the
+west, on the north edge ``out_i``, ``out_q`` and ``out_valid``, and on the west edge, from the
+south, ``scan_en`` and ``test_mode``, ``scan_in``, ``scan_out``, ``pclk``, ``presetn`` and
+``rst_n``, then the APB ports sorted by name and ``irq``. The stretches are fractions of the edge
+length, so the pins of the south and north edges move with the narrower outline. Release 1.1's pin
+positions are not recorded in these notes, so take every pin position, and the M9 supply pins,
+from the new LEF.
+
+Clocks, resets and their minimum lengths, and the scan ports are unchanged.

@@ -573,29 +573,29 @@ apart.
      - Flops
      - Share of cells
    * - Input stage
-     - 1,315
+     - 1,335
      -
-     - 387
+     - 388
      - 1.7%
    * - Forward transform
-     - 17,121
+     - 17,140
      - 4,179
      - 2,835
      - 22.3%
    * - Tap multiply
-     - 5,353
+     - 5,402
      - 4,103
-     - 1,011
+     - 1,015
      - 7.0%
    * - Inverse transform
-     - 16,623
+     - 16,648
      - 4,179
      - 2,783
      - 21.6%
    * - Output stage
-     - 3,305
+     - 3,323
      -
-     - 809
+     - 813
      - 4.3%
    * - Adaptation engine, error unit
      - 986
@@ -603,42 +603,46 @@ apart.
      - 176
      - 1.3%
    * - Adaptation engine, error transform
-     - 17,243
+     - 17,037
      - 4,179
      - 2,835
-     - 22.4%
+     - 22.1%
    * - Adaptation engine, gradient unit
-     - 12,432
+     - 12,608
      - 4,726
      - 2,194
-     - 16.2%
+     - 16.4%
    * - Adaptation engine, control
      - 661
      -
      - 123
      - 0.9%
    * - Register file and handshake
-     - 1,645
+     - 1,682
      -
-     - 387
-     - 2.1%
+     - 398
+     - 2.2%
    * - Reset tree and initialization
-     - 130
+     - 132
      -
      - 45
      - 0.2%
    * - Total
-     - 76,814
+     - 76,954
      - 21,366
-     - 13,585
+     - 13,605
      - 100.0%
 
 ``scripts/unit_sizes.py`` made this table from a synthesis of the same RTL with the flow's
 settings that keeps each unit and each complex multiplier as a module. Its total of
-76,814 cells is 4,159 (5.7%) above the 72,655 of the flat synthesis.
+76,954 cells is 4,494 (6.2%) above the 72,460 of the flat synthesis.
 
 The difference comes from the module boundaries, which the mapper cannot optimize across, so use
 the shares rather than the counts when you compare with the flat netlist.
+
+The table is of release 1.2's RTL. You make it again with ``python3 scripts/unit_sizes.py`` once
+the flow's synthesis has run (``make synth``). The second synthesis takes about 4 minutes at the
+script's 4 threads, and the script prints the table.
 
 The three transforms take two thirds of the cells, because each has a general complex
 multiplier, two constant multipliers, six rounding butterfly stages and 31 words of delay line in

@@ -261,31 +261,30 @@ Power
 The power grid has straps on M8 (horizontal) and M9 (vertical), and the block's supply pins are
 its M9 straps. Connect the top's M9 grid or bumps to them. The block's static drop was analyzed
 at the busiest sustained traffic that its interface allows, the testbench's workload run (a
-sample in every slot, random full-scale input and an update in every block), at TT: 121.54 mW in
-all, of which 65.93 mW in the cells. The macros count with 1.5 mW for each two-port macro and
-1.0 mW for the training RAM added to their Liberty power, and the M9 pins are ideal supplies. The
-flow's stock final report, at SS with OpenSTA's default activity (325 mW), reads 13.69% on VDD and
-23.29% on VSS. That activity comes from signal probabilities, not from any traffic of the block,
-and is not a sign-off figure (``runs/traffic-1.rst``). The limit of 2% of the supply holds for the
+sample in every slot, random full-scale input and an update in every block), at TT: 121.69 mW in
+all, of which 66.07 mW in the cells, in run ``signoff-7``. The macros count with 1.5 mW for each
+two-port macro and 1.0 mW for the training RAM added to their Liberty power, and the M9 pins are
+ideal supplies. The flow's stock final report of the same layout, at SS with OpenSTA's default
+activity (324 mW), reads 17.35% on VDD and 23.56% on VSS. That activity comes from signal
+probabilities, not from any traffic of the block, and is not a sign-off figure
+(``runs/traffic-1.rst`` shows why on release 1.1's layout). The limit of 2% of the supply holds for the
 block's drop and the top's together, because they add, so the top's grid, bumps and package may
 drop at most the share in the last column, measured to the block's M9 pins. The block's figures
 are the items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check in
 ``build/signoff/fde/report.json``.
 
-.. Release 1.2: replace with the drop of its release run.
-
-.. list-table:: Static drop by rail at the busiest traffic, from release run ``release-1.1``
+.. list-table:: Static drop by rail at the busiest traffic, from run ``signoff-7``
    :header-rows: 1
 
    * - Rail
      - Block's worst drop (% of supply)
      - Left for the top (% of supply)
    * - VDD
-     - 1.27
-     - 0.73
+     - 1.22
+     - 0.78
    * - VSS
-     - 1.12
-     - 0.88
+     - 1.16
+     - 0.84
 
 Test
 ----

@@ -258,20 +258,19 @@ asynchronously, for at least 4 ``clk`` and 3 ``pclk`` cycles. Neither reset need
 Power
 -----
 
-The power grid has straps on M8 (horizontal) and M9 (vertical), and the block's supply pins are
-its M9 straps. Connect the top's M9 grid or bumps to them. The block's static drop was analyzed
-at the busiest sustained traffic that its interface allows, the testbench's workload run (a
-sample in every slot, random full-scale input and an update in every block), at TT: 121.69 mW in
-all, of which 66.07 mW in the cells, in run ``signoff-7``. The macros count with 1.5 mW for each
-two-port macro and 1.0 mW for the training RAM added to their Liberty power, and the M9 pins are
-ideal supplies. The flow's stock final report of the same layout, at SS with OpenSTA's default
-activity (324 mW), reads 17.35% on VDD and 23.56% on VSS. That activity comes from signal
-probabilities, not from any traffic of the block, and is not a sign-off figure
-(``runs/traffic-1.rst`` shows why on release 1.1's layout). The limit of 2% of the supply holds for the
-block's drop and the top's together, because they add, so the top's grid, bumps and package may
-drop at most the share in the last column, measured to the block's M9 pins. The block's figures
-are the items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check in
-``build/signoff/fde/report.json``.
+The power grid has straps on M8 (horizontal) and M9 (vertical), and the block's supply pins are its
+M9 straps. Connect the top's M9 grid or bumps to them. The block's static drop was analyzed at the
+busiest sustained traffic that its interface allows, the testbench's workload run (a sample in every
+slot, random full-scale input and an update in every block), at TT: 121.69 mW in all, of which 66.07
+mW in the cells, in run ``signoff-7``. The macros count with 1.5 mW for each two-port macro and 1.0
+mW for the training RAM added to their Liberty power, and the M9 pins are ideal supplies. The flow's
+stock final report of the same layout, at SS with OpenSTA's default activity (324 mW), reads 17.35%
+on VDD and 23.56% on VSS. That activity comes from signal probabilities, not from any traffic of the
+block, and is not a sign-off figure (``runs/traffic-1.rst`` shows why on release 1.1's layout). The
+limit of 2% of the supply holds for the block's drop and the top's together, because they add, so
+the top's grid, bumps and package may drop at most the share in the last column, measured to the
+block's M9 pins. The block's figures are the items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check
+in ``build/signoff/fde/report.json``.
 
 .. list-table:: Static drop by rail at the busiest traffic, from run ``signoff-7``
    :header-rows: 1
@@ -393,18 +392,18 @@ run of the flow from its RTL, and it replaces release 1.1's layout. What changes
 
 The ports, their directions and the edges, stretches and layers of their pins do not change. The
 pins are placed by the same flow script as release 1.1's (``flow/pins.tcl``), which spreads each
-group evenly over its stretch of the edge, with the ports of a group sorted by name and bus bits
-in index order. On the south edge ``in_i``, ``in_q``, ``in_train`` and ``in_valid`` run from the
-west, on the north edge ``out_i``, ``out_q`` and ``out_valid``, and on the west edge, from the
-south, ``scan_en`` and ``test_mode``, ``scan_in``, ``scan_out``, ``pclk``, ``presetn`` and
-``rst_n``, then the APB ports sorted by name and ``irq``. The 163 signal pins of the LEF of run
-``signoff-7`` lie in this order, each on the edge, stretch and layer of the table in section
-Placement at the top. The stretches are fractions of the edge length, so the pins of the south and north
-edges move with the narrower outline. Release 1.1's pin positions are not recorded in these notes,
-so take every pin position from the new LEF.
+group evenly over its stretch of the edge, with the ports of a group sorted by name and bus bits in
+index order. On the south edge ``in_i``, ``in_q``, ``in_train`` and ``in_valid`` run from the west,
+on the north edge ``out_i``, ``out_q`` and ``out_valid``, and on the west edge, from the south,
+``scan_en`` and ``test_mode``, ``scan_in``, ``scan_out``, ``pclk``, ``presetn`` and ``rst_n``, then
+the APB ports sorted by name and ``irq``. The 163 signal pins of the LEF of run ``signoff-7`` lie in
+this order, each on the edge, stretch and layer of the table in section Placement at the top. The
+stretches are fractions of the edge length, so the pins of the south and north edges move with the
+narrower outline. Release 1.1's pin positions are not recorded in these notes, so take every pin
+position from the new LEF.
 
-The M9 supply pins follow the rule of release 1.1's grid (``runs/traffic-1.rst``), VDD straps at x = 10.08 + 10.8k um and
-VSS straps at x = 4.68 + 10.8k um. The LEF of run ``signoff-7`` has 32 of each, the last VDD strap
-at 344.88 um.
+The M9 supply pins follow the rule of release 1.1's grid (``runs/traffic-1.rst``), VDD straps at x =
+10.08 + 10.8k um and VSS straps at x = 4.68 + 10.8k um. The LEF of run ``signoff-7`` has 32 of each,
+the last VDD strap at 344.88 um.
 
 Clocks, resets and their minimum lengths, and the scan ports are unchanged.

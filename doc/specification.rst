@@ -552,9 +552,9 @@ off at FF. From TT to FF the kit's cells shorten their delays to 0.79 of TT for 
 LVT) and to 0.74 to 0.76 for a flop's clock to output (SDFHx1, LVT), so a 50 ps figure is
 uncertain by 50 x (1 - 0.74) = 13 ps at FF. Every SRAM input therefore needs 13 ps of hold slack
 beyond the 8 ps uncertainty at FF, in both modes. The flow repairs to it by carrying 21 ps of
-hold uncertainty at the SRAM clock pins, and the ECO on the routed database repairs every hold
-path to 3 ps more. The read side needs no margin, since even 0.72 of the views' 218 ps from clock
-to read data is far above any register's hold requirement.
+hold uncertainty at the SRAM clock pins, and the flow's repair stage on the routed database
+(``flow/eco.tcl``) repairs every hold path to 3 ps more. The read side needs no margin, since even
+0.72 of the views' 218 ps from clock to read data is far above any register's hold requirement.
 
 Sizing
 ------
@@ -651,7 +651,7 @@ over 21,000 cells with their operand copies and three pipeline stages, and the g
 two squarers for the bin power. Flops make up 19% of the flat netlist, as pipeline registers,
 delay lines and the register copies that keep every load count at 24 or below.
 
-Layout brings the count to 79,593 placed cells (run ``signoff-5``). In run ``signoff-2``, which
+Layout brings the count to 79,549 placed cells (run ``signoff-7``). In run ``signoff-2``, which
 placed 79,654, the flow removed the 2,774 buffers of synthesis and added 6,396 hold buffers,
 1,988 clock-tree cells, 876 buffers from placement repair, 430 tie cells and 169 port and scan
 port cells. About two thirds of the hold-buffer chains end on a scan input, because the flow
@@ -666,10 +666,11 @@ are those of the 64-point design. The ceiling in the sign-off limits is 100,000 
 Floorplan
 ---------
 
-The outline is a strip of 346.9 by 69.1 um (23,977 um2, 5.02:1) with its long edges north and
-south. Its size comes from the synthesized netlist: standard cells plus macros over the core area give exactly
-52% at the floorplan (``flow/outline.tcl``). The sample path runs from west to east along the
-middle of the strip, and the macros stand against the long edges in the order of the data flow.
+The outline is a strip of 346.194 by 69.120 um (23,929 um2, 5.01:1) in run ``signoff-7``, with its
+long edges north and south. Its size comes from the synthesized netlist: standard cells plus
+macros over the core area give exactly 52% at the floorplan (``flow/outline.tcl``). The sample
+path runs from west to east along the middle of the strip, and the macros stand against the long
+edges in the order of the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +730,8 @@ buffers draw more current than any other standard cell (about 28 to 38 uW each o
 milder workload), and one of them at such a rail end beside a macro gave a drop of 2.02%. After
 the tree, each clock buffer that stands more than a quarter of the strap pitch beyond the last
 strap of either net is moved just past that strap. On the final layout at the busiest traffic,
-sign-off reads 1.27% on VDD and 1.12% on VSS (run ``traffic-1``), both at such rail ends.
+sign-off reads 1.22% on VDD, at such a rail end, and 1.16% on VSS, in mid-span at a macro's clock
+buffer (run ``signoff-7``, section Power).
 
 Each M9 strap joins the rails of its net through a via stack, two cuts across, at every
 crossing, and the stack's M3 pad covers the M3 tracks beside it. A cell pin under or next to a
@@ -758,32 +760,31 @@ M3 have 36 to 46 ohm/um. The leaf nets keep the signal layers.
 Power
 -----
 
-The workload run is the busiest sustained traffic that the interface allows: a sample in every
-slot, random full-scale input, and a training block with an update in every block. Over its
-sustained part, sign-off gives 121.54 mW at TT (run ``traffic-1``), of which 65.93 mW is in the
-standard cells (15.18 mW in the clock tree). The earlier, milder workload gave 88.30 mW with 32.84
-mW in the cells. The other 55.62 mW is the macros' and is an estimate, the sum of two figures.
-Their typical-only Liberty views give 44.12 mW, mostly from a flat 1.345 pJ at every edge of each
-clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of leakage
-for each macro. Sign-off then adds the power that the sign-off limits state for each instance,
-1.5 mW for each two-port macro and 1.0 mW for the training RAM (11.5 mW in all). The static IR
-drop is computed at the same power.
+The workload run is the busiest sustained traffic that the interface allows: a sample in every slot,
+random full-scale input, and a training block with an update in every block. Over its sustained
+part, sign-off gives 121.69 mW at TT (run ``signoff-7``), of which 66.07 mW is in the standard cells
+(15.30 mW in the clock tree). The other 55.62 mW is the macros' and is an estimate, the sum of two
+figures. Their typical-only Liberty views give 44.12 mW, mostly from a flat 1.345 pJ at every edge
+of each clock pin, charged in every cycle because the RAM clocks are never gated, and 0.129 mW of
+leakage for each macro. Sign-off then adds the power that the sign-off limits state for each
+instance, 1.5 mW for each two-port macro and 1.0 mW for the training RAM (11.5 mW in all). The
+static IR drop is computed at the same power.
 
-The grid is sized from the cells' current at that traffic, 94.2 mA at 0.70 V. Each M9 strap feeds
-every rail of its net that it crosses through a via stack, 3,539 stacks on VDD and 3,568 on VSS,
-which carry 26.6 uA on average and 86.9 uA at most. A node's drop has two parts: the drop across
-the stack that feeds its rail, about 58 ohm from the M2 rail to the strap, and the drop along the
-rail, 27.9 ohm/um with M1 (70.4 ohm/um) and M2 (46.2 ohm/um) in parallel. With a current of j per
-micron of rail, a span of pitch p between two straps drops j·27.9·p²/8 at its middle. A rail end
-of length c, between the last strap and a macro's keep-out or the die edge, is fed from one side
-only and drops j·27.9·c²/2, and its stack carries j·(p/2 + c).
+The grid is sized from the cells' current at that traffic, 94.4 mA at 0.70 V in run ``signoff-7``.
+Each M9 strap feeds every rail of its net that it crosses through a via stack, 3,539 stacks on VDD
+and 3,568 on VSS in the layout of that run, so a VDD stack carries 26.7 uA on average. A node's drop
+has two parts: the drop across the stack that feeds its rail, about 58 ohm from the M2 rail to the
+strap, and the drop along the rail, 27.9 ohm/um with M1 (70.4 ohm/um) and M2 (46.2 ohm/um) in
+parallel. With a current of j per micron of rail, a span of pitch p between two straps drops
+j·27.9·p²/8 at its middle. A rail end of length c, between the last strap and a macro's keep-out or
+the die edge, is fed from one side only and drops j·27.9·c²/2, and its stack carries j·(p/2 + c).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Mean current per micron of rail (26.6 uA per 10.8 um)
+   * - Mean current per micron of rail (26.7 uA per 10.8 um)
      - 2.5 uA/um
    * - Longest rail end c at a 10.8 um pitch
      - 9.0 um
@@ -791,20 +792,27 @@ only and drops j·27.9·c²/2, and its stack carries j·(p/2 + c).
      - j × 1,965 ohm·um
    * - Current per micron that keeps it within 2% (14 mV)
      - 7.1 uA/um
-   * - Worst node at the busiest traffic (rail end of 7.8 um beside the spectra RAM)
+   * - Worst node of release 1.1's layout at the busiest traffic, run ``traffic-1`` (rail end of
+       7.8 um beside the spectra RAM)
      - j = 5.5 uA/um, 72.7 uA in its stack, 4.2 + 4.7 = 8.9 mV
 
-At 10.8 um the rail ends allow 2.9 times the mean current per micron, and the worst node of the
-busiest traffic draws 2.2 times the mean. Sign-off reads 1.27% on VDD and 1.12% on VSS there.
-Pitches of 7.2 and 5.4 um would lower VDD only to 1.10% and 0.97% (``runs/pdn-pitch.rst``), at up
-to twice the stack columns, so the pitch stays at 10.8 um. Every worst node lies at a rail end that is fed from one side, so a denser grid would
-add straps at the rows' ends rather than between them.
+At 10.8 um the rail ends allow 2.9 times the mean current per micron. On release 1.1's layout the
+worst node of the busiest traffic drew 2.2 times the mean, and sign-off read 1.27% on VDD and
+1.12% on VSS. In run ``signoff-7`` sign-off reads 1.22% (8.57 mV) on VDD and 1.16% (8.11 mV) on
+VSS. The VDD node lies at the same kind of place, the 7.8 um end of a rail at the west keep-out of
+the spectra RAM, fed from the west only. The VSS node lies in mid-span, 4.1 um east of its strap,
+at a macro's clock buffer (``clkbuf_macro_6``, a BUFx16f that draws 34.8 uW). Pitches of 7.2 and
+5.4 um would have lowered VDD on release 1.1's layout only to 1.10% and 0.97%
+(``runs/pdn-pitch.rst``), at up to twice the stack columns, so the pitch stays at 10.8 um. Every
+worst node of that layout lay at a rail end that is fed from one side, so a denser grid would add
+straps at the rows' ends rather than between them.
 
 The flow's stock final report computes the drop at SS with OpenSTA's default activity, which
-derives each net's activity from signal probabilities without data. It gives 325 mW, and 13.69% on
-VDD and 23.29% on VSS. A solve at the same corner and activity put 270 mW in the cells, four times
-the busiest traffic's, and 17 and 21 times its power around the two worst nodes, so the figure
-does not describe any traffic of this block (``runs/traffic-1.rst``).
+derives each net's activity from signal probabilities without data. On the layout of run
+``signoff-7`` it gives 324 mW, and 17.35% on VDD and 23.56% on VSS. On release 1.1's layout a solve
+at the same corner and activity put 270 mW in the cells, four times the busiest traffic's, and 17
+and 21 times its power around the two worst nodes, so the figure does not describe any traffic of
+this block (``runs/traffic-1.rst``).
 
 Saturation status
 -----------------
@@ -905,7 +913,8 @@ block start after lock.
 Layout
 ~~~~~~
 
-Release 1.2 is laid out by a new run of the flow from this RTL. A functional ECO that added the
+Release 1.2 is laid out by a new run of the flow from this RTL, and run ``signoff-7`` ended with
+``SIGNOFF PASS`` on that layout. A functional ECO that added the
 status bits to release 1.1's routed database (``eco/``, ``flow/eco1.tcl``,
 ``flow/eco1_route.tcl``, ``flow/eco1_hold.tcl``, ``signoff/fde_eco1.toml``) is outside the build
 and runs at commit ``a0a9136``. Its steps and results are in ``runs/eco1-route.rst``.

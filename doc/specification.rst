@@ -559,10 +559,10 @@ hold uncertainty at the SRAM clock pins, and the flow's repair stage on the rout
 Sizing
 ------
 
-The transform size is 64. The synthesis of the frozen RTL gives 72,655 cells, 13,573 of them
-flops (13,378 on ``clk``), against an estimate of about 50,000. The flow synthesizes the block
-flat, so the table below comes from a second synthesis of the same RTL that keeps the units
-apart.
+The transform size is 64. The flow's synthesis of release 1.2's RTL gives 72,460 cells, 13,593 of
+them flops (13,388 on ``clk``), in run ``signoff-7``, against an estimate of about 50,000. The flow
+synthesizes the block flat, so the table below comes from a second synthesis of the same RTL that
+keeps the units apart.
 
 .. list-table:: Cells by unit (``scripts/unit_sizes.py``)
    :header-rows: 1

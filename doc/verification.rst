@@ -126,8 +126,8 @@ takes power between these two times, which leaves out the training RAM load, the
 the plain tail. The throughput, latency and update figures still come from the whole stream.
 
 The table gives the cell power of each unit at TT, from the sign-off power check of run
-``traffic-1`` (``runs/traffic-1.rst``), which ran the earlier and the present workload on the same
-final layout. ``scripts/unit_power.py`` sums the check's instance table by unit. The flow
+``traffic-1`` (``runs/traffic-1.rst``), which ran the earlier and the present workload on release
+1.1's final layout. ``scripts/unit_power.py`` sums the check's instance table by unit. The flow
 synthesizes flat, so a logic cell without a hierarchical name is counted in the unit of the first
 named instance that its outputs reach. The macros are left out: their power is the same in both
 (55.5 and 55.6 mW).
@@ -204,6 +204,10 @@ The cells draw twice the power of the earlier workload. The error transform and 
 draw 7.7 and 7.2 times as much, since they now run in every block instead of in two windows, and
 the clock tree 1.5 times as much, since the gated clocks of the adaptation engine no longer stop.
 The transforms and the tap multiply draw 1.5 to 1.8 times as much on full-scale data.
+
+On release 1.2's layout the busiest traffic draws 66.07 mW in the cells (run ``signoff-7``).
+``scripts/unit_power.py`` on that run's power check puts 15.30 mW in the clock tree and every unit
+within 0.05 mW of its busiest-traffic figure above.
 
 The earlier workload (16-QAM at amplitude 300, two windows of 1,200 and 1,000 samples at count 2)
 was the only case that adapted at the default ``STEP`` of 4. In the per-run coverage of the
@@ -387,8 +391,9 @@ write already takes more than the 12 wait states allowed with no transfer ahead,
 case reaches the interface's 19.
 
 The twelve runs take 6 to 8 s of simulator wall time, of which the tapload run takes about 2 s,
-most of it for the 300 us of its tap chain. The mutants check has not been run on this RTL and
-testbench, so its figure below was taken before the timing-window checks were added.
+most of it for the 300 us of its tap chain. The table gives the figures of run ``signoff-7``, the
+whole sign-off of release 1.2's layout at commit ``4fa7e6f``, in which the bench, coverage and
+mutants checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +416,8 @@ testbench, so its figure below was taken before the timing-window checks were ad
    * - Line and branch coverage
      - 99.3% and 98.5% (1,409 of 1,419 lines, 636 of 646 branches)
      - At least 90%
-   * - Mutants caught, before the timing-window checks
-     - 28 of 30 general, 17 of 20 control
+   * - Mutants caught
+     - 27 of 30 general, 17 of 20 control
      - At least 26 and 14
 
 In the converge run the residual error power falls from 310,638,209 to 1,222,912 (24.0 dB), the
@@ -420,20 +425,13 @@ same as the model's. In the workload run the testbench made 80 ``STATUS``, 27 tr
 26 local and 26 refused gradient or power reads beside the stream, and the compute accesses among
 them took at most 10 wait states.
 
-In the whole sign-off runs ``signoff-3`` and ``signoff-5``, the bench also passed on the synthesized and final
-netlists from three random starts and from all ones (``gatesim``), and the final netlist was
-proved equal to the synthesized one and to the RTL in mode ``func``, with ``scan_en`` and
-``test_mode`` low. The scan flush shifted a pattern through all eight chains of the final
-netlist, and the four-state simulation of the final netlist found no unknown control output
-after reset. The scan outputs are known there because each passes through an AND gate with
-``scan_en``. Without that gate they were unknown (run ``signoff-1``), since no scan flop has a
-reset.
-
-Those two runs used the earlier workload. With the present workload and ``windows_long``,
-``gatesim`` passed on both netlists in run ``traffic-1``, and the bench, ``gatesim``, coverage and
-mutants in the whole runs ``signoff-6`` and ``release-1.1``. All these runs had an earlier RTL
-and testbench. ``gatesim`` and the mutants check have not been run on the RTL and testbench of this
-commit.
+In run ``signoff-7`` the bench also passed on the synthesized and final netlists from three random
+starts and from all ones (``gatesim``), and the final netlist was proved equal to the synthesized
+one and to the RTL in mode ``func``, with ``scan_en`` and ``test_mode`` low. The scan flush shifted
+a pattern through all eight chains of the final netlist, and the four-state simulation of the final
+netlist found no unknown control output after reset. The scan outputs are known there because each
+passes through an AND gate with ``scan_en``. Without that gate they were unknown (run
+``signoff-1``), since no scan flop has a reset.
 
 Own checks on bad inputs
 ------------------------
@@ -490,9 +488,12 @@ taken for one that caught the fault.
 Surviving mutants
 -----------------
 
-Five mutants of the draw survive, the same five with the earlier and the present workload. Each
-was run against all twelve runs with the earlier workload, and a per-cycle hash of every output
-port was compared with the unmutated design's. That is evidence from simulation, not a proof.
+Six mutants of the draw survive in run ``signoff-7``. Five of them are those of the table, which
+survived with the earlier and the present workload alike. Each of the five was run against all
+twelve runs with the earlier workload, and a per-cycle hash of every output port was compared with
+the unmutated design's. That is evidence from simulation, not a proof. The sixth,
+``adapt.error_unit.training_block`` stuck at 1 (``rtl/fde_error.sv``, line 82), survives first in
+run ``signoff-7``. It has not been analysed, so it has no reason here, and it needs a better test.
 
 .. list-table::
    :header-rows: 1
@@ -713,10 +714,8 @@ passes 16,383 while its samples stay below the output clip levels.
 Results
 ~~~~~~~
 
-In run ``eco1-bench`` (``runs/eco1-bench.rst``), on the RTL and testbench of that time with the
-status bits applied as a patch, ``signoff run signoff/fde_eco1.toml --only
-design,bench,coverage,mutants`` passed, and all twelve runs ended with ``BENCH PASS``. The table
-gives its figures.
+In run ``signoff-7`` all twelve runs ended with ``BENCH PASS``, and the coverage and mutants checks
+passed. The table gives its figures.
 
 .. list-table::
    :header-rows: 1
@@ -725,36 +724,37 @@ gives its figures.
      - Result
      - Goal
    * - Simulator wall time of the twelve runs
-     - 4.0 s
+     - 7.7 s
      - Under 40 s
    * - ``latency_cycles``
      - 166 in every run
      - At most 240, constant
    * - ``OUT_SAT`` set after a clear, least time left to its bound
-     - 15.3 ns
+     - 6.3 ns
      - At least 0
    * - ``TAP_SAT`` set after a clear, least time left to its bound
-     - 77.2 ns
+     - 69.0 ns
      - At least 0
    * - Line and branch coverage
-     - 99.3% and 98.6%
+     - 99.3% and 98.5%
      - At least 90%
    * - Mutants caught
-     - 28 of 30 general, 17 of 20 control
+     - 27 of 30 general, 17 of 20 control
      - At least 26 and 14
 
 The least margins are measured with reads every 2 ``pclk`` cycles, so a set may have come up to
-20 ns earlier. The ``OUT_SAT`` margin is smallest in ``sat/positions``, where one position falls in
-the boundary cycle of the output stage and waits a whole block, the worst case of the
-specification.
+20 ns earlier. Both least margins are in the ``gaps`` run, which prints the least margin of each
+bit at its end but not the case that gave it.
 
-The draw holds no mutant of the new logic, and the same five mutants as in release 1.1 survive.
-Thirty changes to the new logic were therefore made by hand, one at a time, and each was run
-through the twelve runs. They cover each comparison constant, the ``out_valid`` and window terms,
-the flag restart and the toggle condition of both units, both cancels, and the APB side's edge
-detectors, clear, enables, read data and ``irq``. The runs catch 28 of them. The two that survive
-both open the tap window before the first block after ``rst_n``, one by removing the window from
-the event and one by inverting the window's reset value.
+The draw of run ``signoff-7`` holds no mutant of the new logic, and none of its six survivors
+(section Surviving mutants) lies in it. Thirty changes to the new logic were therefore made by hand
+in run ``eco1-bench`` (``runs/eco1-bench.rst``), on the RTL and testbench of that time with the
+status bits applied as a patch, one at a time, and each was run through the twelve runs. They cover
+each comparison constant, the ``out_valid`` and window terms, the flag restart and the toggle
+condition of both units, both cancels, and the APB side's edge detectors, clear, enables, read data
+and ``irq``. The runs catch 28 of them. The two that survive both open the tap window before the
+first block after ``rst_n``, one by removing the window from the event and one by inverting the
+window's reset value.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -772,4 +772,3 @@ What is not covered
   ``OUT_SAT`` is required to.
 * The cancel of a block's collected events is tested with both resets, in the ``gaps`` run.
   ``presetn`` alone is applied in clean blocks only.
-* Gate-level runs (``gatesim``) of the patched design have not been run.

@@ -913,8 +913,8 @@ block start after lock.
 Layout
 ~~~~~~
 
-Release 1.2 is laid out by a new run of the flow from this RTL, and run ``signoff-7`` ended with
-``SIGNOFF PASS`` on that layout. A functional ECO that added the
+Release 1.2 is laid out by a new run of the flow from this RTL. Run ``signoff-7`` ended with
+``SIGNOFF PASS`` on that layout, and every own check of ``make signoff`` passed. A functional ECO that added the
 status bits to release 1.1's routed database (``eco/``, ``flow/eco1.tcl``,
 ``flow/eco1_route.tcl``, ``flow/eco1_hold.tcl``, ``signoff/fde_eco1.toml``) is outside the build
 and runs at commit ``a0a9136``. Its steps and results are in ``runs/eco1-route.rst``.

@@ -9,7 +9,7 @@ import struct
 import sys
 import zlib
 
-DIE = (346.896, 69.12)
+DIE = (346.194, 69.12)
 MACROS = ("fakeregfile_", "fakeram7_")
 
 

@@ -144,6 +144,9 @@ transform with 31.7 ps of skew against it, the same at FF in mode shift.
 Not checked
 -----------
 
-* The DRC deck drew its default 49 of the die's 245 windows; no other seed was drawn on this GDS.
+* The DRC deck drew 49 of the die's 245 windows. After the run, ``signoff run signoff/fde.toml
+  --only drc --seed N`` with seeds 2 to 7, each with its own ``--out``, passed on the same GDS
+  (651 to 708 s each). ``scripts/drc_windows.py --die 346.194 69.12`` over the seven draws counts
+  183 of 245 windows drawn; the other 62 are unchecked.
 * This is not a release run: the flow was built on a fresh clone, and the command ran in a
   working tree at ``4fa7e6f``.

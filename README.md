@@ -112,8 +112,10 @@ Open:
   `build/`) has not been made. Run `signoff-7` used the flow of a fresh clone of commit
   `ec4c0fe`, whose flow inputs equal those of `4fa7e6f`, and ran the command and the own checks
   at `4fa7e6f`.
-- The DRC deck drew its default 49 of the die's 245 windows on the GDS of `signoff-7`. No other
-  seed has been drawn on release 1.2's layout, so about four fifths of the windows are unchecked.
+- The DRC deck draws 49 of the die's 245 windows a run. On the GDS of `signoff-7`, its own draw
+  and the draws of seeds 2 to 7 (`signoff run signoff/fde.toml --only drc --seed N`, each with its
+  own `--out`) passed and covered 183 windows (`scripts/drc_windows.py`); the other 62 are
+  unchecked.
 - Hold at FF has 10.3 ps of margin, and the timing ECO repairs only to 3 ps. The worst hold path
   is a short register-to-register hop in the forward transform's delay line.
 - Figures that involve the SRAMs rest on their typical-only views, and the macros' power on their

@@ -3,8 +3,11 @@ Bossage-FDE interface
 
 This is what you see at the ports and registers of ``fde``, release 1.2. It is complete enough to
 verify the block from, and it states the outcome wherever two requests can meet on one address or
-resource. Release 1.1 differs only in bits 3 and 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which it
-does not have. Numerics, schedule and adaptation rules are in :doc:`specification`.
+resource. Release 1.1 does not have bits 3 and 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``. It also
+differs in five behaviours that release 1.2 corrects: the ``PHASE`` report of close errors, a tap
+load right after a commit, a ``COUNT`` lowered in mid-count, a ``FLOOR`` written during ``rst_n``
+and the ``SHIFT`` of block 0. The README lists them in section Release 1.2. Numerics, schedule and
+adaptation rules are in :doc:`specification`.
 
 Ports
 -----
@@ -108,7 +111,9 @@ first cycle, with ``in_valid`` high for that cycle only. You can leave any numbe
 empty. ``in_valid`` in the second cycle of a slot is a phase error: the sample is dropped and
 ``IRQ_STATUS.PHASE`` is set. From the ``clk`` cycle of an error, the bit is set, and a read returns
 it, within 67 ``clk`` cycles plus 4 ``pclk`` cycles, 103.0 ns at the nominal clocks, however
-close together the errors come (the specification derives this). Hold ``in_train`` high on every
+close together the errors come (the specification derives this). An error in a block that
+``rst_n`` cuts short is reported within the same bound counted from the first block start after
+the next lock, and a read before then finds ``PHASE`` clear. Hold ``in_train`` high on every
 sample of a training window. An empty slot ends the window.
 
 Channelizer interface
@@ -370,7 +375,10 @@ Ordering and collisions
      - The transfer is abandoned. The compute side cancels a service in progress when it sees the
        synchronized reset, but a job that it has already passed to a unit can finish first, so a
        tap write, training write or commit in the transfer, or a tap write or commit held behind a
-       commit, may or may not have taken effect
+       commit, may or may not have taken effect. A configuration write in the transfer also
+       reaches the compute domain if ``presetn`` falls less than about two ``clk`` cycles before
+       the edge that ends the access cycle. Its values then apply there until the reset
+       configuration arrives
    * - An access in the first cycle after ``rst_n`` rises
      - Compute resources answer PSLVERR until ``STATUS.RUNNING`` is set. Local registers answer
        normally

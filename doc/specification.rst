@@ -881,6 +881,8 @@ For ``PHASE``, measured from the ``clk`` cycle in which ``in_valid`` is high at 
 input register and the event register add 2 ``clk`` cycles: 67 ``clk`` + 4 ``pclk`` cycles,
 63.0 + 40 = 103.0 ns. Two or more errors in one block set the flag once, and errors in
 consecutive blocks flip the toggle once per block, so every error is reported within this bound.
+The exception is an error in a block that the compute reset cuts short. It is reported within the
+same bound counted from the first block start after the next lock (see Resets below).
 
 Resets
 ~~~~~~

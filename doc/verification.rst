@@ -546,6 +546,11 @@ What is not covered
 * The ``FLOOR`` check writes while ``rst_n`` is asserted. A write after ``rst_n`` rises and before
   ``RUNNING`` rises is not checked, and no other configuration register is written during the
   reset.
+* No run applies ``presetn`` in the access cycle of a configuration write, so the interface's
+  statement that such a write can still reach the compute domain rests on a simulation of the
+  register file alone, swept across the setup and access cycles at ten ``clk`` phases and not
+  kept in the repository. No run makes a phase error in a block that ``rst_n`` cuts short, so
+  its report after the next lock is not simulated.
 * Only ``SHIFT`` is swept around the first block after lock. The other registers that a unit
   takes at once until its first block are not.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in

@@ -1903,7 +1903,7 @@ module fde_tb;
     end
   endtask
 
-  function automatic int chain_position(real at);
+  function automatic int block_position(real at);
     return int'($floor((at - lock_time) / clk_period)) % BLOCK_CYCLES;
   endfunction
 
@@ -1930,7 +1930,7 @@ module fde_tb;
       fillers = 0;
       if (!last_set) begin
         for (int extra = CHAIN_FILLERS; extra >= 0; extra--)
-          if (!covered[chain_position($realtime + 2 * extra * pclk_period)])
+          if (!covered[block_position($realtime + 2 * extra * pclk_period)])
             fillers = extra;
       end
       repeat (fillers)
@@ -1943,7 +1943,7 @@ module fde_tb;
         break;
 
       // This COMMIT is followed at once by the next set
-      position = chain_position(chain_setup[set]);
+      position = block_position(chain_setup[set]);
       chain_positions[set] = position;
       if (!covered[position])
         count++;
@@ -2008,6 +2008,145 @@ module fde_tb;
         fail($sformatf("tap chain: set %0d, written at once after the COMMIT of set %0d at block position %0d, was never seen active",
                        set, set - 1, chain_positions[set - 1]));
     note($sformatf("tap chain: %0d sets, each matched by its output blocks, the last read back", final_set));
+  endtask
+
+  // TRAIN accesses at every block position
+  // The error unit holds a training access off while it reads the training words, in cycles 162 to
+  // 193 of a training block only. Elsewhere the access takes 4 wait states at the nominal clocks, or
+  // 5 with a late synchronizer.
+  localparam int TRAIN_FREE_LIMIT = 5;
+  localparam int TRAIN_GAP = 4;
+  localparam int TRAIN_SPREAD = 11;
+
+  bit train_feeding;
+
+  // Keep unchecked samples flowing, with the given training flag
+  task automatic train_feed(bit flag);
+    while (train_feeding) begin
+      if (queued_words.size() < 64)
+        for (int slot = 0; slot < 64; slot++)
+          queue_slot({1'b1, flag, 24'($urandom)}, TAG_UNCHECKED, -1);
+      @(posedge clk);
+    end
+  endtask
+
+  // List the wait states by runs of positions
+  function automatic string position_runs(int most [BLOCK_CYCLES]);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    for (int position = 1; position <= BLOCK_CYCLES; position++) begin
+      if (position < BLOCK_CYCLES && most[position] == most[first])
+        continue;
+      text = {text, text.len() > 0 ? ", " : "", $sformatf("%0d at %0d-%0d", most[first], first, position - 1)};
+      first = position;
+    end
+    return text;
+  endfunction
+
+  // Set up one TRAIN access at each of the 64 block positions, with the handshake idle
+  task automatic train_sweep(string blocks, bit write, bit training);
+    bit covered [BLOCK_CYCLES];
+    int most [BLOCK_CYCLES];
+    int longest;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    int count;
+    int accesses;
+    int gap;
+    int position;
+    int address;
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    covered = '{default: 1'b0};
+    most = '{default: -1};
+    longest = 0;
+    count = 0;
+    accesses = 0;
+    address = 0;
+    while (count < BLOCK_CYCLES && accesses < 4 * BLOCK_CYCLES) begin
+
+      // Take the shortest gap that sets the access up at a position not yet covered
+      gap = TRAIN_GAP;
+      for (int extra = TRAIN_GAP + TRAIN_SPREAD; extra >= TRAIN_GAP; extra--)
+        if (!covered[block_position($realtime + (extra + 1) * pclk_period)])
+          gap = extra;
+      apb_idle(gap);
+
+      // Write each word with the value that it holds, so the training sequence does not change
+      address = (address + 37) % 256;
+      apb_transfer(write, REG_TRAIN + 12'({address[7:0], 2'b00}), train_shadow[address], data, error, aborted, waits);
+      accesses++;
+      position = block_position(apb_setup_time);
+      if (aborted || error || (!write && data != train_shadow[address]))
+        fail($sformatf("TRAIN[%0d] %s in %s blocks answered %s with 0x%08h", address, kind, blocks,
+                       error ? "PSLVERR" : "OKAY", data));
+      else if (!training && waits > TRAIN_FREE_LIMIT)
+        fail($sformatf("TRAIN[%0d] %s set up at block position %0d in %s blocks took %0d wait states, over %0d; outside training blocks the error unit reads no training words, so the access must not wait for its read window",
+                       address, kind, position, blocks, waits, TRAIN_FREE_LIMIT));
+      if (!covered[position])
+        count++;
+      covered[position] = 1'b1;
+      if (waits > most[position])
+        most[position] = waits;
+      if (waits > longest)
+        longest = waits;
+    end
+    note($sformatf("TRAIN %ss in %s blocks at %0d of 64 positions in %0d accesses, wait states %s", kind, blocks, count, accesses,
+                   position_runs(most)));
+    if (count < BLOCK_CYCLES)
+      fail($sformatf("TRAIN %ss in %s blocks set up at only %0d of 64 block positions", kind, blocks, count));
+    if (training && longest <= TRAIN_FREE_LIMIT)
+      fail($sformatf("TRAIN %ss in training blocks took at most %0d wait states, so none met the error unit's reads", kind, longest));
+  endtask
+
+  // Sweep TRAIN reads and writes over plain blocks, over a flagged window with adaptation off, and over
+  // training blocks, where the read window must show
+  task automatic train_wait_check();
+    note("TRAIN accesses at every block position, in blocks that are not training blocks and in training blocks");
+    for (int address = 0; address < 256; address++)
+      if (!train_known[address])
+        apb_write_check(REG_TRAIN + 12'(4 * address), 32'(address * 40503), 1'b0);
+    ignore_inputs = 1'b0;
+    apb_write_check(REG_CTRL, 32'h1, 1'b0);
+    apb_idle(40);
+    train_feeding = 1'b1;
+    fork
+      train_feed(1'b0);
+      begin
+        wait_blocks(4);
+        train_sweep("plain", 1'b0, 1'b0);
+        train_sweep("plain", 1'b1, 1'b0);
+        train_feeding = 1'b0;
+      end
+    join
+
+    // Open a window with adaptation off, then enable adaptation inside it
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    apb_idle(40);
+    queue_window(8, 0, TAG_UNCHECKED);
+    train_feeding = 1'b1;
+    fork
+      train_feed(1'b1);
+      begin
+        wait_blocks(4);
+        train_sweep("flagged", 1'b0, 1'b0);
+        train_sweep("flagged", 1'b1, 1'b0);
+        apb_write_check(REG_CTRL, 32'h1, 1'b0);
+        apb_idle(40);
+        train_sweep("training", 1'b0, 1'b1);
+        train_sweep("training", 1'b1, 1'b1);
+        train_feeding = 1'b0;
+      end
+    join
+    apb_write_check(REG_CTRL, 32'h0, 1'b0);
+    wait_idle(4 * LATENCY_LIMIT);
+    wait_not_busy(20);
   endtask
 
   // Phase error after the stream
@@ -3267,6 +3406,7 @@ module fde_tb;
         run_case("windows_c2");
         fresh_start();
         run_case("windows_long");
+        train_wait_check();
       end
       "converge": begin
         case_setup("converge");

@@ -354,12 +354,15 @@ Ordering and collisions
      - Served in a cycle that the error unit leaves free, within 64 ``clk`` cycles. Counted from
        position 0 of a training block (the cycle in which its first sample is on the pins), the
        error unit reads the block's 32 samples in cycles 162 to 193, and a write that reaches it
-       from cycle 160 on waits until they are read. With the handshake idle and at the nominal
-       clocks, a sample written by a transfer whose setup cycle begins in ``clk`` cycle 132 of the
-       block or earlier is used by that block, and one whose setup cycle begins in cycle 135 or
-       later is not. One that begins in cycle 133 or 134 may or may not be used. A configuration
-       transfer ahead of the write delays it, so that the block can miss it also when it begins
-       earlier
+       from cycle 160 on waits until they are read. For a block that is not a training block the
+       error unit reads nothing, so a training read or write that reaches it in that block's cycles
+       160 to 193 does not wait. Outside the read cycles of training blocks such an access has at
+       most 4 wait states with the handshake idle at the nominal clocks, or 5 if a synchronizer
+       takes its input one edge late. With the handshake idle and at the nominal clocks, a sample
+       written by a transfer whose setup cycle begins in ``clk`` cycle 132 of the block or earlier
+       is used by that block, and one whose setup cycle begins in cycle 135 or later is not. One
+       that begins in cycle 133 or 134 may or may not be used. A configuration transfer ahead of the
+       write delays it, so that the block can miss it also when it begins earlier
    * - A gradient or power read while adaptation is enabled or busy
      - PSLVERR, no effect
    * - ``rst_n`` during a transfer to a compute resource

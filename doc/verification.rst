@@ -33,7 +33,8 @@ Runs
    * - ``windows``
      - windows_c8, windows_c2, windows_long
      - Windows of 1, 3 and 7 blocks at counts 8 and 2, a window of one training block followed
-       by idle blocks (R2, R3), two long windows at count 2 and the default ``STEP`` of 4
+       by idle blocks (R2, R3), two long windows at count 2 and the default ``STEP`` of 4, then
+       ``TRAIN`` reads and writes at every block position inside and outside training blocks
    * - ``converge``
      - converge
      - Convergence on a symmetric dispersive channel with ``D`` = 16 (R6, R7)
@@ -218,7 +219,7 @@ mid-block and wrap the training RAM, at count 2 and ``STEP`` 4.
 Timing windows
 ~~~~~~~~~~~~~~
 
-Five checks test rules that fail only when two events meet within a few cycles, so each places
+Six checks test rules that fail only when two events meet within a few cycles, so each places
 its request at every timing at which they can meet. Each names its rule in the message with which
 it fails.
 
@@ -265,6 +266,15 @@ it fails.
        outputs of block 0 must all be at ``SHIFT`` 4 or all four times that
      - The write's time after lock bisected to under 0.9 ``clk`` cycles, then 11 writes 0.4
        cycles apart across that point
+   * - ``windows``
+     - The error unit holds a training access off only while it reads the words of a training
+       block (:doc:`interface`, Ordering and collisions)
+     - Unchecked random samples in every slot: plain blocks with ``CTRL.ADAPT_EN`` at 1, then a
+       training window with ``ADAPT_EN`` at 0, then ``ADAPT_EN`` set inside the same window. With
+       the handshake idle, no ``TRAIN`` access outside training blocks may take more than 5 wait
+       states, and some access in training blocks must
+     - Setup cycle at each of the 64 block positions, for reads and for writes, in each of the
+       three kinds of block
 
 The phase errors slide over a ``pclk`` period because the APB side sees each event through a
 synchronizer in ``pclk``, and two events that fall in one period are the case to catch.
@@ -299,6 +309,38 @@ comes closest to the planned time. The bisection keeps a write that reached all 
 that reached none of it. When they are less than a ``clk`` cycle apart, no arrival cycle between
 them has gone untried.
 
+The ``TRAIN`` sweep places its accesses like the tap chain, by the position of the setup cycle from
+lock, modulo 64. Before each access it idles at least 4 ``pclk`` cycles, so that the acknowledge of
+the access before has fallen, and up to 15, the fewest that take the setup cycle to a position not
+yet covered. Each sweep ends once all 64 positions are covered, and fails if 256 accesses do not
+cover them. A write gives its word the value that it holds. The interface allows 4 wait states
+outside the read cycles of training blocks, or 5 with a late synchronizer, and the check holds the
+accesses outside training blocks to 5. The run prints the most wait states at each position of the
+setup cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Reads, wait states at positions
+     - Writes, wait states at positions
+   * - Plain, with ``ADAPT_EN`` at 1
+     - 4 at 0 to 63
+     - 4 at 0 to 63
+   * - Flagged, with ``ADAPT_EN`` at 0
+     - 4 at 0 to 63
+     - 4 at 0 to 63
+   * - Training
+     - 7 at 6 to 15, 6 at 16 to 26, 5 at 27 to 36, 4 elsewhere
+     - 7 at 6 to 13, 6 at 14 to 24, 5 at 25 to 34, 4 elsewhere
+
+In training blocks the accesses set up at positions 6 to 36 reach the error unit while it reads the
+block's 32 words, and wait for up to 32 ``clk`` cycles, which adds up to 3 wait states. A write is
+served two cycles sooner than a read, so its window ends two positions earlier. With
+``training_block`` of the error unit stuck at 1 (mutant 9 of the draw), applied by hand and run
+with the error limit raised, plain and flagged blocks show the pattern of training blocks, and 78
+of their 270 accesses take 6 or 7 wait states and fail the check.
+
 Handshake wait states
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -306,7 +348,8 @@ An access to a tap, gradient, power, training or commit register (a compute acce
 the handshake. The testbench holds it to 12 wait states when no configuration transfer can be
 ahead of it, and to 24 when one can. These are the figures of :doc:`interface` (APB interface)
 for synchronizers that take their input one edge late, at the nominal clocks, and the testbench
-takes them as constants.
+takes them as constants. The ``TRAIN`` sweep of the ``windows`` run also holds each training
+access outside training blocks to 5 (section Timing windows).
 
 A configuration write (``CTRL`` to ``FLOOR``) and the end of ``presetn`` each queue a
 configuration transfer. The testbench cannot see the handshake, so it counts an access as behind
@@ -355,6 +398,11 @@ lines:
    * - ``fullscale``
      - ``SHIFT reaches block 0 when written up to 128.53 ns after lock, and not from 128.66 ns``
        and ``SHIFT written at 30 points around the first block after lock, 0 split the block``
+   * - ``windows``
+     - ``TRAIN reads in plain blocks at 64 of 64 positions in 70 accesses, wait states 4 at
+       0-63``, the same for writes and for flagged blocks, and ``TRAIN reads in training blocks at
+       64 of 64 positions in 70 accesses, wait states 4 at 0-5, 7 at 6-15, 6 at 16-26, 5 at 27-36,
+       4 at 37-63``
 
 The compute accesses of the twelve runs took these wait states:
 
@@ -366,7 +414,7 @@ The compute accesses of the twelve runs took these wait states:
      - Most wait states
      - Limit
    * - No configuration transfer ahead
-     - 9,884
+     - 10,294
      - 10
      - 12
    * - Behind a configuration transfer
@@ -559,6 +607,9 @@ What is not covered
   access behind one is held to 24 as well.
 * An access set up late in the 30-cycle window after a configuration write or ``presetn`` is held
   to 24 wait states even when no transfer is left ahead of it.
+* The ``TRAIN`` sweep runs over blocks that are all of one kind. Accesses at the end of a window,
+  where the read cycles of its last training block fall in the plain blocks after it, are not
+  swept, and the limit of 5 is held only in that run's sweep.
 
 Saturation status
 -----------------

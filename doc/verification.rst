@@ -438,10 +438,13 @@ The reads of the last three rows are counted in the second row as well. A read r
 write already takes more than the 12 wait states allowed with no transfer ahead, and the worst
 case reaches the interface's 19.
 
-The twelve runs take 6 to 8 s of simulator wall time, of which the tapload run takes about 2 s,
-most of it for the 300 us of its tap chain. The table gives the figures of run ``signoff-7``, the
-whole sign-off of release 1.2's layout at commit ``4fa7e6f``, in which the bench, coverage and
-mutants checks passed.
+The twelve runs take 7 to 11 s of simulator wall time as the machine's load varies, of which the
+tapload run takes 2.5 to 4 s, most of it for the 300 us of its tap chain. The ``TRAIN`` sweep
+adds 54 us of simulated time to the windows run, which takes 0.9 to 1.5 s with it and 0.6 to 0.9 s
+without it. The table gives the figures of run ``signoff-7``, the whole sign-off of release 1.2's
+layout at commit ``4fa7e6f``, in which the bench, coverage and mutants checks passed, and the
+mutant counts of run ``mutants-9`` (``runs/mutants-9.rst``) at commit ``3bfb134``, whose bench and
+coverage figures are the same.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +468,7 @@ mutants checks passed.
      - 99.3% and 98.5% (1,409 of 1,419 lines, 636 of 646 branches)
      - At least 90%
    * - Mutants caught
-     - 27 of 30 general, 17 of 20 control
+     - 28 of 30 general, 17 of 20 control (27 of 30 in ``signoff-7``)
      - At least 26 and 14
 
 In the converge run the residual error power falls from 310,638,209 to 1,222,912 (24.0 dB), the
@@ -536,11 +539,14 @@ taken for one that caught the fault.
 Surviving mutants
 -----------------
 
-Six mutants of the draw survive in run ``signoff-7``. The five below the first were also drawn
-and survived in release 1.1, where each was run against all twelve runs with the earlier workload
-and a per-cycle hash of every output port was compared with the unmutated design's. That is
-evidence from simulation, not a proof. The first is new in the draw of release 1.2's RTL and has
-no such comparison.
+Five mutants of the draw survive in run ``mutants-9`` (``runs/mutants-9.rst``), which caught 28
+of 30 general and 17 of 20 control mutants at commit ``3bfb134``. All five were also drawn and
+survived in release 1.1, where each was run against all twelve runs with the earlier workload and a
+per-cycle hash of every output port was compared with the unmutated design's. That is evidence from
+simulation, not a proof. A sixth, ``training_block`` of the error unit stuck at 1 (mutant 9),
+survived in run ``signoff-7``. It makes the error unit read the training words in every block, so
+that a training access in a block that is not a training block waits for the read window. The
+``TRAIN`` sweep of the ``windows`` run (section Timing windows) catches it.
 
 .. list-table::
    :header-rows: 1
@@ -548,14 +554,6 @@ no such comparison.
    * - Place
      - Change
      - Why no run fails
-   * - ``fde_error``, ``training_block``
-     - Stuck at 1
-     - Not settled; from reading the RTL, not from a run. The error unit then starts and reads the
-       training words in every block. The error transform and the gradient unit are clock-gated
-       outside training, so the stream and the taps do not change. What can change is the service of a training access that meets
-       the read window (cycles 162 to 193) of a block that is not a training block, which then
-       waits for it, a few wait states within the interface's bound. No test checks that timing
-       yet, so this mutant is an open weakness of the testbench
    * - ``fde_tapmul``, ``host_reading``
      - Reset value inverted
      - A host read answered during the initialization pass is ignored, because no job can be
@@ -797,15 +795,15 @@ passed. The table gives its figures.
      - 99.3% and 98.5%
      - At least 90%
    * - Mutants caught
-     - 27 of 30 general, 17 of 20 control
+     - 28 of 30 general, 17 of 20 control in run ``mutants-9`` (27 of 30 in ``signoff-7``)
      - At least 26 and 14
 
 The least margins are measured with reads every 2 ``pclk`` cycles, so a set may have come up to
 20 ns earlier. Both least margins are in the ``gaps`` run, which prints the least margin of each
 bit at its end but not the case that gave it.
 
-The draw of run ``signoff-7`` holds no mutant of the new logic, and none of its six survivors
-(section Surviving mutants) lies in it. Thirty changes to the new logic were therefore made by hand
+The draw of run ``signoff-7`` holds no mutant of the new logic, and none of its survivors (section
+Surviving mutants) lies in it. Thirty changes to the new logic were therefore made by hand
 in run ``eco1-bench`` (``runs/eco1-bench.rst``), on the RTL and testbench of that time with the
 status bits applied as a patch, one at a time, and each was run through the twelve runs. They cover
 each comparison constant, the ``out_valid`` and window terms, the flag restart and the toggle

@@ -126,10 +126,11 @@ Open:
   them itself. The shift timing models are written with `test_mode` left free so that these
   registers stay in them, and the view script stops if `test_mode` reaches anything but a clock
   gate's test enable.
-- Six mutants survive: the five of release 1.1, and `training_block` of the error unit stuck at
-  1, which is new in this draw. It changes only the service time of a training access in the
-  read window of a block that is not a training block, and no test checks that timing yet. The
-  Verification document gives each reason (Surviving mutants) and lists the testbench's
+- Five mutants survive, the five of release 1.1: run `mutants-9` (`runs/mutants-9.rst`) at
+  commit `3bfb134` caught 28 of 30 general and 17 of 20 control mutants. The sixth survivor of
+  run `signoff-7`, `training_block` of the error unit stuck at 1, is caught by the `TRAIN` sweep
+  of the `windows` run, which holds a training access outside training blocks to 5 wait states.
+  The Verification document gives each reason (Surviving mutants) and lists the testbench's
   weaknesses (What is not covered).
 - The wait-state limits of the testbench are the document's late-synchronizer figures; no run
   reaches them, since the simulation has no metastability.

@@ -2304,6 +2304,108 @@ module fde_tb;
     end
   endtask
 
+  // Phase error in a block that rst_n cuts short. The compute reset keeps the block's flag, so
+  // PHASE must stay clear past the error's own bound and be set within the same bound counted from
+  // the lock that follows, which starts block 0.
+  task automatic phase_error_cut_check();
+    localparam int ERROR_POSITION = 8;
+    localparam int FALL_CYCLES = 13;
+    localparam int HELD_CYCLES = 18;
+    logic [31:0] data;
+    bit error;
+    int position;
+    real bound;
+    real error_cycle;
+    real reset_fall;
+    real deadline;
+    real block_start;
+    real first_set;
+    real read_at;
+    real clear_read;
+    note("phase error in a block that rst_n cuts short");
+    bound = 67 * clk_period + 4 * pclk_period;
+
+    // Lock on an idle input
+    if (awaiting_lock) begin
+      ignore_inputs = 1'b0;
+      queue_quiet(32);
+      wait (!awaiting_lock);
+    end
+    wait_idle(2 * queued_words.size() + 4 * LATENCY_LIMIT);
+    apb_write_check(REG_IRQ_STATUS, 32'h1F, 1'b0);
+    apb_write_check(REG_IRQ_ENABLE, IRQ_PHASE, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    expect_irq(1'b0, "PHASE clear and enabled before the error");
+
+    // Make the error in the second cycle of a slot early in a block
+    do begin
+      wait_slots(1);
+      position = int'($floor((slot_start_time + clk_period - lock_time) / (2 * clk_period) + 0.5)) % 32;
+    end while (position != ERROR_POSITION);
+    phase_error_request = 1'b1;
+    error_cycle = slot_start_time + clk_period;
+
+    // Cut the block with rst_n before its next block start
+    repeat (FALL_CYCLES) @(posedge clk);
+    #(0.2 * clk_period);
+    reset_fall = $realtime;
+    assert_compute_reset(HELD_CYCLES);
+    note($sformatf("phase error at position %0d of a block, rst_n %0.1f clk cycles later for %0d cycles", ERROR_POSITION,
+                   (reset_fall - error_cycle) / clk_period, HELD_CYCLES));
+
+    // Read PHASE clear once the error's own bound has passed, and again just before the lock
+    deadline = error_cycle + clk_period + bound;
+    if ($realtime < deadline)
+      #(deadline - $realtime);
+    apb_read(REG_IRQ_STATUS, data, error);
+    clear_read = apb_end_time - 2 * pclk_period;
+    if (error || data[1])
+      fail($sformatf("IRQ_STATUS reads 0x%02h %0.1f ns after a phase error in a block cut by rst_n, before the next lock; PHASE must stay clear until the first block start after the lock",
+                     data, clear_read - error_cycle));
+    expect_irq(1'b0, "PHASE of a block cut by rst_n, before the next lock");
+    wait_running();
+    apb_read(REG_IRQ_STATUS, data, error);
+    if (error || data[1])
+      fail($sformatf("IRQ_STATUS reads 0x%02h once RUNNING is set, before the next lock; PHASE of a block cut by rst_n must stay clear until the first block start after the lock",
+                     data));
+    expect_irq(1'b0, "PHASE of a block cut by rst_n, RUNNING set and not locked");
+    note($sformatf("PHASE read clear %0.1f ns after the error (bound %0.1f ns), and again %0.1f ns after it with RUNNING set",
+                   clear_read - error_cycle, bound, apb_end_time - 2 * pclk_period - error_cycle));
+
+    // Lock, then poll until PHASE reads set
+    ignore_inputs = 1'b0;
+    queue_quiet(8 * 32);
+    wait (!awaiting_lock);
+    block_start = lock_time - clk_period;
+    note($sformatf("locked %0.1f ns after rst_n rose", block_start - reset_fall - HELD_CYCLES * clk_period));
+    first_set = NEVER;
+    while (first_set >= NEVER) begin
+      apb_read(REG_IRQ_STATUS, data, error);
+      read_at = apb_end_time - 2 * pclk_period;
+      if (!error && data[1]) begin
+        first_set = read_at;
+      end else if (read_at >= block_start + bound) begin
+        fail($sformatf("IRQ_STATUS reads 0x%02h %0.1f ns after the lock that followed a phase error in a block cut by rst_n; PHASE must be set within %0.1f ns of the first block start after the lock",
+                       data, read_at - block_start, bound));
+        break;
+      end
+    end
+    if (first_set < NEVER)
+      note($sformatf("PHASE of the cut block read set %0.1f ns after the lock, bound %0.1f ns", first_set - block_start, bound));
+    expect_irq(1'b1, "PHASE of a block cut by rst_n, after the next lock");
+
+    // Clear, and the block is not reported again
+    apb_write_check(REG_IRQ_STATUS, IRQ_PHASE, 1'b0);
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    expect_irq(1'b0, "PHASE of a block cut by rst_n, cleared");
+    repeat (2 * BLOCK_CYCLES + 4) @(posedge clk);
+    apb_idle(8);
+    apb_read_check(REG_IRQ_STATUS, 32'h0, IRQ_PHASE, 1'b0);
+    expect_irq(1'b0, "PHASE of a block cut by rst_n, two blocks after the clear");
+    apb_write_check(REG_IRQ_ENABLE, 32'h0, 1'b0);
+    wait_idle(2 * queued_words.size() + 4 * LATENCY_LIMIT);
+  endtask
+
   // APB reset at one point of a job
   int apb_reset_jobs_completed;
   int apb_reset_jobs_abandoned;
@@ -3316,6 +3418,7 @@ module fde_tb;
       "reset_compute": begin
         compute_reset_run();
         compute_reset_saturation();
+        phase_error_cut_check();
         floor_during_reset_check();
       end
       "reset_apb": begin

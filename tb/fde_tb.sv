@@ -2562,6 +2562,310 @@ module fde_tb;
       apb_read_check(REG_TAP + 12'(4 * bin), UNIT_TAP, 32'hFFFF_FFFF, 1'b0);
   endtask
 
+  // SHIFT written while presetn falls
+  // A configuration write in a transfer that presetn cuts reaches the compute domain only when the
+  // fall comes less than about two clk cycles before the end of the access cycle, and then only
+  // until the reset configuration arrives.
+  localparam int CUT_SHIFT = 10;
+  localparam real CUT_LEAD = 0.3;
+  localparam real CUT_SKEW = 0.1;
+  localparam int CUT_PHASES = 6;
+
+  // A window gives the SHIFT that a block may have while it is open and after it, as a mask with
+  // bit 0 for 7 and bit 1 for CUT_SHIFT
+  typedef struct {
+    string name;
+    bit cut;
+    bit in_access;
+    real from;
+    real to;
+    logic [1:0] during;
+    logic [1:0] after;
+    int new_blocks;
+    int after_blocks;
+  } shift_window_t;
+
+  shift_window_t shift_windows [$];
+
+  function automatic void add_shift_window(string name, bit cut, bit in_access, real from, real to, logic [1:0] during,
+                                          logic [1:0] after);
+    shift_window_t window;
+    window.name = name;
+    window.cut = cut;
+    window.in_access = in_access;
+    window.from = from;
+    window.to = to;
+    window.during = during;
+    window.after = after;
+    window.new_blocks = 0;
+    window.after_blocks = 0;
+    shift_windows.push_back(window);
+  endfunction
+
+  function automatic logic [15:0] eightfold_part(logic [15:0] value);
+    return doubled_part(doubled_part(doubled_part(value)));
+  endfunction
+
+  // Write SHIFT with presetn falling CUT_LEAD before the end of the setup or the access cycle. The
+  // transfer starts at the pclk edge that puts the next clk edge closest to phase after the fall.
+  task automatic shift_cut_trial(bit in_access, real phase, int bin);
+    int waits;
+    real clk_edge;
+    real pclk_edge;
+    real start;
+    real fall;
+    real expected_phase;
+    real best_error;
+    real best_start;
+    real best_fall;
+    real achieved;
+    string cycle_name;
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    best_error = NEVER;
+    for (int step = 2; step < 60; step++) begin
+      start = pclk_edge + step * pclk_period;
+      fall = start + (in_access ? 2 : 1) * pclk_period - CUT_LEAD;
+      expected_phase = clk_period - (fall - clk_edge - $floor((fall - clk_edge) / clk_period) * clk_period);
+      if ((expected_phase > phase ? expected_phase - phase : phase - expected_phase) < best_error) begin
+        best_error = expected_phase > phase ? expected_phase - phase : phase - expected_phase;
+        best_start = start;
+        best_fall = fall;
+      end
+    end
+
+    // Drive the transfer 0.1 ns after each pclk edge. A nonblocking drive at the edge itself can
+    // reach the register file's flops at that same edge in Verilator, and dropping apb_sel there
+    // would hide the setup cycle from them.
+    #(best_start + CUT_SKEW - $realtime);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = 1'b1;
+    apb_addr = REG_SHIFT;
+    apb_wdata = CUT_SHIFT;
+    apb_setup_time = best_start;
+    apb_setups++;
+    last_config_write = best_start;
+    achieved = NEVER;
+    fork
+      begin
+        @(posedge pclk);
+        if ($realtime - best_start - pclk_period > 0.001 || best_start + pclk_period - $realtime > 0.001)
+          stop_failed($sformatf("SHIFT write set up at %0.3f ns, planned %0.3f ns", $realtime - pclk_period, best_start));
+        #(CUT_SKEW);
+        if (presetn) begin
+          apb_enable = 1'b1;
+          @(posedge pclk);
+          #(CUT_SKEW);
+        end
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_end_time = $realtime;
+      end
+      begin
+        #(best_fall - $realtime);
+        presetn = 1'b0;
+        @(posedge clk);
+        achieved = $realtime - best_fall;
+
+        // Hold presetn one pclk cycle longer than the minimum
+        #(best_fall + pclk_period - $realtime);
+        assert_apb_reset();
+      end
+    join
+
+    // A compute access behind the reset configuration ends after that configuration has arrived
+    unit_tap_read(bin, waits);
+    cycle_name = in_access ? "access" : "setup";
+    add_shift_window($sformatf("the write with presetn %0.1f ns before the end of the %s cycle, next clk edge %0.2f ns after it",
+                               CUT_LEAD, cycle_name, achieved), 1'b1, in_access, best_start, apb_end_time,
+                     in_access ? 2'b11 : 2'b01, 2'b01);
+    apb_read_check(REG_SHIFT, RESET_VALUE[2], 32'hFFFF_FFFF, 1'b0);
+    wait_blocks(3);
+  endtask
+
+  // Judge every output block of the repeating stream by the SHIFT windows
+  function automatic void shift_windows_check();
+    logic [31:0] reference [32];
+    logic [31:0] eightfold [32];
+    logic [1:0] match [$];
+    int blocks [$];
+    int counts [$];
+    int offset;
+    int block;
+    int first;
+    int current;
+    int window;
+    int judged;
+    int applied [2];
+    int most;
+    real cycle_start;
+    logic [1:0] allowed;
+    string rule;
+    string cause;
+
+    // Sort the outputs into blocks
+    current = -1;
+    foreach (captured_outputs[index]) begin
+      offset = captured_cycles[index] - latency - lock_cycle;
+      block = offset / BLOCK_CYCLES;
+      if (block != current) begin
+        blocks.push_back(block);
+        counts.push_back(0);
+        current = block;
+      end
+      counts[counts.size() - 1]++;
+    end
+
+    // Take SHIFT 7 from the first whole block that follows a whole block
+    first = -1;
+    for (int index = 1; index < blocks.size() && first < 0; index++)
+      if (counts[index] == 32 && counts[index - 1] == 32 && blocks[index - 1] == blocks[index] - 1)
+        first = blocks[index];
+    if (first < 0 || shift_windows.size() == 0 || lock_time + (first * BLOCK_CYCLES + 162) * clk_period >= shift_windows[0].from) begin
+      fail("SHIFT cut by presetn: no whole output block at SHIFT 7 before the first write");
+      return;
+    end
+    foreach (captured_outputs[index]) begin
+      offset = captured_cycles[index] - latency - lock_cycle;
+      if (offset / BLOCK_CYCLES == first) begin
+        reference[(offset / 2) % 32] = captured_outputs[index];
+        eightfold[(offset / 2) % 32] = {eightfold_part(captured_outputs[index][31:16]), eightfold_part(captured_outputs[index][15:0])};
+      end
+    end
+    foreach (reference[position])
+      if (reference[position] == eightfold[position])
+        fail($sformatf("SHIFT cut by presetn: output %0d of the repeating block is %s at both shifts", position,
+                       pair_text(reference[position])));
+
+    // Match each whole block with both shifts
+    foreach (blocks[index])
+      match.push_back(2'b11);
+    current = 0;
+    foreach (captured_outputs[index]) begin
+      offset = captured_cycles[index] - latency - lock_cycle;
+      while (blocks[current] != offset / BLOCK_CYCLES)
+        current++;
+      if (captured_outputs[index] != reference[(offset / 2) % 32])
+        match[current][0] = 1'b0;
+      if (captured_outputs[index] != eightfold[(offset / 2) % 32])
+        match[current][1] = 1'b0;
+    end
+
+    // Check each block whose ring half before it is whole as well
+    judged = 0;
+    for (int index = 1; index < blocks.size(); index++) begin
+      if (counts[index] != 32 || counts[index - 1] != 32 || blocks[index - 1] != blocks[index] - 1 || blocks[index] < first)
+        continue;
+      judged++;
+
+      // The output stage takes SHIFT in cycle 162 of the block
+      cycle_start = lock_time + (blocks[index] * BLOCK_CYCLES + 161) * clk_period;
+      window = -1;
+      foreach (shift_windows[candidate])
+        if (shift_windows[candidate].from < cycle_start + clk_period)
+          window = candidate;
+      if (window < 0)
+        allowed = 2'b01;
+      else if (cycle_start >= shift_windows[window].to)
+        allowed = shift_windows[window].after;
+      else
+        allowed = shift_windows[window].during;
+      cause = "no write";
+      if (window >= 0)
+        cause = shift_windows[window].name;
+      rule = "a write cut by presetn in its setup cycle must not reach the compute domain";
+      if (window < 0 || !shift_windows[window].cut)
+        rule = "a plain write applies from 5 clk cycles after its transfer ends";
+      else if (cycle_start >= shift_windows[window].to)
+        rule = "every block after the reset configuration arrives must use it";
+      if (match[index] == 2'b00)
+        fail($sformatf("SHIFT cut by presetn: block %0d matches neither SHIFT 7 nor SHIFT %0d in all 32 outputs; a block is shifted by one value",
+                       blocks[index], CUT_SHIFT));
+      else if ((match[index] & allowed) == 2'b00)
+        fail($sformatf("SHIFT cut by presetn: block %0d, which takes SHIFT at %0.1f ns, is at SHIFT %0d after %s; %s", blocks[index],
+                       cycle_start, match[index][1] ? CUT_SHIFT : 7, cause, rule));
+      if (window >= 0 && match[index] == 2'b10)
+        shift_windows[window].new_blocks++;
+      if (window >= 0 && cycle_start >= shift_windows[window].to)
+        shift_windows[window].after_blocks++;
+    end
+
+    // Report each window
+    applied = '{0, 0};
+    most = 0;
+    foreach (shift_windows[index]) begin
+      if (shift_windows[index].after_blocks == 0)
+        fail($sformatf("SHIFT cut by presetn: no block checked after %s", shift_windows[index].name));
+      if (!shift_windows[index].cut) begin
+        note($sformatf("SHIFT cut by presetn: %0d blocks at SHIFT %0d after %s", shift_windows[index].new_blocks, CUT_SHIFT,
+                       shift_windows[index].name));
+        if (shift_windows[index].after == 2'b10 && shift_windows[index].new_blocks < 2)
+          fail($sformatf("SHIFT cut by presetn: only %0d blocks at SHIFT %0d after a plain write", shift_windows[index].new_blocks,
+                         CUT_SHIFT));
+        continue;
+      end
+      note($sformatf("SHIFT %0d, %s: %0d blocks at SHIFT %0d, then %0d at SHIFT 7", CUT_SHIFT, shift_windows[index].name,
+                     shift_windows[index].new_blocks, CUT_SHIFT, shift_windows[index].after_blocks));
+      if (shift_windows[index].new_blocks > 0)
+        applied[shift_windows[index].in_access]++;
+      if (shift_windows[index].new_blocks > most)
+        most = shift_windows[index].new_blocks;
+    end
+    note($sformatf("SHIFT cut by presetn: %0d blocks judged, the write applied in %0d of %0d cuts in the access cycle (in at most %0d blocks) and in %0d of %0d in the setup cycle",
+                   judged, applied[1], CUT_PHASES, most, applied[0], CUT_PHASES));
+  endfunction
+
+  // SHIFT 10 written while presetn falls, with the repeating block flowing at SHIFT 7
+  task automatic shift_cut_by_apb_reset_check();
+    logic [23:0] pattern [32];
+    int i_part;
+    int q_part;
+    int waited;
+    note($sformatf("SHIFT %0d written while presetn falls, %0d cuts in the setup cycle and %0d in the access cycle", CUT_SHIFT,
+                   CUT_PHASES, CUT_PHASES));
+    if (register_shadow[2] != RESET_VALUE[2])
+      stop_failed("SHIFT is not at its reset value before the writes cut by presetn");
+
+    // Keep every output part under full scale at both shifts
+    foreach (pattern[position]) begin
+      i_part = $urandom_range(40, 200);
+      q_part = $urandom_range(40, 200);
+      pattern[position] = {12'(position[0] ? -i_part : i_part), 12'(position[1] ? -q_part : q_part)};
+    end
+    captured_outputs.delete();
+    captured_cycles.delete();
+    shift_windows.delete();
+    ignore_inputs = 1'b0;
+    for (int slot = 0; slot < 400 * 32; slot++)
+      queue_slot({2'b10, pattern[slot % 32]}, TAG_CAPTURED, slot);
+    waited = 0;
+    while (captured_outputs.size() < 4 * 32) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 6 * BLOCK_CYCLES + 2 * LATENCY_LIMIT)
+        stop_failed($sformatf("repeating block: %0d outputs after %0d cycles", captured_outputs.size(), waited));
+    end
+
+    // Show that a plain write of SHIFT 10 is seen at the output
+    apb_write_check(REG_SHIFT, CUT_SHIFT, 1'b0);
+    add_shift_window($sformatf("a plain write of SHIFT %0d", CUT_SHIFT), 1'b0, 1'b0, apb_setup_time, apb_end_time + 5 * clk_period,
+                     2'b11, 2'b10);
+    wait_blocks(3);
+    apb_write_check(REG_SHIFT, RESET_VALUE[2], 1'b0);
+    add_shift_window("a plain write of SHIFT 7", 1'b0, 1'b0, apb_setup_time, apb_end_time + 5 * clk_period, 2'b11, 2'b01);
+    wait_blocks(3);
+
+    // Cut writes at clk edges spread over a clk period after the fall
+    for (int trial = 0; trial < 2 * CUT_PHASES; trial++)
+      shift_cut_trial(trial % 2 == 1, (trial / 2 + 0.5) * clk_period / CUT_PHASES, (trial * 19 + 3) % 64);
+    clear_queue();
+    wait_idle(4 * LATENCY_LIMIT);
+    shift_windows_check();
+  endtask
+
   // Reset values and access rules of the register file
   task automatic reset_values_check(int bin_count);
     for (int index = 0; index <= 6; index++)
@@ -3423,6 +3727,7 @@ module fde_tb;
       end
       "reset_apb": begin
         apb_reset_run("fullscale");
+        shift_cut_by_apb_reset_check();
         fresh_start();
         apb_reset_saturation();
       end

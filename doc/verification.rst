@@ -57,12 +57,14 @@ Runs
        S4), then tap sets committed back to back at every position of a block
    * - ``reset_compute``
      - reset_pre, reset_post
-     - ``rst_n`` at its minimum length in mid-window and in every cycle of a job (R5), and
-       ``FLOOR`` written while ``rst_n`` is asserted
+     - ``rst_n`` at its minimum length in mid-window and in every cycle of a job (R5), a phase
+       error in a block that ``rst_n`` cuts short, and ``FLOOR`` written while ``rst_n`` is
+       asserted
    * - ``reset_apb``
      - fullscale
      - ``presetn`` at its minimum length in every cycle of a job (R4), then ``TAP`` reads right
-       behind one and two configuration transfers
+       behind one and two configuration transfers, and ``SHIFT`` writes cut by ``presetn`` in
+       their setup and access cycles
    * - ``resets_both``
      - edges
      - Both resets together from a random state, register reset values, field widths, unmapped
@@ -218,7 +220,7 @@ mid-block and wrap the training RAM, at count 2 and ``STEP`` 4.
 Timing windows
 ~~~~~~~~~~~~~~
 
-Five checks test rules that fail only when two events meet within a few cycles, so each places
+Seven checks test rules that fail only when two events meet within a few cycles, so each places
 its request at every timing at which they can meet. Each names its rule in the message with which
 it fails.
 
@@ -259,6 +261,28 @@ it fails.
        written inside them. Every ``POWER`` word must read the new floor once ``RUNNING`` is set
      - The write taken 10.5, 17.0, 21.0, 23.5, 25.0, 26.0, 27.0 and 27.7 ns into the 28.2 ns
        reset
+   * - ``reset_compute``
+     - An error in a block that ``rst_n`` cuts short is reported within the bound counted from
+       the first block start after the next lock, and a read before then finds ``PHASE`` clear
+       (:doc:`interface`, Capture interface)
+     - A phase error in slot 8 of a block on an idle, locked input with ``IRQ_STATUS`` cleared
+       and ``IRQ_ENABLE`` at 0x2, then ``rst_n`` about 12 cycles later for 18 cycles. Once the
+       error's own bound has passed, and again once ``RUNNING`` is set, ``PHASE`` must read 0 and
+       ``irq`` must be low. After samples lock the block again, ``PHASE`` must read 1 within the
+       bound counted from the lock, with ``irq`` high, and a clear must leave both low, also two
+       blocks later
+     - One error, with ``rst_n`` in cycle 29 of its block. The rule has no narrow window
+   * - ``reset_apb``
+     - A configuration write reaches the compute domain if ``presetn`` falls less than about two
+       ``clk`` cycles before the end of its access cycle, and applies there only until the reset
+       configuration arrives (:doc:`interface`, Ordering and collisions)
+     - ``SHIFT`` written from 7 to 10 while one block of samples repeats, with ``presetn``
+       falling 0.3 ns before the end of the write's setup or access cycle and rising 4 ``pclk``
+       cycles later, then a ``TAP`` read at once. After a fall in the setup cycle every output
+       block must be at ``SHIFT`` 7. After a fall in the access cycle a block that takes
+       ``SHIFT`` before the ``TAP`` read ends may be at 10, and every later block must be at 7
+     - Six falls in each cycle, with the next ``clk`` edge 0.06 to 0.87 ns after the fall in
+       steps of about a sixth of a ``clk`` period
    * - ``fullscale``
      - A block is shifted by one ``SHIFT`` (:doc:`interface`, Ordering and collisions)
      - ``SHIFT`` written from 4 to 6 after a lock on one block of samples of 300 to 2,000. The 32
@@ -268,6 +292,26 @@ it fails.
 
 The phase errors slide over a ``pclk`` period because the APB side sees each event through a
 synchronizer in ``pclk``, and two events that fall in one period are the case to catch.
+
+The phase error cut by ``rst_n`` is read clear 104.2 ns after the start of the cycle in which
+``in_valid`` is high, or later, so that an error that the reset did not hold back would already
+show. The lock starts block 0, so the testbench counts the bound after the lock from the cycle in
+which the lock's sample is on the pins. That is the earliest reading of the first block start after
+the lock, and the strictest.
+
+The ``SHIFT`` check streams one block of 32 samples, each part 40 to 200 in size, again and again,
+so that every output block is the same at one ``SHIFT``, and one at ``SHIFT`` 10 is exactly 8 times
+one at 7 without reaching full scale. The reference block is taken at ``SHIFT`` 7 before the first
+write, and a plain write of 10 and of 7 first shows that the two are told apart. The output stage
+takes ``SHIFT`` in cycle 162 of a block (specification, Clock-domain crossing), and the testbench
+judges each whole block by where that cycle falls. The ``TAP`` read is served only after the reset
+configuration, so its end is a late bound on when that configuration arrived, which the ports do
+not show. The write is driven 0.1 ns after each ``pclk`` edge, so that the register file takes the
+setup cycle at the edge that ends it. Driven at the edge itself, as the other transfers are, the
+master's drop of ``apb_sel`` after a setup cycle cut by ``presetn`` reached the register file at
+that same edge in Verilator, and the write was never taken. Whether a write cut in its access cycle gets through depends
+on the ``clk`` edges that take the fall and the write's transfer request, so the falls are placed
+at six phases of ``clk``.
 
 The position of a ``COMMIT`` is the ``clk`` cycle of its setup cycle, counted from lock, modulo
 64. Up to 11 ``STATUS`` reads of two ``pclk`` cycles each, which must read ``BUSY`` as 0, stand
@@ -352,9 +396,24 @@ lines:
    * - ``reset_compute``
      - ``FLOOR 7320 written 10.5 ns into rst_n: all 64 POWER words read 7320``, and the same for
        each of the other seven writes, 17.0 to 27.7 ns into the reset
+   * - ``reset_compute``
+     - ``PHASE read clear 107.1 ns after the error (bound 103.3 ns), and again 257.8 ns after it
+       with RUNNING set`` and ``PHASE of the cut block read set 25.8 ns after the lock, bound
+       103.3 ns``
+   * - ``reset_apb``
+     - ``SHIFT cut by presetn: 141 blocks judged, the write applied in 4 of 6 cuts in the access
+       cycle (in at most 2 blocks) and in 0 of 6 in the setup cycle``
    * - ``fullscale``
      - ``SHIFT reaches block 0 when written up to 128.53 ns after lock, and not from 128.66 ns``
        and ``SHIFT written at 30 points around the first block after lock, 0 split the block``
+
+A ``SHIFT`` write cut by ``presetn`` in its access cycle reached the compute domain in the four
+cuts whose next ``clk`` edge came 0.38 ns or more after the fall, which is after the end of the
+access cycle, and ``SHIFT`` 10 then reached 2 blocks (at 0.38 ns) or 1 block (at 0.55 to
+0.86 ns). With the next edge 0.06 or 0.24 ns after the fall it did not, and a fall in the setup
+cycle never let it through. Every block after the ``TAP`` read was at ``SHIFT`` 7. The phase error
+cut by ``rst_n`` was not reported before the lock, which came 254 ns after ``rst_n`` rose, and
+``PHASE`` read set 25.8 ns after the lock.
 
 The compute accesses of the twelve runs took these wait states:
 
@@ -370,7 +429,7 @@ The compute accesses of the twelve runs took these wait states:
      - 10
      - 12
    * - Behind a configuration transfer
-     - 179
+     - 191
      - 19 in ``reset_apb``, at most 12 in the other runs
      - 24
    * - ``reset_apb``, right behind one write
@@ -546,11 +605,12 @@ What is not covered
 * The ``FLOOR`` check writes while ``rst_n`` is asserted. A write after ``rst_n`` rises and before
   ``RUNNING`` rises is not checked, and no other configuration register is written during the
   reset.
-* No run applies ``presetn`` in the access cycle of a configuration write, so the interface's
-  statement that such a write can still reach the compute domain rests on a simulation of the
-  register file alone, swept across the setup and access cycles at ten ``clk`` phases and not
-  kept in the repository. No run makes a phase error in a block that ``rst_n`` cuts short, so
-  its report after the next lock is not simulated.
+* Only ``SHIFT`` is written in a transfer that ``presetn`` cuts, and ``presetn`` falls 0.3 ns
+  before the end of the setup or access cycle only. The ports do not show when the reset
+  configuration arrives, so a block may keep ``SHIFT`` 10 until the ``TAP`` read behind it has
+  ended, and a write that applied for up to that long would pass.
+* The phase error cut by ``rst_n`` is one case, in slot 8 of its block. ``PHASE`` is read clear
+  twice before the lock, not in every cycle up to it.
 * Only ``SHIFT`` is swept around the first block after lock. The other registers that a unit
   takes at once until its first block are not.
 * Gate-level simulation of the synthesized and final netlists runs in the full sign-off, not in

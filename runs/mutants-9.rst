@@ -31,6 +31,10 @@ for example ``TRAIN reads in plain blocks ... wait states 4 at 0-5, 7 at 6-15, 6
 
     ERROR TRAIN[89] read set up at block position 9 in plain blocks took 7 wait states, over 5; outside training blocks the error unit reads no training words, so the access must not wait for its read window
 
+With its assertions kept, the unmutated testbench already stops on this mutant: the assertion in
+``fde_adapt`` that the error transform starts with its clock gated fires. The mutants check
+removes assertions before it simulates, which is why the mutant survived there until the sweep.
+
 Run ``mutants-9`` is ``signoff run signoff/fde.toml --only lock,design,bench,mutants -j 4``, with
 ``--only lock,design,bench`` and ``--only lock,design,bench,coverage`` beside it, at commit
 ``3bfb134``. Every check that it ran passed. The draw is that of ``signoff-7``, and only mutant 9

@@ -52,3 +52,4 @@ fold-1,2026-12-27,layout of the RTL with the saturation status folded in (before
 mends-1,2026-12-27,layout of release 1.2's RTL (SIGNOFF PASS; own checks pass but fanout 25 at output_stage.equalized_re[14]),24.0,0.0,5.7,0,0,12009.6
 signoff-7,2026-12-27,sign-off of release 1.2's layout (GDS; SIGNOFF PASS; own checks pass; renews runs/signoff.csv; six mutants survive),21.1,0.0,10.3,0,0,12008.0
 mutants-9,2026-12-27,testbench with the TRAIN sweep (bench coverage and mutants pass; 28 of 30 and 17 of 20 mutants caught; mutant 9 caught by the windows run),,,,,,
+release-1.2,2026-12-27,release sign-off of 1334a28 (GDS; --release; SIGNOFF PASS; record check against signoff-7; own checks pass; layout repeats signoff-7; DRC seeds 2 to 24 on the same geometry pass; 230 of 245 windows),21.1,0.0,10.3,0,0,12008.0

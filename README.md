@@ -10,32 +10,32 @@ macros.
 ![Layout of fde](doc/layout.png)
 
 The picture shows the final layout of release 1.2, drawn by `scripts/layout_picture.py` from the
-GDS of run `signoff-7` (`runs/signoff-7.rst`), with M2 to M7 in solid colours and the M8 and M9
+GDS of the release run `release-1.2` (`runs/release-1.2.rst`), with M2 to M7 in solid colours and the M8 and M9
 straps hatched over them. The eight macros stand upright against the north and south edges and
 appear as their pin abstracts.
 
-The targets, as run `signoff-7` measured them on commit `4fa7e6f` (the `check_*` entries are the
-project's own checks in the same run). Release 1.2 has no release run yet (see Releases):
+The targets, as the release run `release-1.2` measured them on commit `1334a28` (the `check_*`
+entries are the project's own checks in the same run):
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +21.1 ps (extracted) | signoff-7 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +10.3 ps in func and in shift (extracted) | signoff-7 |
-| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 16.3 ps beyond the uncertainty in func and in shift | signoff-7 `check_sram_hold` |
+| Compute clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +21.1 ps (extracted) | release-1.2 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +10.3 ps in func and in shift (extracted) | release-1.2 |
+| SRAM input hold at FF | 13 ps beyond the 8 ps uncertainty (specification) | 16.3 ps beyond the uncertainty in func and in shift | release-1.2 `check_sram_hold` |
 | Throughput | 2 cycles per sample, no backpressure | 2.0 | bench `workload` |
 | Latency | constant, at most 240 cycles | 166 in every run | bench, all runs |
 | Update bound | taps in force by the 5th block | 4 blocks (goal passes) | bench, all runs |
-| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | signoff-7 `check_fanout` |
-| Stage slack spread | within 90 ps | 32.8 ps with extracted parasitics | signoff-7 `check_spread` |
-| SLVT share | at most 35% | 5.3% final | signoff-7 `check_slvt` |
-| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.01:1 (346.194 x 69.120 um) | signoff-7 `check_floorplan` |
-| Static IR drop | 2% per rail | VDD 1.22%, VSS 1.16% at the busiest sustained traffic (the workload run: a sample in every slot, random full-scale input, an update in every block; macros at 55.62 mW, their Liberty power plus the 11.5 mW of the limits) | signoff-7 |
-| Clock slew at TT, register clock pins | at most 60 ps | 40.2 ps | signoff-7 |
-| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 66.3 ps at SS, 63.9 at TT, 64.7 at FF | signoff-7 `check_clock_slew` |
-| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | signoff-7 `check_floorplan` |
-| Detailed routing | no markers | 0 markers at iteration 7, no limit, 19.8 GB at peak | signoff-7 |
-| Power | (no target) | 121.69 mW at TT at the busiest traffic, 66.07 mW of it in the cells and 55.62 mW in the macros (an estimate: 44.12 mW from their Liberty views plus 11.5 mW from the sign-off limits) | signoff-7 |
-| Cells | about 50,000 (ceiling 100,000) | 72,460 synthesized, 79,549 placed | signoff-7 |
+| Register fanout, compute domain | at most 24 loads | 23 on the synthesized and on the final netlist | release-1.2 `check_fanout` |
+| Stage slack spread | within 90 ps | 32.8 ps with extracted parasitics | release-1.2 `check_spread` |
+| SLVT share | at most 35% | 5.3% final | release-1.2 `check_slvt` |
+| Starting utilization, outline | 52%, 5:1 | 52.0%, 5.01:1 (346.194 x 69.120 um) | release-1.2 `check_floorplan` |
+| Static IR drop | 2% per rail | VDD 1.22%, VSS 1.16% at the busiest sustained traffic (the workload run: a sample in every slot, random full-scale input, an update in every block; macros at 55.62 mW, their Liberty power plus the 11.5 mW of the limits) | release-1.2 |
+| Clock slew at TT, register clock pins | at most 60 ps | 40.2 ps | release-1.2 |
+| Clock-path slew, every tree pin, SS, TT and FF | at most 75 ps (specification) | 66.3 ps at SS, 63.9 at TT, 64.7 at FF | release-1.2 `check_clock_slew` |
+| Signal and grid layers | M1 to M7, grid M8 and M9 | M2 to M7, grid M1, M2, M5 (over macros), M8 and M9 | release-1.2 `check_floorplan` |
+| Detailed routing | no markers | 0 markers at iteration 7, no limit, 19.7 GB at peak | release-1.2 |
+| Power | (no target) | 121.69 mW at TT at the busiest traffic, 66.07 mW of it in the cells and 55.62 mW in the macros (an estimate: 44.12 mW from their Liberty views plus 11.5 mW from the sign-off limits) | release-1.2 |
+| Cells | about 50,000 (ceiling 100,000) | 72,460 synthesized, 79,549 placed | release-1.2 |
 
 ## Releases
 
@@ -44,14 +44,13 @@ with an empty `build/`:
 
 | Release | Commit | Release run | Date |
 |---|---|---|---|
+| 1.2 | `1334a28` | `release-1.2` (`runs/release-1.2.rst`) | 2026-12-27 |
 | 1.1 | `6d333e7` | `release-1.1` (`runs/release-1.1.rst`) | 2026-12-26 |
 | 1.0 | `e299f58` | `release-1.0` (`runs/release-1.0.rst`) | 2026-12-25 |
 
-Release 1.2 is signed off by the whole run `signoff-7` (`make signoff SIGNOFF_ARGS=--record`, the
-command and every own check) on commit `4fa7e6f`, with the flow built from the same flow inputs
-on a fresh clone. Its release run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone with an
-empty `build/`, has not been made yet, so 1.2 is not in the table, and 1.1 stays the last
-released layout.
+The release run of 1.2 repeated run `signoff-7`, which wrote `runs/signoff.csv`: the same final
+database, netlist and figures, and a GDS that differs only in its timestamps. Commits after
+`1334a28` add testbench checks and documents only.
 
 To rebuild a release, clone the repository, run `git checkout COMMIT`, make `build/` empty, and run
 `make signoff` (`make signoff SIGNOFF_ARGS=--release` holds the release bars and the record check,
@@ -89,7 +88,7 @@ top must take the new LEF. The first layout of this RTL (run `mends-1`) signed o
 loads from one output-stage register, so the rate buffer now takes bits 15 and 14 from a copy
 register.
 
-| Figure | Release 1.1 (`release-1.1`) | Release 1.2 (`signoff-7`) |
+| Figure | Release 1.1 (`release-1.1`) | Release 1.2 (`release-1.2`) |
 |---|---|---|
 | Setup at SS, hold at FF | +50.9 ps, +5.7 ps | +21.1 ps, +10.3 ps |
 | SRAM input hold at FF, beyond the uncertainty | 17.0 ps | 16.3 ps |
@@ -100,22 +99,19 @@ register.
 | Wire, vias | 310,546 um, 718,117 | 313,650 um, 719,874 |
 | Die | 346.896 x 69.120 um | 346.194 x 69.120 um |
 
-Closed in this release: every check of the sign-off command (`SIGNOFF PASS` in run `signoff-7`,
-which renewed `runs/signoff.csv`); every target in the table at the top; every own check (scan
+Closed in this release: every check of the sign-off command under the release bars (`SIGNOFF
+PASS` in the release run `release-1.2`, with the record check against the `runs/signoff.csv`
+that run `signoff-7` renewed); every target in the table at the top; every own check (scan
 flush through all eight chains, four-state reset simulation, fanout, spread, SLVT, floorplan and
 chain balance, clock slew, SRAM hold, views, hand-off port slack), each also seen to fail on its
 bad input in the same run.
 
 Open:
 
-- The release run of 1.2 (`make signoff SIGNOFF_ARGS=--release` on a fresh clone with an empty
-  `build/`) has not been made. Run `signoff-7` used the flow of a fresh clone of commit
-  `ec4c0fe`, whose flow inputs equal those of `4fa7e6f`, and ran the command and the own checks
-  at `4fa7e6f`.
-- The DRC deck draws 49 of the die's 245 windows a run. On the GDS of `signoff-7`, its own draw
-  and the draws of seeds 2 to 7 (`signoff run signoff/fde.toml --only drc --seed N`, each with its
-  own `--out`) passed and covered 183 windows (`scripts/drc_windows.py`); the other 62 are
-  unchecked.
+- The DRC deck draws 49 of the die's 245 windows a run. The release run's draw and the draws of
+  seeds 2 to 24 (`signoff run signoff/fde.toml --only drc --seed N`, each with its own `--out`,
+  on the GDS of `signoff-7`, whose geometry the release run repeated) passed and covered 230
+  windows (`scripts/drc_windows.py`); the other 15 are unchecked.
 - Hold at FF has 10.3 ps of margin, and the timing ECO repairs only to 3 ps. The worst hold path
   is a short register-to-register hop in the forward transform's delay line.
 - Figures that involve the SRAMs rest on their typical-only views, and the macros' power on their
@@ -126,8 +122,8 @@ Open:
   them itself. The shift timing models are written with `test_mode` left free so that these
   registers stay in them, and the view script stops if `test_mode` reaches anything but a clock
   gate's test enable.
-- Five mutants survive, the five of release 1.1: run `mutants-9` (`runs/mutants-9.rst`) at
-  commit `3bfb134` caught 28 of 30 general and 17 of 20 control mutants. The sixth survivor of
+- Five mutants survive, the five of release 1.1: the release run caught 28 of 30 general and 17
+  of 20 control mutants, as run `mutants-9` (`runs/mutants-9.rst`) did. The sixth survivor of
   run `signoff-7`, `training_block` of the error unit stuck at 1, is caught by the `TRAIN` sweep
   of the `windows` run, which holds a training access outside training blocks to 5 wait states.
   The Verification document gives each reason (Surviving mutants) and lists the testbench's
@@ -139,7 +135,7 @@ Open:
 
 `make views` builds them in `build/views` from the final layout (`make signoff` builds them as
 well, and checks them). `FDE_RELEASE` (1.2 by default) names the release in the LEF and netlist
-headers, the Liberty library names and the SDC headers. The sizes are those of run `signoff-7`:
+headers, the Liberty library names and the SDC headers. The sizes are those of the release run `release-1.2`:
 
 | File | Contents | Size |
 |---|---|---|
@@ -241,7 +237,7 @@ clock trees to 75 ps of slew at SS, TT and FF, and every SRAM input to 13 ps of 
 the 8 ps uncertainty at FF. Run `signoff-4` missed the slew limit at 11 leaf-buffer inputs (up to
 89.8 ps) on upper tree nets laid on M2 to M4, which now run on M5 to M7. Run `signoff-6` renewed
 `runs/signoff.csv` for the busiest-traffic workload of release 1.1, and run `signoff-7` for
-release 1.2's layout. `runs/` holds every run's
+release 1.2's layout, which the release run `release-1.2` repeated exactly. `runs/` holds every run's
 record and `runs/runs.csv` the table of runs.
 
 ## Using the repository

@@ -119,6 +119,23 @@ of release 1.1 (the Verification document, Surviving mutants).
 The detailed router went through the same markers as in ``signoff-7`` (18,750, 1,589, 583, 17,
 5, 1, 1 and 0 in iterations 0 to 7), and the route stage took 52 minutes, as there.
 
+Static drop map
+---------------
+
+``make ir-picture`` in the release clone, from this run's power check, solved the drop again on
+the final layout and wrote the map that ``doc/ir_drop.png`` now holds. It gives the command's
+figures and worst nodes: 8.57 mV (1.22%) on VDD at ``hold7097``, M1 (125.09, 13.23) um, the end
+of a rail at the west keep-out of the spectra RAM, fed from the west only, and 8.11 mV (1.16%) on
+VSS at ``clkbuf_macro_6``, M1 (192.40, 66.96) um.
+
+.. figure:: ../doc/ir_drop.png
+
+   Static drop of run ``release-1.2`` at the busiest traffic, VDD above VSS. Colour scale,
+   blended linearly between the stops: dark blue 0 mV, light blue 4.9 mV, green 8.4 mV, yellow
+   11.2 mV, red 14.0 mV (the 2% limit at 0.7 V); magenta above 14.0 mV (no bin reaches it); grey
+   where a 2.16 um bin holds no node of the net. Black outlines are the macros, white crosses the
+   worst node of each net.
+
 DRC draws
 ---------
 

@@ -93,7 +93,8 @@ outlined and the worst node of each net crossed (``make ir-picture``).
 
 .. figure:: ../doc/ir_drop.png
 
-   Static drop of run ``traffic-1``, VDD above VSS. Colour scale, blended linearly between the
+   Static drop of run ``traffic-1``, VDD above VSS, as ``doc/ir_drop.png`` held it up to commit
+   ``9c60057``. The file now holds the map of run ``release-1.2`` (``runs/release-1.2.rst``). Colour scale, blended linearly between the
    stops: dark blue 0 mV, light blue 4.9 mV, green 8.4 mV, yellow 11.2 mV, red 14.0 mV (the 2%
    limit at 0.7 V); magenta above 14.0 mV (no bin reaches it); grey where a 2.16 um bin holds no
    node of the net. Black outlines are the macros, white crosses the worst node of each net.

@@ -378,8 +378,8 @@ Ordering and collisions
      - The transfer is abandoned. The compute side cancels a service in progress when it sees the
        synchronized reset, but a job that it has already passed to a unit can finish first, so a
        tap write, training write or commit in the transfer, or a tap write or commit held behind a
-       commit, may or may not have taken effect. A configuration write in the transfer also
-       reaches the compute domain if ``presetn`` falls less than about two ``clk`` cycles before
+       commit, may or may not have taken effect. A configuration write in the transfer can also
+       reach the compute domain if ``presetn`` falls less than about two ``clk`` cycles before
        the edge that ends the access cycle. Its values then apply there until the reset
        configuration arrives
    * - An access in the first cycle after ``rst_n`` rises
